@@ -27,7 +27,7 @@ set ::clock_layers       M5-M7
 # Most of the inferred gates hold 10 to 12 registers within 30 um.
 set ::clock_gate_direct_sinks 16
 
-# Leaf groups earlier than the latest by more than this get one more buffer.
+# Leaf groups this much earlier than most registers get one more buffer.
 set ::clock_trim_window_ps 30.0
 
 # The macros' inputs need 50 ps of hold, and the write paths into them have
@@ -35,8 +35,14 @@ set ::clock_trim_window_ps 30.0
 # the latest register, which keeps 10 ps of the 80 ps skew limit in hand.
 set ::clock_macro_lead_ps   50.0
 set ::clock_macro_spread_ps 70.0
-set ::clock_macro_buffer   BUFx8_ASAP7_75t_SL
-set ::clock_delay_buffer   BUFx2_ASAP7_75t_SL
+
+# A macro's branch starts with the smallest buffer. Ten branches that
+# started with the large one loaded the tree nets they hang on enough to
+# slow every register by 30 ps.
+set ::clock_macro_tap       BUFx2_ASAP7_75t_SL
+set ::clock_macro_buffer    BUFx12f_ASAP7_75t_SL
+set ::clock_macro_delay     BUFx4_ASAP7_75t_SL
+set ::clock_delay_buffer    BUFx2_ASAP7_75t_SL
 
 # Hold is repaired to this margin at both corners, since hold at sign-off,
 # from extracted parasitics, has read a few ps worse than the flow's.
@@ -204,9 +210,10 @@ proc clock_pre_tree {} {
 
   # The clock gates that synthesis inferred are RVT, and a few of them clock
   # up to 257 registers. Each becomes an SLVT gate that drives its registers
-  # without a tree, and one with more registers than that is cloned, one
-  # clone for each group of registers that lie together. Every gated branch
-  # is then one gate deep, which the tree above can be balanced against.
+  # without a tree, and a gate with more than clock_gate_direct_sinks of
+  # them is cloned, one clone for each group of registers that lie together.
+  # Every gated branch is then one gate deep, and the tree above sees the
+  # gates as sinks.
   set gate_master [[ord::get_db] findMaster $::clock_gate_cell]
   set gates {}
   foreach inst [[flow_block] getInsts] {
@@ -324,10 +331,76 @@ proc clock_post_tree {} {
     set target [expr {max($mean - $::clock_macro_lead_ps, $latest - $::clock_macro_spread_ps)}]
     clock_hang_macros $clock $mux_net $target
     clock_build_controller_branch $clock $controller $mean
+
+    set arrivals [lmap iterm $registers {clock_arrival $iterm}]
+    set macro_arrivals [lmap iterm [dict get $::clock_held_macros $clock] {clock_arrival $iterm}]
+    puts [format "CLOCK: %s built, registers %.1f to %.1f ps (mean %.1f), macros %.1f to %.1f ps" \
+      $clock [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+      [clock_mean $registers] [tcl::mathfunc::min {*}$macro_arrivals] \
+      [tcl::mathfunc::max {*}$macro_arrivals]]
   }
+
+  clock_split_spread_leaves [[clock_output [clock_inst u_apb_clock_mux.u_mux]] getNet]
 
   unset_case_analysis [get_ports scan_en]
   clock_settle
+}
+
+# apb_clk's tree is small, and the builder left leaves that span the core,
+# from the APB registers at the south edge to the reset synchronizers near
+# the north band, at 120 ps of slew. A leaf wider than 40 um is split by
+# place, and each part gets a buffer of its own. apb_clk has no insertion
+# or skew target.
+proc clock_split_spread_leaves {root_net} {
+  lassign [clock_fanout $root_net 1] nets registers
+  set split 0
+  foreach net $nets {
+    set loads {}
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+        if {[clock_is_register [[[$iterm getInst] getMaster] getName]]} {
+          set leaf 1
+        }
+      }
+    }
+    if {!$leaf || [llength $loads] < 2 || [clock_span $loads] <= 40.0} {
+      continue
+    }
+    set index 0
+    foreach group [clock_split_by_span $loads 40.0] {
+      lassign [clock_centre $group] x y
+      set buffer [clock_new_buffer BUFx4_ASAP7_75t_SL clock_split_${split}_$index $x $y $net]
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect [[$buffer findITerm Y] getNet]
+      }
+      incr index
+    }
+    incr split
+  }
+  puts "CLOCK: $split spread leaves of [$root_net getName] split"
+}
+
+# half perimeter in um of the cells that hold a set of pins
+proc clock_span {iterms} {
+  set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+  return [flow_um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc clock_split_by_span {iterms limit} {
+  if {[llength $iterms] < 2 || [clock_span $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  set halves [clock_split $iterms [expr {([llength $iterms] + 1) / 2}]]
+  set groups {}
+  foreach half $halves {
+    lappend groups {*}[clock_split_by_span $half $limit]
+  }
+  return $groups
 }
 
 # The builder balances the gated branches against the free ones only
@@ -379,13 +452,11 @@ proc clock_trim_skew {clock mux_net} {
   }
 }
 
-# Each macro clock pin gets a buffer of its own, fed from a point of the
-# free-running tree and placed there, so that the tree net sees one short
-# stub and the buffer drives the wire to the macro. A point is a load pin of
-# a tree net. Its estimate is the arrival there, the buffer's 20 ps and a
-# delay for each um from the point to the macro pin, which starts at
-# 0.3 ps and is refitted for each macro from what each round measured. The
-# best point found in four rounds is kept.
+# Each macro clock pin gets a branch of its own from the free-running tree.
+# It starts at the load pin of a tree net, runs to the macro in buffers at
+# most 40 um apart, the last beside the macro, and is then lengthened one
+# buffer at a time beside the macro until it reaches the target. Arrival rises with every buffer, so
+# the branch comes within one buffer's delay of the target.
 proc clock_hang_macros {clock mux_net target} {
   lassign [clock_fanout $mux_net 0] nets registers
   set points {}
@@ -401,71 +472,73 @@ proc clock_hang_macros {clock mux_net target} {
       }
     }
   }
-
+  # The branch's estimate is the point's arrival and 30 ps for each buffer
+  # on the way. The nearest point whose estimate lies 10 ps or more before
+  # the target is taken, or, where none does (pix_clk's tree is shallow),
+  # the point with the earliest estimate.
   set macros {}
+  set index 0
   foreach iterm [dict get $::clock_held_macros $clock] {
     lassign [$iterm getAvgXY] found x y
-    set buffer [clock_new_buffer $::clock_macro_buffer clock_macro_${clock}_[llength $macros] \
-      $x $y $mux_net]
-    $iterm connect [[$buffer findITerm Y] getNet]
-    lappend macros [dict create iterm $iterm buffer $buffer x $x y $y rate 0.3 \
-      chosen {} best_error 1e30 best {}]
-  }
-
-  for {set round 0} {$round < 4} {incr round} {
-    set next {}
-    foreach macro $macros {
-      dict with macro {
-        set chosen_error 1e30
-        foreach point $points {
-          lassign $point net px py arrival
-          set distance [flow_um [expr {abs($x - $px) + abs($y - $py)}]]
-          set estimate [expr {$arrival + 20.0 + $rate * $distance}]
-          if {abs($estimate - $target) < $chosen_error} {
-            set chosen_error [expr {abs($estimate - $target)}]
-            set chosen [list $point $distance]
-          }
+    set best_distance 1e30
+    set best_estimate 1e30
+    foreach point $points {
+      lassign $point net px py arrival
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      set estimate [expr {$arrival + 30.0 * (1 + ceil([flow_um $distance] / 40.0))}]
+      if {$estimate <= $target - 10.0} {
+        if {$best_estimate > $target - 10.0 || $distance < $best_distance} {
+          set best_distance $distance
+          set best_estimate $estimate
+          set start $point
         }
-        clock_move_macro_buffer $buffer [lindex $chosen 0]
+      } elseif {$best_estimate > $target - 10.0 && $estimate < $best_estimate} {
+        set best_distance $distance
+        set best_estimate $estimate
+        set start $point
       }
-      lappend next $macro
     }
-    clock_settle
-    set macros {}
-    foreach macro $next {
-      dict with macro {
-        lassign $chosen point distance
-        set reached [clock_arrival $iterm]
-        if {abs($reached - $target) < $best_error} {
-          set best_error [expr {abs($reached - $target)}]
-          set best $point
-        }
-        set rate [expr {max(0.05, ($reached - [lindex $point 3] - 20.0) / max($distance, 5.0))}]
-      }
-      lappend macros $macro
+    lassign $start net px py arrival
+    set stages [expr {1 + int(ceil([flow_um $best_distance] / 40.0))}]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set bx [expr {round($px + ($x - $px) * double($stage) / ($stages - 1))}]
+      set by [expr {round($py + ($y - $py) * double($stage) / ($stages - 1))}]
+      set master [expr {$stage == 0 ? $::clock_macro_tap : $::clock_macro_buffer}]
+      set buffer [clock_new_buffer $master clock_macro_${clock}_${index}_$stage $bx $by $net]
+      set net [[$buffer findITerm Y] getNet]
     }
-  }
-
-  foreach macro $macros {
-    clock_move_macro_buffer [dict get $macro buffer] [dict get $macro best]
+    $iterm connect $net
+    lappend macros [list $iterm $stages $index]
+    incr index
   }
   clock_settle
-  foreach macro $macros {
-    dict with macro {
-      puts [format "CLOCK: %-28s from %-44s %6.1f ps, target %6.1f" \
-        "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [[lindex $best 0] getName] \
-        [clock_arrival $iterm] $target]
-    }
-  }
-}
 
-proc clock_move_macro_buffer {buffer point} {
-  lassign $point net x y
-  set input [$buffer findITerm A]
-  $input disconnect
-  $input connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  for {set round 0} {$round < 10} {incr round} {
+    set added 0
+    foreach macro $macros {
+      lassign $macro iterm stages index
+      if {[clock_arrival $iterm] >= $target - 8.0} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set net [$iterm getNet]
+      set buffer [clock_new_buffer $::clock_macro_delay clock_macro_${clock}_${index}_d$round \
+        $x $y $net]
+      $iterm disconnect
+      $iterm connect [[$buffer findITerm Y] getNet]
+      incr added
+    }
+    if {$added == 0} {
+      break
+    }
+    clock_settle
+  }
+
+  foreach macro $macros {
+    lassign $macro iterm
+    puts [format "CLOCK: %-28s %6.1f ps, target %6.1f" \
+      "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [clock_arrival $iterm] $target]
+  }
 }
 
 # The controller's registers hang on a chain of buffers from the net that

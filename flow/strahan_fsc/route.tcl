@@ -37,4 +37,6 @@ foreach vt $::vt_list {
 # =============================================================================
 # Detailed routing
 # =============================================================================
-set ::route_end_iteration 64
+# The router reaches its last count of violations by the tenth iteration on
+# this block, and the stock 64 only repeat it for an hour.
+set ::route_end_iteration 24
