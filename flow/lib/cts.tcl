@@ -34,7 +34,7 @@ detailed_placement
 estimate_parasitics -placement
 flow_report_timing cts_pre_repair
 
-repair_design
+repair_design -slew_margin $::slew_margin_pct -cap_margin $::cap_margin_pct
 repair_timing -setup -setup_margin $::setup_slack_margin -repair_tns 100
 repair_timing -hold -hold_margin $::clock_hold_margin_ps -setup_margin $::setup_slack_margin
 detailed_placement

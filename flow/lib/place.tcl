@@ -6,13 +6,18 @@ source flow/lib/common.tcl
 
 flow_read_stage 3_2_scan.odb
 source flow/$::design/place.tcl
+
+# Synthesis leaves one tie-high cell for the whole block. It held the set
+# pins of all the reset synchronizers at a slew of 7.5 ns, so each load gets
+# a tie of its own beside it.
+repair_tie_fanout -separation 1.0 [join $::tie_hi_cell /]
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
 # Electrical repair
 # -----------------------------------------------------------------------------
 place_pre_legalize
-repair_design
+repair_design -slew_margin $::slew_margin_pct -cap_margin $::cap_margin_pct
 detailed_placement
 estimate_parasitics -placement
 

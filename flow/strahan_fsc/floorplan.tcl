@@ -55,7 +55,14 @@ odb::dbDoubleProperty_create $block flow_target_utilization $::core_utilization
 # Two wings on the west and east edges, each two facing pairs stacked from
 # the south edge. In each pair the western bank is MY (pins east) and the
 # eastern bank R0 (pins west), so both pin edges face the channel and none
-# faces the die edge. The stacked pairs abut, so no short rows lie between.
+# faces the die edge.
+#
+# The stacked pairs stand bank_gap apart. Abutting, the upper bank's lowest
+# read pin (rd_out[0], on M4) came within M4 spacing of the lower bank's
+# obstruction, and the router left that violation at all four stacks. The
+# gap is a multiple of both the row height and the M4 pitch (2.16 um), so the
+# upper banks' pins stay on M4 tracks; a hard blockage keeps its short rows
+# empty.
 set bank_master  [[ord::get_db] findMaster $bank_cell]
 set bank_width   [flow_um [$bank_master getWidth]]
 set bank_height  [flow_um [$bank_master getHeight]]
@@ -67,7 +74,8 @@ set west_inner_x [expr {$core_x0 + $bank_width + $bank_channel}]
 set east_inner_x [expr {$core_x1 - $wing_width}]
 set east_outer_x [expr {$core_x1 - $bank_width}]
 set lower_y      $core_y0
-set upper_y      [expr {$core_y0 + $bank_height}]
+set bank_gap     2.16
+set upper_y      [expr {$core_y0 + $bank_height + $bank_gap}]
 
 # instance            x              y         orientation
 set bank_plan [list \
@@ -83,6 +91,10 @@ set bank_plan [list \
 
 foreach {name x y orient} $bank_plan {
   place_macro -macro_name $name -location [list $x $y] -orientation $orient
+}
+foreach bank_x [list $west_outer_x $west_inner_x $east_inner_x $east_outer_x] {
+  create_blockage -region [list $bank_x [expr {$upper_y - $bank_gap}] \
+    [expr {$bank_x + $bank_width}] $upper_y]
 }
 
 # =============================================================================

@@ -78,4 +78,10 @@ set ::scan_test_clock      scan_clk
 # -----------------------------------------------------------------------------
 set ::place_density        0.62
 set ::setup_slack_margin   0.0
+
+# Electrical repair keeps margin, because routed wires are longer than the
+# placement estimate. Without it a routed trial read slews up to 0.62 ns at
+# sign-off, against the 0.32 ns limit that repair had met.
+set ::slew_margin_pct      25
+set ::cap_margin_pct       20
 set ::slvt_limit_pct       35
