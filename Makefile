@@ -111,7 +111,7 @@ clean-flow:
 # =============================================================================
 # The sign-off groups that need no layout, the flow through scan stitching
 # with its gates, and the early sign-off run on that database.
-.PHONY: ci ci-model ci-signoff ci-early picture
+.PHONY: ci ci-model ci-signoff ci-early picture picture-routed
 
 ci: ci-model ci-signoff ci-flow ci-early
 
@@ -129,6 +129,10 @@ picture: $(BUILD_DIR)/3_3_place.odb
 	$(OPENROAD) $(BUILD_DIR)/write_def.tcl
 	klayout -zz -r scripts/layout_picture.py -rd def=$(BUILD_DIR)/3_3_place.def -rd png=runs/placed.png
 
+# The routed layout, from the DEF that the last stage wrote
+picture-routed: $(BUILD_DIR)/7_eco.gds
+	klayout -zz -r scripts/layout_picture.py -rd def=$(BUILD_DIR)/7_eco.def -rd png=runs/routed.png
+
 ci-early: $(BUILD_DIR)/3_2_scan.odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_2_scan.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_2_scan.odb --out build/signoff/ci_early
 include flow/back_end.mk

@@ -64,3 +64,16 @@ check-clock-tree: $(BUILD_DIR)/$(CLOCK_STAGE).gds
 count-hold-buffers: $(BUILD_DIR)/4_cts.odb
 	$(call run,CHECK_DB=$(BUILD_DIR)/4_cts.odb $(OPENROAD) scripts/count_hold_buffers.tcl,count_hold_buffers)
 	@grep -v "^\[\|^OpenROAD\|^Features\|^This program\|^Components" $(LOGS_DIR)/count_hold_buffers.log
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+# The whole block from a clean checkout: every stage to the ECO's GDS, the
+# sign-off command on it, then the block's own checks.
+.PHONY: signoff
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+
+signoff: $(BUILD_DIR)/7_eco.gds
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=$$?; \
+	$(MAKE) own-checks CHECK_STAGE=7_eco || status=$$?; \
+	exit $${status:-0}

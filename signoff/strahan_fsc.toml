@@ -2,13 +2,13 @@
 # strahan_fsc.toml : sign-off configuration of the frame-store slice
 # =============================================================================
 
-include = "signoff/strahan_fsc.limits.toml"
+include = ["signoff/strahan_fsc.limits.toml", "signoff/strahan_fsc.sources.toml"]
 design  = "design.json"
 
 [files]
 synth = "build/strahan_fsc/1_synth.v"
-odb   = "build/strahan_fsc/6_final.odb"
-gds   = "build/strahan_fsc/6_final.gds"
+odb   = "build/strahan_fsc/7_eco.odb"
+gds   = "build/strahan_fsc/7_eco.gds"
 
 # =============================================================================
 # Modes
@@ -115,3 +115,16 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are stitched by location after global placement, on ports that the RTL declares with scan_out tied low"
+
+# =============================================================================
+# Structure
+# =============================================================================
+# BUDGET is the widest writable field (19:0), and registers are word
+# addressed, so these inputs are ignored by design (interface, register map).
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]",
+          "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]",
+          "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+          "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "address bits 1:0 are ignored and write data above bit 19 has no register field"

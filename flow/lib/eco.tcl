@@ -13,27 +13,9 @@ route_setup
 # -----------------------------------------------------------------------------
 # Parasitics
 # -----------------------------------------------------------------------------
-# Sign-off's own extraction is read where a run has left one, one file for
-# each corner, named by the corner's Liberty tag. Otherwise the flow
-# extracts its own.
-set signoff_dir build/signoff/$::design/parasitics
-set found 0
-dict for {corner tag} $::corners {
-  set spef [lindex [glob -nocomplain $signoff_dir/*$tag*.spef] 0]
-  if {$spef ne ""} {
-    read_spef -corner $corner $spef
-    puts "ECO: $corner parasitics from $spef"
-    incr found
-  }
-}
-if {$found < [dict size $::corners]} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $::build_dir/7_eco_start.spef
-  foreach corner [dict keys $::corners] {
-    read_spef -corner $corner $::build_dir/7_eco_start.spef
-  }
-  puts "ECO: parasitics extracted by the flow"
+# The final stage's extraction, read once for each corner
+foreach corner [dict keys $::corners] {
+  read_spef -corner $corner $::build_dir/6_final.spef
 }
 flow_report_timing eco_start
 
@@ -42,14 +24,21 @@ flow_report_timing eco_start
 # -----------------------------------------------------------------------------
 # Every cell that is there now is noted with its master and place, so that
 # only new and resized cells move, and only their nets are routed again.
-set before [dict create]
-foreach inst [[flow_block] getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+proc eco_cell_state {} {
+  set state [dict create]
+  foreach inst [[flow_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(FILLER|DECAP)} $master]} {
+      dict set state [$inst getName] [list $master {*}[$inst getLocation]]
+    }
+  }
+  return $state
 }
+set before [eco_cell_state]
 
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::setup_slack_margin -repair_tns 100
 repair_timing -hold -hold_margin $::clock_hold_margin_ps -setup_margin $::setup_slack_margin
 
@@ -67,13 +56,23 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-set changed_nets [dict create]
-foreach inst [[flow_block] getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    continue
+set after [eco_cell_state]
+set changed_cells {}
+dict for {name state} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+    lappend changed_cells $name
   }
-  foreach iterm [$inst getITerms] {
+}
+set removed_cells [llength [lmap name [dict keys $before] {
+  if {[dict exists $after $name]} continue
+  set name
+}]]
+puts "ECO: [llength $changed_cells] cells added, resized or moved, $removed_cells removed"
+
+# Only the nets on a changed cell are routed again.
+set changed_nets [dict create]
+foreach name $changed_cells {
+  foreach iterm [[[flow_block] findInst $name] getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set changed_nets [$net getName] $net
@@ -81,12 +80,11 @@ foreach inst [[flow_block] getInsts] {
   }
 }
 dict for {name net} $changed_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
-puts "ECO: [dict size $changed_nets] nets routed again"
+puts "ECO: wires of [dict size $changed_nets] nets cleared"
 global_route -end_incremental
 
 # -----------------------------------------------------------------------------
@@ -96,9 +94,29 @@ filler_placement $::route_fill_cells
 global_connect
 check_placement -verbose
 
-detailed_route -output_drc $::reports_dir/eco_route_drc.rpt \
-  -droute_end_iter $::route_end_iteration -verbose 1
-puts "ECO: [detailed_route_num_drvs] violations left by the router"
+proc eco_detailed_route {} {
+  detailed_route -output_drc $::reports_dir/eco_route_drc.rpt \
+    -droute_end_iter $::route_end_iteration -verbose 1
+}
+
+# A removed buffer merges two nets under wiring that no longer fits their
+# pins, and the router's connectivity check (DRT-0206) has stopped on such
+# nets. When it stops, every signal wire is cleared and the block is routed
+# again from the guides.
+if {[llength $changed_cells] == 0 && $removed_cells == 0} {
+  puts "ECO: nothing to repair, the routed wiring stands"
+} elseif {[catch {eco_detailed_route} message]} {
+  puts "ECO: incremental detailed routing stopped ($message), routing every net again"
+  foreach net [[flow_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  eco_detailed_route
+}
+if {[llength $changed_cells] > 0 || $removed_cells > 0} {
+  puts "ECO: [detailed_route_num_drvs] violations left by the router"
+}
 if {![design_is_routed]} {
   error "ECO: nets left unrouted"
 }
