@@ -136,3 +136,4 @@ picture-routed: $(BUILD_DIR)/7_eco.gds
 ci-early: $(BUILD_DIR)/3_2_scan.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_2_scan.odb --out build/signoff/ci_early
 include flow/back_end.mk
+include flow/checks.mk

@@ -10,6 +10,7 @@ source flow/lib/common.tcl
 
 set insertion_limit_ps 350.0
 set skew_limit_ps      80.0
+set capture_offset_ps  20.0
 set check_modes   {func shift capture}
 set check_corners {SS TT FF}
 set check_clocks  {core_clk pix_clk}
@@ -25,6 +26,11 @@ if {[info exists ::env(CLOCK_PARASITICS)]} {
   set clock_parasitics $::env(CLOCK_PARASITICS)
 } else {
   set clock_parasitics $::build_dir/6_final.spef
+}
+if {[info exists ::env(CLOCK_SDC_DIR)]} {
+  set clock_sdc_dir $::env(CLOCK_SDC_DIR)
+} else {
+  set clock_sdc_dir constraints
 }
 
 # =============================================================================
@@ -74,7 +80,7 @@ proc clock_sinks {port_name} {
 }
 
 proc measure_mode {mode corner} {
-  global clock_db clock_parasitics check_clocks
+  global clock_db clock_parasitics clock_sdc_dir check_clocks
 
   read_lef $::tech_lef
   foreach lef [concat $::cell_lefs $::macro_lefs] {
@@ -95,7 +101,7 @@ proc measure_mode {mode corner} {
   }
 
   set ::clock_tree_built 1
-  read_sdc constraints/$mode.sdc
+  read_sdc $clock_sdc_dir/$mode.sdc
   # OpenSTA passes no rising edge through a clock gate whose enable or test
   # enable is held at 1. In func the controllers' gates are held so by
   # test_mode, which is released there alone: scan_en still holds both
@@ -184,6 +190,12 @@ if {![file exists $clock_db]} {
   puts "CLOCK MISS database $clock_db not found"
   exit 1
 }
+foreach mode $check_modes {
+  if {![file exists $clock_sdc_dir/$mode.sdc]} {
+    puts "CLOCK MISS constraints $clock_sdc_dir/$mode.sdc not found"
+    exit 1
+  }
+}
 if {[lsearch {placement global_route} $clock_parasitics] < 0 && ![file exists $clock_parasitics]} {
   puts "CLOCK MISS parasitics $clock_parasitics not found"
   exit 1
@@ -267,6 +279,38 @@ foreach row $rows {
   puts "CLOCK $clock $mode $corner latest [dict get $figures latest_pin] earliest [dict get $figures earliest_pin]"
 }
 puts [format "CLOCK limits: insertion under %.0f ps, skew within %.0f ps" $insertion_limit_ps $skew_limit_ps]
+
+# =============================================================================
+# Capture against func
+# =============================================================================
+# The capture pulses take the cells of the func path, so the insertion delay
+# of capture may differ from that of func only within a small offset.
+set insertions [dict create]
+foreach row $rows {
+  lassign $row clock mode corner figures
+  dict set insertions "$clock $mode $corner" [dict get $figures insertion]
+}
+puts ""
+puts [format "%-9s %-6s %8s %11s %8s  %s" clock corner func_ps capture_ps diff_ps verdict]
+foreach clock $check_clocks {
+  foreach corner $check_corners {
+    if {![dict exists $insertions "$clock func $corner"] || ![dict exists $insertions "$clock capture $corner"]} {
+      puts [format "%-9s %-6s %8s %11s %8s  %s" $clock $corner - - - MISS]
+      incr misses
+      continue
+    }
+    set func [dict get $insertions "$clock func $corner"]
+    set capture [dict get $insertions "$clock capture $corner"]
+    set difference [expr {$capture - $func}]
+    set verdict pass
+    if {abs($difference) > $capture_offset_ps} {
+      set verdict MISS
+      incr misses
+    }
+    puts [format "%-9s %-6s %8.1f %11.1f %+8.1f  %s" $clock $corner $func $capture $difference $verdict]
+  }
+}
+puts [format "CLOCK limit: capture insertion within %.0f ps of func" $capture_offset_ps]
 
 if {$misses > 0} {
   puts "CLOCK FAIL $misses misses"

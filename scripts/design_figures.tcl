@@ -2,10 +2,8 @@
 # design_figures.tcl : utilization, SLVT share and cell counts
 # =============================================================================
 
-# openroad -exit -no_init -threads 3 -db DESIGN.odb scripts/design_figures.tcl
+# openroad -exit -no_init -threads 1 -db DESIGN.odb scripts/design_figures.tcl
 # (or FIGURES_DB=DESIGN.odb in the environment)
-
-set_thread_count 3
 
 set slvt_limit_pct 35.0
 
@@ -37,6 +35,36 @@ set die [$block getDieArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 if {$core_area <= 0.0} {
   fail "the core area is empty"
+}
+
+# =============================================================================
+# Rows
+# =============================================================================
+# Rows are cut around the macros, so their area is the placeable part of the
+# core. Every standard cell must sit on a row. A cell that does not would
+# lie outside the area over which the figures are counted.
+set row_area 0.0
+set rows_at [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+  dict lappend rows_at [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+}
+if {$row_area <= 0.0} {
+  fail "no rows in [$block getName]"
+}
+
+proc on_row {box} {
+  if {![dict exists $::rows_at [$box yMin]]} {
+    return 0
+  }
+  foreach span [dict get $::rows_at [$box yMin]] {
+    lassign $span x_min x_max y_max
+    if {[$box xMin] >= $x_min && [$box xMax] <= $x_max && [$box yMax] <= $y_max} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # =============================================================================
@@ -79,6 +107,8 @@ foreach vt {L R SL} {
 set unplaced 0
 set unknown_vt {}
 set occupied 0.0
+set on_rows 0.0
+set off_row {}
 
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -99,6 +129,15 @@ foreach inst [$block getInsts] {
   }
   if {$kind ne "fill"} {
     set occupied [expr {$occupied + $inside}]
+  }
+  if {$kind ne "macro" && [$inst getPlacementStatus] ni {NONE UNPLACED}} {
+    if {[on_row [$inst getBBox]]} {
+      if {$kind ne "fill"} {
+        set on_rows [expr {$on_rows + $full}]
+      }
+    } else {
+      lappend off_row [$inst getName]
+    }
   }
 
   if {$kind ni $physical} {
@@ -126,6 +165,7 @@ if {[llength $unknown_vt] > 0} {
 }
 
 set utilization [expr {100.0 * $occupied / $core_area}]
+set row_utilization [expr {100.0 * $on_rows / $row_area}]
 set beside_macros [expr {100.0 * ($occupied - $area(macro)) / ($core_area - $area(macro))}]
 set slvt_share [expr {100.0 * $vt_count(SL) / $cells}]
 
@@ -158,9 +198,11 @@ rule $widths
 row $widths [list "die" [format "%.3f x %.3f um" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]]
 row $widths [list "core" [format "%.3f x %.3f um" [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]]
 row $widths [list "core area" [format "%.1f um2" $core_area]]
+row $widths [list "row area" [format "%.1f um2" $row_area]]
 row $widths [list "cells, taps and macros in the core" [format "%.1f um2" $occupied]]
 row $widths [list "utilization" [format "%.2f %%" $utilization]]
 row $widths [list "utilization beside macros" [format "%.2f %%" $beside_macros]]
+row $widths [list "utilization of the rows" [format "%.2f %%" $row_utilization]]
 row $widths [list "logic cells" $cells]
 row $widths [list "SLVT share" [format "%.2f %% (limit %.0f %%)" $slvt_share $slvt_limit_pct]]
 rule $widths
@@ -195,9 +237,13 @@ if {$unplaced > 0} {
   puts "note: $unplaced cells are not placed and count whole in the utilization"
 }
 puts [format "FIGURE utilization_pct %.2f" $utilization]
+puts [format "FIGURE row_utilization_pct %.2f" $row_utilization]
 puts [format "FIGURE slvt_pct %.2f" $slvt_share]
 puts "FIGURE logic_cells $cells"
 
+if {[llength $off_row] > 0} {
+  fail "[llength $off_row] placed cells on no row, such as [lindex $off_row 0], so the figures leave them out"
+}
 if {$slvt_share > $slvt_limit_pct} {
   fail [format "SLVT share %.2f %% is over the limit of %.0f %%" $slvt_share $slvt_limit_pct]
 }

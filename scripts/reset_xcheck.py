@@ -15,6 +15,7 @@ import sys
 # reset ports and clock periods
 RESETS = ("core_rst_n", "pix_rst_n", "apb_rst_n")
 CLOCKS = {"core_clk": 1.0, "pix_clk": 2.0, "apb_clk": 10.0, "scan_clk": 10.0}
+FLOP_DELAY_NS = 0.02
 
 # ports, then internal clocks, gate enables and domain resets
 OBSERVED = [
@@ -52,8 +53,10 @@ class CheckError(Exception):
 # Kit cell models
 # -----------------------------------------------------------------------------
 # The RTL instantiates SLVT gates, and the kit ships RVT models only, so a
-# renamed copy goes into the work folder.
-def write_cell_models(path):
+# renamed copy goes into the work folder. For a netlist every flop output
+# gets a small delay, because a flop behind a clock buffer would otherwise
+# take its neighbour's new value.
+def write_cell_models(path, flop_delay=None):
     if os.environ.get("PLATFORM_DIR"):
         platform = os.environ["PLATFORM_DIR"]
     elif os.environ.get("FLOW_HOME"):
@@ -65,12 +68,52 @@ def write_cell_models(path):
     if len(sources) < 5:
         raise CheckError(f"kit cell models missing in {folder}")
     text = ""
+    delayed = 0
     for source in sources:
         with open(source) as file:
-            text += file.read() + "\n"
+            body = file.read()
+        if flop_delay and "_SEQ_" in os.path.basename(source):
+            body, count = re.subn(r"^(\s*)buf \((QN?), ", rf"\1buf #{flop_delay} (\2, ", body, flags=re.M)
+            delayed += count
+        text += body + "\n"
+    if flop_delay and delayed == 0:
+        raise CheckError("no flop output found in the kit's sequential models")
     with open(path, "w") as file:
         for tag in ("R", "L", "SL"):
             file.write(text.replace("_ASAP7_75t_R", f"_ASAP7_75t_{tag}"))
+
+
+# -----------------------------------------------------------------------------
+# Netlist
+# -----------------------------------------------------------------------------
+# A flat netlist keeps the hierarchical names as escaped net names, and the
+# bus widths come from its port list instead of the package.
+def read_netlist(path, top):
+    with open(path) as file:
+        text = file.read()
+    match = re.search(rf"\bmodule\s+{top}\s*\(.*?\)\s*;(.*?)\bendmodule\b", text, flags=re.S)
+    if not match:
+        raise CheckError(f"no module {top} in {path}")
+    body = match.group(1)
+    widths = {}
+    for name in ("scan_in", "pix_data", "rd_data"):
+        port = re.search(rf"^\s*(?:input|output)\s*\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*{name}\s*;", body, flags=re.M)
+        if not port:
+            raise CheckError(f"{path}: no port {name}")
+        widths[name] = abs(int(port.group(1)) - int(port.group(2))) + 1
+    observed = []
+    for name, signal in OBSERVED:
+        net = signal[len("dut."):] if signal.startswith("dut.") else signal
+        if "." in net:
+            declared = re.search(rf"^\s*wire\s+\\{re.escape(net)}\s*;", body, flags=re.M)
+            signal = f"dut.\\{net} "
+        else:
+            declared = re.search(rf"^\s*(?:wire|input|output)\s*(?:\[[^\]]*\])?\s*{re.escape(net)}\s*;", body,
+                                 flags=re.M)
+        if not declared:
+            raise CheckError(f"{path}: observed net {net} is not in the netlist")
+        observed.append((name, signal))
+    return widths, observed
 
 
 # -----------------------------------------------------------------------------
@@ -99,9 +142,15 @@ def minimum_lengths(plan):
 # starts when the last of them is released and runs to the end, through each
 # reset alone and all three together, with pixel frames streaming and APB
 # reads after each.
-def write_testbench(path, lengths, seed):
+def write_testbench(path, lengths, seed, observed, widths=None):
     generator = random.Random(seed)
-    lines = ["`timescale 1ns/1ps", "", "module reset_xcheck_tb;", "", "  import fsc_pkg::*;", ""]
+    lines = ["`timescale 1ns/1ps", "", "module reset_xcheck_tb;", ""]
+    if widths:
+        lines += [f"  localparam int SCAN_CHAINS = {widths['scan_in']};",
+                  f"  localparam int PORT_W = {widths['pix_data']};",
+                  f"  localparam int BEAT_W = {widths['rd_data']};", ""]
+    else:
+        lines += ["  import fsc_pkg::*;", ""]
     lines += [
         "  logic core_clk = 1'b0;",
         "  logic pix_clk = 1'b0;",
@@ -152,7 +201,7 @@ def write_testbench(path, lengths, seed):
     lines.append("  task automatic check_known;")
     lines.append("    begin")
     lines.append("      samples = samples + 1;")
-    for name, signal in OBSERVED:
+    for name, signal in observed:
         lines.append(f"      if ($isunknown({signal})) begin")
         lines.append("        unknowns = unknowns + 1;")
         lines.append(f"        if (unknowns <= 50) $display(\"X {name} %b %.3f\", {signal}, $realtime);")
@@ -161,7 +210,7 @@ def write_testbench(path, lengths, seed):
     lines.append("  endtask")
     lines.append("")
     lines.append("  always #0.05 if (checking) check_known();")
-    events = " or ".join(signal for _, signal in OBSERVED)
+    events = " or ".join(signal for _, signal in observed)
     lines.append(f"  always @({events}) if (checking) #0 check_known();")
     lines.append("")
 
@@ -274,8 +323,10 @@ def write_testbench(path, lengths, seed):
 # Main
 # -----------------------------------------------------------------------------
 def main():
-    parser = argparse.ArgumentParser(description="Four-state RTL simulation of the resets from an unknown start.")
-    parser.add_argument("--design", default="design.json")
+    parser = argparse.ArgumentParser(description="Four-state simulation of the resets from an unknown start.")
+    parser.add_argument("--design", default="design.json", help="RTL file list, used when no netlist is given")
+    parser.add_argument("--netlist", help="gate-level netlist to simulate instead of the RTL")
+    parser.add_argument("--top", default="strahan_fsc")
     parser.add_argument("--plan", default="doc/plan.rst")
     parser.add_argument("--work", default="build/checks/reset_xcheck")
     parser.add_argument("--seeds", type=int, nargs="+", default=None,
@@ -284,9 +335,18 @@ def main():
     args = parser.parse_args()
 
     os.makedirs(args.work, exist_ok=True)
-    with open(args.design) as file:
-        design = json.load(file)
-    sources = design["files"]
+    if args.netlist:
+        if not os.path.exists(args.netlist):
+            raise CheckError(f"no netlist {args.netlist}")
+        sources = [args.netlist]
+        widths, observed = read_netlist(args.netlist, args.top)
+        print(f"XCHECK: netlist {args.netlist}")
+    else:
+        with open(args.design) as file:
+            design = json.load(file)
+        sources = design["files"]
+        widths, observed = None, OBSERVED
+        print(f"XCHECK: RTL of {args.design}")
     for source in sources:
         if not os.path.exists(source):
             raise CheckError(f"no source {source}")
@@ -297,14 +357,14 @@ def main():
     print("XCHECK: minimum reset lengths " + ", ".join(f"{reset} {lengths[reset]:g} ns" for reset in RESETS))
 
     models = os.path.join(args.work, "kit_cells.v")
-    write_cell_models(models)
+    write_cell_models(models, FLOP_DELAY_NS if args.netlist else None)
 
     seeds = args.seeds or [random.randrange(1, 1 << 30) for _ in range(3)]
     failures = []
     for seed in seeds:
         testbench = os.path.join(args.work, f"reset_xcheck_tb_{seed}.sv")
         compiled = os.path.join(args.work, f"reset_xcheck_tb_{seed}.vvp")
-        write_testbench(testbench, lengths, seed)
+        write_testbench(testbench, lengths, seed, observed, widths)
         command = ["iverilog", "-g2012", "-o", compiled, "-s", "reset_xcheck_tb"] + sources + macro_models + \
             [models, testbench]
         result = subprocess.run(command, capture_output=True, text=True, timeout=args.timeout)
@@ -344,7 +404,7 @@ def main():
             raise CheckError(f"seed {seed}: the monitor did not run")
 
         print()
-        print(f"XCHECK: seed {seed}, checked from {start:.3f} ns, {samples} samples of {len(OBSERVED)} signals")
+        print(f"XCHECK: seed {seed}, checked from {start:.3f} ns, {samples} samples of {len(observed)} signals")
         print(f"{'address':<8} {'pready':<6} {'prdata':<9} {'pslverr':<7} {'waits':>5}  {'at_ns':>9}  result")
         for address, ready, data, error, waits, at in reads:
             problems = []
@@ -367,7 +427,7 @@ def main():
         for failure in failures:
             print(f"XCHECK FAIL: {failure}")
         return 1
-    print(f"XCHECK PASS: no unknown on {len(OBSERVED)} signals after reset, seeds {' '.join(map(str, seeds))}")
+    print(f"XCHECK PASS: no unknown on {len(observed)} signals after reset, seeds {' '.join(map(str, seeds))}")
     return 0
 
 

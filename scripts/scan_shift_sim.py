@@ -259,6 +259,129 @@ def clock_tracer(ports, instances, aliases, outputs):
 
 
 # -----------------------------------------------------------------------------
+# Chains traced in the netlist
+# -----------------------------------------------------------------------------
+# A chain runs from scan_in[i] through buffers and inverters to an SI pin,
+# from that flop's output to the next SI pin, and so on to the AND with
+# test_mode that drives scan_out[i]. Each flop carries the inversion between
+# scan_in and its SI pin.
+PASS_CELLS = ("BUF", "HB", "INV", "CKINV")
+
+
+def inverts(cell):
+    return cell.startswith(("INV", "CKINV"))
+
+
+def trace_chains(ports, instances, aliases, outputs):
+    drivers = {}
+    loads = {}
+    for name, (cell, pins) in instances.items():
+        cell_outputs_set = outputs.get(cell)
+        if cell_outputs_set is None:
+            raise CheckError(f"no model for cell {cell} ({name})")
+        for pin, bit in pins.items():
+            bits = [bit] if isinstance(bit, str) else bit
+            for net in bits:
+                if pin in cell_outputs_set:
+                    drivers[net] = (name, cell)
+                else:
+                    loads.setdefault(net, []).append((name, pin))
+    forward = {}
+    backward = {}
+    for left, right in aliases:
+        forward.setdefault(right, []).append(left)
+        backward[left] = right
+
+    # nets that reach scan_out[i] through buffers and one AND, with their inversion
+    scan_out_width = ports["scan_out"][1] or (0, 0)
+    ends = {}
+    for index in range(min(scan_out_width), max(scan_out_width) + 1):
+        stack = [(f"scan_out[{index}]", 0, False)]
+        while stack:
+            net, parity, through_and = stack.pop()
+            if net in ends:
+                continue
+            ends[net] = (index, parity)
+            if net in backward:
+                stack.append((backward[net], parity, through_and))
+                continue
+            if net not in drivers:
+                continue
+            name, cell = drivers[net]
+            pins = instances[name][1]
+            if cell.startswith(PASS_CELLS) and isinstance(pins.get("A"), str):
+                stack.append((pins["A"], parity ^ inverts(cell), through_and))
+            elif cell.startswith("AND2") and not through_and:
+                for pin in ("A", "B"):
+                    if isinstance(pins.get(pin), str):
+                        stack.append((pins[pin], parity, True))
+
+    def follow(start, parity):
+        found = []
+        stack = [(start, parity)]
+        seen = set()
+        while stack:
+            net, parity = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if net in ends:
+                index, tail = ends[net]
+                found.append(("port", index, parity ^ tail))
+                continue
+            for left in forward.get(net, []):
+                stack.append((left, parity))
+            for name, pin in loads.get(net, []):
+                cell, pins = instances[name]
+                if cell.startswith("SDF") and pin == "SI":
+                    found.append(("flop", name, parity))
+                elif cell.startswith(PASS_CELLS) and pin == "A" and isinstance(pins.get("Y"), str):
+                    stack.append((pins["Y"], parity ^ inverts(cell)))
+        return found
+
+    scan_in_width = ports["scan_in"][1] or (0, 0)
+    chains = []
+    problems = []
+    for index in range(min(scan_in_width), max(scan_in_width) + 1):
+        chain = {"index": index, "scan_in": f"scan_in[{index}]", "scan_out": f"scan_out[{index}]",
+                 "flops": [], "flips": [], "out_flip": None}
+        net = f"scan_in[{index}]"
+        parity = 0
+        on_chain = set()
+        while True:
+            found = follow(net, parity)
+            where = f"after {chain['flops'][-1]}" if chain["flops"] else f"at scan_in[{index}]"
+            if not found:
+                problems.append(f"chain {index}: broken {where}, which reaches no SI pin and no scan_out")
+                break
+            if len(found) > 1:
+                targets = ", ".join(f"{kind} {target}" for kind, target, _ in found[:3])
+                problems.append(f"chain {index}: branches {where} to {targets}")
+                break
+            kind, target, parity = found[0]
+            if kind == "port":
+                if target != index:
+                    problems.append(f"chain {index}: ends on scan_out[{target}]")
+                chain["out_flip"] = parity
+                break
+            if target in on_chain:
+                problems.append(f"chain {index}: loops back to {target}")
+                break
+            on_chain.add(target)
+            pins = instances[target][1]
+            pin = "QN" if "QN" in pins else "Q"
+            chain["flops"].append(target)
+            chain["flips"].append(parity ^ (pin == "QN"))
+            net = pins.get(pin)
+            if not isinstance(net, str):
+                problems.append(f"chain {index}: {target} has no output net")
+                break
+            parity ^= pin == "QN"
+        chains.append(chain)
+    return chains, problems
+
+
+# -----------------------------------------------------------------------------
 # Testbench
 # -----------------------------------------------------------------------------
 def port_declaration(name, kind, width):
@@ -348,8 +471,8 @@ def bit_of(vector, index, width):
 def main():
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a netlist.")
     parser.add_argument("design", help="netlist (.v) or database (.odb)")
-    parser.add_argument("--chains", help="chain list written by the scan step "
-                        "(default: reports/scan_chains.tcl beside the design)")
+    parser.add_argument("--chains", help="chain list written by the scan step, compared with the chains "
+                        "traced in the netlist (default: reports/scan_chains.tcl beside the design, if any)")
     parser.add_argument("--top", default="strahan_fsc")
     parser.add_argument("--work", default="build/checks/scan_shift")
     parser.add_argument("--seed", type=int, default=None)
@@ -359,8 +482,11 @@ def main():
     os.makedirs(args.work, exist_ok=True)
     if not os.path.exists(args.design):
         raise CheckError(f"no design {args.design}")
-    chains_path = args.chains or os.path.join(os.path.dirname(args.design), "reports", "scan_chains.tcl")
-    if not os.path.exists(chains_path):
+    chains_path = args.chains
+    if chains_path is None:
+        beside = os.path.join(os.path.dirname(args.design), "reports", "scan_chains.tcl")
+        chains_path = beside if os.path.exists(beside) else None
+    if chains_path and not os.path.exists(chains_path):
         raise CheckError(f"no chain list {chains_path}")
     seed = args.seed if args.seed is not None else random.randrange(1, 1 << 30)
 
@@ -368,7 +494,7 @@ def main():
     if args.design.endswith(".odb"):
         netlist = netlist_from_odb(args.design, args.work)
     print(f"SCAN: design {args.design}")
-    print(f"SCAN: chains {chains_path}")
+    print(f"SCAN: chains traced in the netlist, compared with {chains_path or 'no chain list'}")
 
     models = os.path.join(args.work, "kit_cells.v")
     write_cell_models(models)
@@ -376,50 +502,20 @@ def main():
     outputs = cell_outputs(models, macro_models)
 
     ports, vectors, instances, aliases = read_netlist(netlist, args.top)
-    chains = read_chains(chains_path)
-    failures = []
-
-    # report against the netlist
     for port in ("scan_in", "scan_out", "scan_en", "test_mode", TEST_CLOCK):
         if port not in ports:
             raise CheckError(f"netlist has no port {port}")
     scan_in_width = ports["scan_in"][1] or (0, 0)
     scan_out_width = ports["scan_out"][1] or (0, 0)
-    port_count = abs(scan_in_width[0] - scan_in_width[1]) + 1
-    if len(chains) != port_count:
-        failures.append(f"{len(chains)} chains listed, {port_count} scan_in ports")
-    if sorted(chain["index"] for chain in chains) != list(range(len(chains))):
-        failures.append("chain indices are not 0 to N-1")
+    if scan_in_width != scan_out_width:
+        raise CheckError(f"scan_in is {scan_in_width}, scan_out {scan_out_width}")
 
-    scan_cells = {name for name, (cell, _) in instances.items() if cell.startswith("SDF")}
-    seen = {}
-    doubled = []
-    plain = []
-    for chain in chains:
-        if chain["scan_in"] != f"scan_in[{chain['index']}]" or chain["scan_out"] != f"scan_out[{chain['index']}]":
-            failures.append(f"chain {chain['index']}: ports {chain['scan_in']} {chain['scan_out']}")
-        if len(chain["flops"]) > MAX_CHAIN:
-            failures.append(f"chain {chain['index']}: {len(chain['flops'])} flops, over {MAX_CHAIN}")
-        for flop in chain["flops"]:
-            if flop not in instances:
-                raise CheckError(f"chain {chain['index']}: {flop} is not in the netlist")
-            if flop in seen:
-                doubled.append(f"{flop} (chains {seen[flop]} and {chain['index']})")
-            seen[flop] = chain["index"]
-            if flop not in scan_cells:
-                plain.append(f"{flop} ({instances[flop][0]}, chain {chain['index']})")
-    if doubled:
-        failures.append(f"{len(doubled)} flops on two chains, such as {doubled[0]}")
-    if plain:
-        failures.append(f"{len(plain)} listed flops are not scan flops, such as {plain[0]}")
-    unchained = sorted(scan_cells - set(seen))
-    if unchained:
-        failures.append(f"{len(unchained)} scan flops on no chain, such as {unchained[0]}")
-    print(f"SCAN: {len(chains)} chains, {len(seen)} flops listed, {len(scan_cells)} scan flops in the netlist")
+    chains, failures = trace_chains(ports, instances, aliases, outputs)
+    if not any(chain["flops"] for chain in chains):
+        raise CheckError("no flop found on any chain")
 
     # one clock domain a chain
     clocks_of = clock_tracer(ports, instances, aliases, outputs)
-    domain_rows = []
     for chain in chains:
         domains = {}
         for flop in chain["flops"]:
@@ -428,9 +524,38 @@ def main():
                 raise CheckError(f"{flop} has no clock")
             key = ",".join(sorted(clocks_of(clock_net))) or "none"
             domains[key] = domains.get(key, 0) + 1
-        domain_rows.append((chain, domains))
-        if list(domains) != [chain["domain"]]:
-            failures.append(f"chain {chain['index']} ({chain['domain']}) holds flops of {domains}")
+        chain["domains"] = domains
+        chain["domain"] = list(domains)[0] if len(domains) == 1 else "mixed"
+        if len(domains) > 1:
+            failures.append(f"chain {chain['index']} holds flops of {domains}")
+        elif chain["domain"] == "none":
+            failures.append(f"chain {chain['index']}: no functional clock reaches its flops")
+        if len(chain["flops"]) > MAX_CHAIN:
+            failures.append(f"chain {chain['index']}: {len(chain['flops'])} flops, over {MAX_CHAIN}")
+
+    scan_cells = {name for name, (cell, _) in instances.items() if cell.startswith("SDF")}
+    seen = {flop: chain["index"] for chain in chains for flop in chain["flops"]}
+    unchained = sorted(scan_cells - set(seen))
+    if unchained:
+        failures.append(f"{len(unchained)} scan flops on no chain, such as {unchained[0]}")
+    print(f"SCAN: {len(chains)} chains, {len(seen)} flops on them, {len(scan_cells)} scan flops in the netlist")
+
+    # the scan step's list against the netlist
+    if chains_path:
+        listed = {chain["index"]: chain for chain in read_chains(chains_path)}
+        if sorted(listed) != [chain["index"] for chain in chains]:
+            failures.append(f"{len(listed)} chains listed, {len(chains)} in the netlist")
+        for chain in chains:
+            entry = listed.get(chain["index"])
+            if entry is None:
+                continue
+            if entry["domain"] != chain["domain"]:
+                failures.append(f"chain {chain['index']}: listed on {entry['domain']}, traced on {chain['domain']}")
+            if entry["flops"] != chain["flops"]:
+                position = next((k for k, (a, b) in enumerate(zip(entry["flops"], chain["flops"])) if a != b),
+                                min(len(entry["flops"]), len(chain["flops"])))
+                failures.append(f"chain {chain['index']}: list and netlist part at position {position} "
+                                f"({len(entry['flops'])} listed, {len(chain['flops'])} traced)")
 
     # simulation
     longest = max(len(chain["flops"]) for chain in chains)
@@ -470,8 +595,8 @@ def main():
     # The measured length is the only delay at which scan_out repeats scan_in,
     # inverted or not, in every later cycle.
     print()
-    print(f"{'chain':>5}  {'domain':<9} {'listed':>6} {'measured':>8}  {'inverted':<8}  {'flops':<11}  result")
-    for chain, domains in domain_rows:
+    print(f"{'chain':>5}  {'domain':<9} {'traced':>6} {'measured':>8}  {'inverted':<8}  {'flops':<11}  result")
+    for chain in chains:
         index = chain["index"]
         length = len(chain["flops"])
         applied = [bit_of(shifted_in[k], index, scan_in_width) for k in range(cycles)]
@@ -484,14 +609,12 @@ def main():
             inverted = observed[delay] != applied[0]
             if all((observed[k] != applied[k - delay]) == inverted for k in window):
                 matches.append((delay, inverted))
-        expected_inversion = chain["inverting"] and length % 2 == 1
         # each flop against the bit shifted in for its position
         wrong = 0
         for position in range(length):
             value = final.get((index, position), "x")
             source = applied[cycles - 1 - position]
-            flips = (position + 1) % 2 if chain["inverting"] else 0
-            expected = str(int(source) ^ flips) if source in "01" else "x"
+            expected = str(int(source) ^ chain["flips"][position]) if source in "01" else "x"
             if value != expected:
                 wrong += 1
         if len(matches) == 1:
@@ -503,16 +626,14 @@ def main():
             measured_text = "none" if not matches else "many"
             inverted_text = "-"
         problems = []
+        if chain["out_flip"] is None:
+            problems.append("no path to its scan_out")
         if measured != length:
-            problems.append(f"length {measured_text}, listed {length}")
-        elif inverted != expected_inversion:
-            problems.append(f"inversion {inverted_text}, expected {'yes' if expected_inversion else 'no'}")
+            problems.append(f"length {measured_text}, traced {length}")
+        elif chain["out_flip"] is not None and inverted != bool(chain["out_flip"]):
+            problems.append(f"inversion {inverted_text}, expected {'yes' if chain['out_flip'] else 'no'}")
         if wrong:
             problems.append(f"{wrong} flops hold a wrong bit")
-        if len(domains) > 1:
-            problems.append("mixed domains")
-        elif list(domains) != [chain["domain"]]:
-            problems.append(f"flops on {list(domains)[0]}")
         flops_text = f"{length - wrong}/{length} ok"
         print(f"{index:>5}  {chain['domain']:<9} {length:>6} {measured_text:>8}  {inverted_text:<8}  {flops_text:<11}  "
               f"{'pass' if not problems else 'FAIL: ' + '; '.join(problems)}")
