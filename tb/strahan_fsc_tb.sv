@@ -2235,15 +2235,20 @@ module strahan_fsc_tb;
   // ===========================================================================
   // Clock controllers in shift and capture
   // ===========================================================================
+  function automatic logic [SCAN_CHAINS+BEAT_W+36:0] port_outputs();
+    return {scan_out, pix_overflow, rd_valid, rd_last, rd_data, apb_prdata, apb_pready, apb_pslverr};
+  endfunction
+
   // The core domain is seen through a stalled readout and the pix domain
   // through stray pix_sof words, which the frame counter counts. The mode
   // changes while scan_clk is low, so neither mux makes an edge of its own.
   task automatic run_scan_occ();
-    logic [31:0] status;
-    int          first;
-    int          stalled;
-    int          index;
-    localparam int EDGES = 1 + 2 + 2;
+    logic [SCAN_CHAINS+BEAT_W+36:0] held_outputs;
+    int                             first;
+    int                             stalled;
+    int                             index;
+    localparam int EDGES        = 2 + 2;
+    localparam int CHAIN_LENGTH = 300;
 
     scan_clk_on = 1'b1;
     start_fixed("disturb");
@@ -2267,45 +2272,44 @@ module strahan_fsc_tb;
     stalled = beat_count;
     scan_active = 1'b1;
 
-    // shift, with one scan_clk edge that takes a beat and a pix_sof word
+    // Shift runs with scan_clk stopped. A stitched netlist moves its chains
+    // at every scan_clk edge, so only without them does the functional state
+    // survive shift, and any functional edge that leaked would then show.
     @(negedge scan_clk);
+    scan_clk_on = 1'b0;
     #(0.1);
     test_mode = 1'b1;
     scan_en   = 1'b1;
-    repeat (2) @(negedge scan_clk);
-    #(0.1);
     rd_ready  = 1'b1;
     pix_valid = 1'b1;
     pix_sof   = 1'b1;
     pix_data  = '0;
-    @(negedge scan_clk);
-    #(0.1);
+
+    // two captures, each held open for many functional cycles
+    for (int capture = 0; capture < 2; capture++) begin
+      #(0.1);
+      held_outputs = port_outputs();
+      #(40.0);
+      if (port_outputs() !== held_outputs) fail("an output changed in shift without a scan_clk edge");
+      scan_en = 1'b0;
+      #(40.0);
+      scan_en = 1'b1;
+    end
     rd_ready  = 1'b0;
     pix_valid = 1'b0;
     pix_sof   = 1'b0;
-    repeat (2) @(negedge scan_clk);
-
-    // two captures, each held open for many functional cycles
-    repeat (2) begin
-      #(0.1);
-      scan_en   = 1'b0;
-      rd_ready  = 1'b1;
-      pix_valid = 1'b1;
-      pix_sof   = 1'b1;
-      #(40.0);
-      @(negedge scan_clk);
-      #(0.1);
-      rd_ready  = 1'b0;
-      pix_valid = 1'b0;
-      pix_sof   = 1'b0;
-      scan_en   = 1'b1;
-      repeat (3) @(negedge scan_clk);
-    end
-
-    // back to func
     #(0.1);
-    test_mode = 1'b0;
-    scan_en   = 1'b0;
+    held_outputs = port_outputs();
+    #(40.0);
+    if (port_outputs() !== held_outputs) fail("an output changed in shift without a scan_clk edge");
+
+    // back to func while apb_clk is low, then the last captured word drains
+    @(negedge apb_clk);
+    #(0.1);
+    test_mode   = 1'b0;
+    scan_en     = 1'b0;
+    scan_clk_on = 1'b1;
+    repeat (8) @(negedge pix_clk);
     @(negedge core_clk);
     for (int i = 0; i < EDGES; i++) begin
       beat_log[stalled + i]  = '0;
@@ -2321,7 +2325,7 @@ module strahan_fsc_tb;
     readout_open = 1'b0;
     check_held_frames("readout across shift and capture");
     if (held_total != 4 || held_frame[0] != first || held_frame[3] != first + 3) fail($sformatf("held frames%s", held_list()));
-    report("scan", "core domain: one edge per scan_clk edge in shift, two per capture");
+    report("scan", "core domain: no edge in shift, two per capture");
 
     release_ring("after the scan sequence");
     apb_write(ADDR_POST, 32'd0);
@@ -2333,7 +2337,38 @@ module strahan_fsc_tb;
     check_held_frames("frame after the scan sequence");
     if (held_total != 1 || held_frame[0] != index) fail($sformatf("held frames%s", held_list()));
     report("scan", $sformatf("pix domain: frame numbered %0d after %0d stray pix_sof words", frame_number[index], EDGES));
-    report("scan", "func operation resumes");
+
+    // Load every chain (at most 300 flops) with random data and capture
+    // once. The stitched netlist then holds no functional state, so func
+    // needs all three resets.
+    scan_active = 1'b1;
+    @(negedge scan_clk);
+    #(0.1);
+    test_mode = 1'b1;
+    scan_en   = 1'b1;
+    repeat (CHAIN_LENGTH) begin
+      scan_in = SCAN_CHAINS'($urandom);
+      @(negedge scan_clk);
+    end
+    #(0.1);
+    scan_en = 1'b0;
+    #(40.0);
+    scan_en = 1'b1;
+    @(negedge apb_clk);
+    #(0.1);
+    monitors_on = 1'b0;
+    scan_active = 1'b0;
+    start_fixed("disturb");
+    apb_write(ADDR_POST, 32'd0);
+    index = frame_count;
+    send_frame(0);
+    pix_stop();
+    expect_freeze(index, 1, 3000.0, "frame after the scan load");
+    readout(-1, 5000.0);
+    check_held_frames("frame after the scan load");
+    if (held_total != 1 || held_frame[0] != index) fail($sformatf("held frames%s", held_list()));
+    if (frame_number[index] != 0) fail($sformatf("first frame after the resets numbered %0d", frame_number[index]));
+    report("scan", "func operation resumes after the three resets");
   endtask
 
   // ===========================================================================
