@@ -131,7 +131,8 @@ picture: $(BUILD_DIR)/3_3_place.odb
 
 # The routed layout, from the DEF that the last stage wrote
 picture-routed: $(BUILD_DIR)/7_eco.gds
-	klayout -zz -r scripts/layout_picture.py -rd def=$(BUILD_DIR)/7_eco.def -rd png=runs/routed.png
+	klayout -zz -r scripts/layout_picture.py -rd def=$(BUILD_DIR)/7_eco.def -rd png=runs/routed.png \
+	  -rd layers=M4,M5,M6,M7
 
 ci-early: $(BUILD_DIR)/3_2_scan.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_2_scan.odb --out build/signoff/ci_early

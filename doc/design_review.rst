@@ -97,7 +97,10 @@ Bench runs are named by their ``+test`` argument (testbench test plan).
      - medium
      - Bank clock pins clocked about 50 ps early on the register tree;
        hold buffers counted in the budgets.
-     - Hold buffers counted by kind after the tree (first full layout)
+     - Hold buffers counted by kind after the tree (``make
+       count-hold-buffers``): 1,387 in all, 42 at frame-bank inputs, 47 at
+       strip-buffer inputs, 835 on scan inputs, 410 on register data, 41 at
+       output ports; the block has 39,555 cells after the tree
    * - R11
      - Whole-word frame starts make a frame 47 words, so the ring holds 43
        frames.

@@ -71,9 +71,14 @@ count-hold-buffers: $(BUILD_DIR)/4_cts.odb
 # The whole block from a clean checkout: every stage to the ECO's GDS, the
 # sign-off command on it, then the block's own checks.
 .PHONY: signoff
-SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+SIGNOFF_OUT  ?= build/signoff/$(DESIGN)
+SIGNOFF_ARGS ?=
 
 signoff: $(BUILD_DIR)/7_eco.gds
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=$$?; \
+	python3 scripts/power_sources.py $(BUILD_DIR)/7_eco.def -o $(BUILD_DIR)/power_sources.toml
+	@grep -v "^#" $(BUILD_DIR)/power_sources.toml > $(BUILD_DIR)/power_sources.points
+	@grep -v "^#" signoff/$(DESIGN).sources.toml | cmp -s - $(BUILD_DIR)/power_sources.points || \
+	  { echo "SOURCES FAIL: signoff/$(DESIGN).sources.toml differs from the points of $(BUILD_DIR)/7_eco.def"; exit 1; }
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) own-checks CHECK_STAGE=7_eco || status=$$?; \
 	exit $${status:-0}

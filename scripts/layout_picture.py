@@ -3,6 +3,7 @@
 # =============================================================================
 
 # Run as: klayout -zz -r scripts/layout_picture.py -rd def=IN.def -rd png=OUT.png
+# [-rd layers=M2,M3]
 # OpenROAD's own image writer needs a display, so KLayout draws the picture.
 
 import glob
@@ -30,6 +31,19 @@ lefdef.lef_files = (
 view = pya.LayoutView()
 view.load_layout(def_path, options, True)
 view.max_hier()
+
+# A routed picture shows the metal named in -rd layers=M2,M3,... alone, since
+# the implant and blockage layers cover the whole core.
+shown = globals().get("layers")
+if shown:
+    shown = set(shown.split(","))
+    layer = view.begin_layers()
+    while not layer.at_end():
+        props = layer.current()
+        base = props.source.split(" ")[0].split("@")[0].split(".")[0]
+        props.visible = base in shown
+        view.set_layer_properties(layer, props)
+        layer.next()
 view.set_config("background-color", "#ffffff")
 view.zoom_fit()
 view.save_image(png_path, 900, 600)

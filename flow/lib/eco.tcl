@@ -36,11 +36,14 @@ proc eco_cell_state {} {
 }
 set before [eco_cell_state]
 
+# The parasitics here are extracted, as sign-off's are, so the ECO repairs
+# only what misses a limit, with a hold margin of 2 ps. Every change costs
+# another pass of the detailed router over the whole block.
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $::setup_slack_margin -repair_tns 100
-repair_timing -hold -hold_margin $::clock_hold_margin_ps -setup_margin $::setup_slack_margin
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 2 -setup_margin 0
 
 set locked {}
 foreach inst [[flow_block] getInsts] {
@@ -94,25 +97,63 @@ filler_placement $::route_fill_cells
 global_connect
 check_placement -verbose
 
+# Each round's messages are kept, because a stopped router names the pin
+# only in its log.
 proc eco_detailed_route {} {
-  detailed_route -output_drc $::reports_dir/eco_route_drc.rpt \
-    -droute_end_iter $::route_end_iteration -verbose 1
+  tee -file $::reports_dir/eco_route_round.log [list detailed_route \
+    -output_drc $::reports_dir/eco_route_drc.rpt \
+    -droute_end_iter $::route_end_iteration -verbose 1]
 }
 
-# A removed buffer merges two nets under wiring that no longer fits their
-# pins, and the router's connectivity check (DRT-0206) has stopped on such
-# nets. When it stops, every signal wire is cleared and the block is routed
-# again from the guides.
-if {[llength $changed_cells] == 0 && $removed_cells == 0} {
-  puts "ECO: nothing to repair, the routed wiring stands"
-} elseif {[catch {eco_detailed_route} message]} {
-  puts "ECO: incremental detailed routing stopped ($message), routing every net again"
+proc eco_clear_all_wires {} {
   foreach net [[flow_block] getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  eco_detailed_route
+}
+
+# The router can stop with DRT-1231 on a pin of an untouched cell beside a
+# new one, once it rips up that cell's net. The net named in the message
+# loses its wire too and the router runs again, up to three times; after
+# that every signal wire is cleared and the block is routed again from the
+# guides.
+if {[llength $changed_cells] == 0 && $removed_cells == 0} {
+  puts "ECO: nothing to repair, the routed wiring stands"
+} else {
+  set routed 0
+  for {set round 0} {$round < 3 && !$routed} {incr round} {
+    if {![catch {eco_detailed_route} message]} {
+      set routed 1
+      break
+    }
+    puts "ECO: detailed routing stopped: $message"
+    set log_file [open $::reports_dir/eco_route_round.log r]
+    set log [read $log_file]
+    close $log_file
+    if {![regexp {Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin_name]} {
+      break
+    }
+    set inst [[flow_block] findInst [string map {\\ ""} $inst_name]]
+    if {$inst eq "NULL"} {
+      set inst [[flow_block] findInst $inst_name]
+    }
+    if {$inst eq "NULL"} {
+      break
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "ECO: wire of [$net getName] cleared"
+      }
+    }
+  }
+  if {!$routed} {
+    puts "ECO: routing every net again from the guides"
+    eco_clear_all_wires
+    eco_detailed_route
+  }
 }
 if {[llength $changed_cells] > 0 || $removed_cells > 0} {
   puts "ECO: [detailed_route_num_drvs] violations left by the router"
