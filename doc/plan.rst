@@ -609,7 +609,10 @@ south edge up. Each wing holds two facing pairs stacked. In each pair the
 western bank is mirrored (MY), so that its pins face east, and the eastern
 bank is R0, with its pins facing west, and a channel of about 16 um lies
 between them. In the west wing the mirrored bank is the outer one and in the
-east wing the inner one, so no pin edge faces the die edge. The write data
+east wing the inner one, so no pin edge faces the die edge. The stacked pairs
+stand 2.16 um apart, a multiple of the row height and the M4 pitch, because
+an upper bank's lowest read pin otherwise comes within M4 spacing of the
+lower bank's obstruction. The write data
 crosses each channel on M4, and the pair's read 2:1 mux sits in the channel.
 Wires to the centre run over the inner bank on M5 to M7.
 
@@ -648,3 +651,20 @@ is replaced by a scan flop after global placement, and chains are stitched by
 location, one clock domain per chain, at most 300 flops per chain. No chain
 ends on a synchronizer's first stage. Each ``scan_out`` is driven by an AND of
 ``test_mode`` and its chain's last flop.
+
+15.6 RTL freeze
+---------------
+
+The RTL is frozen at the commit that declares the freeze in the README. The
+outline of the frozen design is given below. It joins the targets of the
+specification from then on.
+
+==============  =====================  ==========
+Outline         Width x height         Area
+==============  =====================  ==========
+Die             285.66 x 191.70 um     54,761 um2
+Core            281.34 x 187.38 um     52,717 um2
+==============  =====================  ==========
+
+Any later change is made as an ECO on the frozen database, so that make
+still rebuilds it.

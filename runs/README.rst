@@ -24,7 +24,16 @@ trial netlist          3_3_place    +136.3      0        -6.9      not run     n
 first tree trial       5_1_grt      -16.3       -23.5    +5.7      0           not    5,493
 (copy, scripts in                                                              run
 progress)
+routed trial r1        6_final      +75.5       0        -0.1      0           4      5,493
+routed trial r4        6_final      +98.5       0        +3.1      0           4      5,500
+make, a158c45          6_final      +22.7       0        -3.5      0           0      5,588
+(final6 sign-off)
 =====================  ===========  ==========  =======  ========  ==========  =====  ==========
+
+From the routed trials on, WNS and hold are the flow's final report
+(extracted, flow SDC), except for final6, whose figures are the sign-off
+command's over all modes and corners (hold at FF). DRC is the router's count
+of violations left.
 
 Records:
 
@@ -32,3 +41,9 @@ Records:
   placement, the test-port bound and the packer's simulation time.
 * ``2026-12-24_first_tree_trial.rst``: first clock tree and global route on
   a copy of the placed database.
+* ``2026-12-25_routed_trials.rst``: routed trials r1 and r4, clock-tree
+  skew, the M4 spacing at the stacked banks and the sign-off misses on r4.
+* ``2026-12-25_own_checks.rst``: the block's own checks on r4, each shown
+  to fail on a bad copy.
+* ``2026-12-25_first_full_pass.rst``: make from synthesis to GDS, the hold
+  buffers by kind, the whole sign-off run final6 and the ECO's router stops.

@@ -23,7 +23,7 @@ flow_report_timing eco_start
 # Repair
 # -----------------------------------------------------------------------------
 # Every cell that is there now is noted with its master and place, so that
-# only new and resized cells move, and only their nets are routed again.
+# only new and resized cells move.
 proc eco_cell_state {} {
   set state [dict create]
   foreach inst [[flow_block] getInsts] {
@@ -72,90 +72,34 @@ set removed_cells [llength [lmap name [dict keys $before] {
 }]]
 puts "ECO: [llength $changed_cells] cells added, resized or moved, $removed_cells removed"
 
-# Only the nets on a changed cell are routed again.
-set changed_nets [dict create]
-foreach name $changed_cells {
-  foreach iterm [[[flow_block] findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed_nets [$net getName] $net
-    }
-  }
-}
-dict for {name net} $changed_nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "ECO: wires of [dict size $changed_nets] nets cleared"
 global_route -end_incremental
 
 # -----------------------------------------------------------------------------
 # Fill and detailed routing
 # -----------------------------------------------------------------------------
+# Routing only the changed cells' nets stopped the router with DRT-1231 (a
+# pin of an untouched cell without an access point) in both attempts on this
+# block, 20 to 40 minutes in, and again after those nets were cleared. So
+# after any change every signal wire is cleared, the block is routed again
+# globally, and the detailed router starts from those guides.
 filler_placement $::route_fill_cells
 global_connect
 check_placement -verbose
 
-# Each round's messages are kept, because a stopped router names the pin
-# only in its log.
-proc eco_detailed_route {} {
-  tee -file $::reports_dir/eco_route_round.log [list detailed_route \
-    -output_drc $::reports_dir/eco_route_drc.rpt \
-    -droute_end_iter $::route_end_iteration -verbose 1]
-}
-
-proc eco_clear_all_wires {} {
-  foreach net [[flow_block] getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-
-# The router can stop with DRT-1231 on a pin of an untouched cell beside a
-# new one, once it rips up that cell's net. The net named in the message
-# loses its wire too and the router runs again, up to three times; after
-# that every signal wire is cleared and the block is routed again from the
-# guides.
 if {[llength $changed_cells] == 0 && $removed_cells == 0} {
   puts "ECO: nothing to repair, the routed wiring stands"
 } else {
-  set routed 0
-  for {set round 0} {$round < 3 && !$routed} {incr round} {
-    if {![catch {eco_detailed_route} message]} {
-      set routed 1
-      break
-    }
-    puts "ECO: detailed routing stopped: $message"
-    set log_file [open $::reports_dir/eco_route_round.log r]
-    set log [read $log_file]
-    close $log_file
-    if {![regexp {Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin_name]} {
-      break
-    }
-    set inst [[flow_block] findInst [string map {\\ ""} $inst_name]]
-    if {$inst eq "NULL"} {
-      set inst [[flow_block] findInst $inst_name]
-    }
-    if {$inst eq "NULL"} {
-      break
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        puts "ECO: wire of [$net getName] cleared"
-      }
+  set cleared 0
+  foreach net [[flow_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
     }
   }
-  if {!$routed} {
-    puts "ECO: routing every net again from the guides"
-    eco_clear_all_wires
-    eco_detailed_route
-  }
-}
-if {[llength $changed_cells] > 0 || $removed_cells > 0} {
+  puts "ECO: wires of $cleared nets cleared"
+  global_route -congestion_report_file $::reports_dir/eco_congestion.rpt
+  detailed_route -output_drc $::reports_dir/eco_route_drc.rpt \
+    -droute_end_iter $::route_end_iteration -verbose 1
   puts "ECO: [detailed_route_num_drvs] violations left by the router"
 }
 if {![design_is_routed]} {
