@@ -61,7 +61,7 @@ Bench runs are named by their ``+test`` argument (testbench test plan).
      - Reset entries in func only, an "other" entry with its reason for the
        bypassed resets, ``scan_en`` as static.
      - Crossings check in all three modes; ``signoff run --early``; whole
-       run on the final database: crossings 14 of 14 items
+       run on the ECO's database: crossings 14 of 14 items
    * - R6
      - The controllers' registers are clocked near the pin, far ahead of
        the rest of the domain, which breaks the 80 ps skew.
@@ -70,7 +70,7 @@ Bench runs are named by their ``+test`` argument (testbench test plan).
        domain's mean insertion delay.
      - Skew script over every register and macro clock pin of each
        domain, every mode and corner (``make own-checks``): core_clk at
-       most 75.5 ps, pix_clk at most 16.6 ps on the final database
+       most 73.9 ps, pix_clk at most 14.9 ps on the ECO's database
    * - R7
      - APB ports in capture, functional outputs in shift and ``scan_out`` in
        func have no timing.
@@ -79,14 +79,14 @@ Bench runs are named by their ``+test`` argument (testbench test plan).
        ``scan_clk`` in shift, ``scan_out`` gated by ``test_mode``, a false
        path to ``scan_out`` in capture with its reason.
      - ``signoff run --early`` in CI; constrained (26 of 26) and sdc (35 of
-       35) checks in all modes on the final database
+       35) checks in all modes on the ECO's database
    * - R8
      - An LVT tree from the north edge gives about 410 ps of insertion.
      - medium
      - SLVT clock path, wide M7 trunk to the sink centroid, 230 ps budgeted
        below the controller.
      - Insertion script, every mode and corner (``make own-checks``):
-       core_clk at most 326.3 ps, pix_clk 154.0 ps at SS on the final
+       core_clk at most 323.9 ps, pix_clk 152.6 ps at SS on the ECO's
        database; capture equal to func
    * - R9
      - Strip headers need a cycle of their own when four codes fill the

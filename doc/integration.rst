@@ -18,8 +18,8 @@ given in the block's own frame, with the block placed in orientation N.
 
 The block has one supply and one ground, both on for the whole of
 operation. The supply figures are listed below. The power is that of the
-sign-off workload at the slow corner on the final database (6_final at
-commit a158c45), and the drop limit is the specification's.
+sign-off workload at the slow corner on the ECO's final views (7_eco,
+flow of commit a158c45), and the drop limit is the specification's.
 
 ==========  ===========  ==================  ==========  ===================
 Net         Use          Voltage at SS       Current     Static drop limit
@@ -28,7 +28,7 @@ VDD         power        0.63 V              108 mA      3% (18.9 mV)
 VSS         ground       0 V                 108 mA      3% (18.9 mV)
 ==========  ===========  ==================  ==========  ===================
 
-The block dissipates 68.4 mW in that workload, of which 53.0 mW is in the
+The block dissipates 68.3 mW in that workload, of which 53.0 mW is in the
 ten SRAM macros. Averaged over the outline this is 1.25 W/mm2
 (1.98 uA/um2). The drop limit applies to the block's own grid, fed at the
 crossings of section 4. The drop in the die grid, its vias to the block and
@@ -138,20 +138,20 @@ part of the block's layout, so they add nothing to that figure.
 
 The block has four clock inputs on M5 at its north edge. core_clk and
 pix_clk each pass an on-chip clock controller, and apb_clk a clock mux,
-ahead of their trees. The insertion delays below are those of the final
-database built by make at commit a158c45 (6_final, extracted, 5% OCV). For
-core_clk and pix_clk the latest register or macro clock pin is given, from
-the block's clock-tree check; for every clock the mean arrival at the port
+ahead of their trees. The insertion delays below are those of the ECO's
+final views built by make (7_eco, extracted, 5% OCV). For core_clk and
+pix_clk the latest register or macro clock pin is given, from the block's
+clock-tree check, and for every clock the mean arrival at the port
 registers, from the sign-off command's port-skew items.
 
 ==========  ======  ===============  ==============  ===============  ===============
 Port        Period  Pin (x, y) um    Latest, SS/FF   Port registers,  Port registers,
                                                      SS               FF
 ==========  ======  ===============  ==============  ===============  ===============
-core_clk    1.0 ns  141.180, 191.604 326.3 / 222.1   283.8 ps         192.9 ps
-pix_clk     2.0 ns  142.284, 191.604 154.0 / 103.3   135.8 ps         89.3 ps
-apb_clk     10 ns   143.388, 191.604 not measured    176.7 ps         120.1 ps
-scan_clk    10 ns   144.444, 191.604 not measured    263.9 ps (shift) 180.2 ps (shift)
+core_clk    1.0 ns  141.180, 191.604 323.9 / 219.9   282.4 ps         191.7 ps
+pix_clk     2.0 ns  142.284, 191.604 152.6 / 101.6   135.5 ps         88.9 ps
+apb_clk     10 ns   143.388, 191.604 not measured    175.7 ps         119.6 ps
+scan_clk    10 ns   144.444, 191.604 not measured    262.7 ps (shift) 179.1 ps (shift)
 ==========  ======  ===============  ==============  ===============  ===============
 
 The specification's budget for insertion delay is 350 ps and for skew 80 ps

@@ -166,10 +166,65 @@ each in the router's second iteration, 25 to 40 minutes in, the second time
 after the nets of the first cell had been cleared. The same stop was seen on
 a trial ECO of r4. The stage now clears every signal wire after a change,
 routes the block again globally and runs the detailed router from those
-guides.
+guides. Run so, the stage took about an hour, and the detailed router reached 0
+violations in 54 min (14.9 GB).
 
-7. Not checked
+The flow's report before and after the ECO is compared below (SS and FF,
+extracted, flow SDC, ps).
+
+==============  =======  =======
+Figure          6_final  7_eco
+==============  =======  =======
+core_clk setup  +22.7    +37.3
+core_clk hold   -3.5     +2.9
+scan_clk hold   -4.0     +2.3
+pix_clk hold    +4.3     +3.0
+Cells           39,705   39,779
+==============  =======  =======
+
+7. Sign-off run eco7
+====================
+
+The whole sign-off run on the ECO's views (``make signoff``'s command, with
+``--record``, at eleven cores, beside ``make own-checks`` at three) gave::
+
+   SIGNOFF FAIL strahan_fsc (not signed off): 26 passed; failed: slack, record; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Slack and record failed only on their pending rows, under which nothing
+failed any more::
+
+   fail pending/hold/*/FF: nothing fails under the pending row strahan_fsc:slack:hold/*/FF: remove the row
+   fail pending/*: nothing fails under the pending row strahan_fsc:record: remove the row
+
+Both rows were removed, and a run of the slack, electrical and record checks
+alone then gave slack 63 of 63 items and record 4 of 4, with electrical
+open. Hold passed in every mode and corner (worst
++2.9 ps at FF, ``u_packer.wr_data[2]_reg`` to
+``u_allocator.bank_wdata_west[228]_reg/SI``), setup too (worst +37.3 ps at
+SS, ``u_readout.ro_rd_addr[9]_reg`` to ``u_readout.word_q[249]_reg``), and
+``runs/signoff.csv`` holds the run's figures. The electrical check stays
+open::
+
+   fail slew/func/SS: 35 pins over; worst place6180/A 0.7569 ns (at most 0.32), place6618/A 0.7479 ns (at most 0.32)
+
+The flow's own timer on the same views lists the same 35 pins. The worst is
+the input of a placement buffer on the west bank write bus, driven by an
+INVx2 (``_42358_``) through 47.5 fF of wire with 391 ps at the driver. The
+ECO's repair met the limit on the wiring of ``6_final``, and the whole
+reroute that followed it changed these nets' routes. The next ECO round is
+to repair them with margin against the routed wiring, or to route the write
+bus on upper layers, which was not tried here.
+
+The own checks passed again on ``7_eco``: 28 chains, 96 captures, no
+unknown after reset, utilization 54.39%, SLVT 26.77%, core_clk insertion
+323.9 ps and skew 73.9 ps at SS, pix_clk 152.6 ps and 11.8 ps, capture
+equal to func, and the pulse gates' setup and hold in capture as in
+section 5 within 0.2 ps.
+
+8. Not checked
 ==============
 
-The sign-off run was made on the final views before the ECO, since the
-ECO's views were not ready.
+``make signoff`` itself was not run end to end from a clean checkout. Its
+steps were run by hand on the build folder of this pass: the stages by
+``make eco``, the IR feed points against ``7_eco.def`` (equal), the
+sign-off command and ``make own-checks``, the last two side by side.

@@ -28,11 +28,13 @@ routed trial r1        6_final      +75.5       0        -0.1      0           4
 routed trial r4        6_final      +98.5       0        +3.1      0           4      5,500
 make, a158c45          6_final      +22.7       0        -3.5      0           0      5,588
 (final6 sign-off)
+make, ECO of d6aec35   7_eco        +37.3       0        +2.9      0           0      5,594
+(eco7 sign-off)
 =====================  ===========  ==========  =======  ========  ==========  =====  ==========
 
 From the routed trials on, WNS and hold are the flow's final report
-(extracted, flow SDC), except for final6, whose figures are the sign-off
-command's over all modes and corners (hold at FF). DRC is the router's count
+(extracted, flow SDC), except for final6 and eco7, whose figures are the
+sign-off command's over all modes and corners (hold at FF). DRC is the router's count
 of violations left.
 
 Records:
