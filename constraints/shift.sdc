@@ -5,10 +5,14 @@
 # =============================================================================
 # Clocks
 # =============================================================================
+create_clock -name core_clk -period 1000  [get_ports core_clk]
+create_clock -name pix_clk  -period 2000  [get_ports pix_clk]
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 
+set_clock_uncertainty -setup 30  [get_clocks core_clk]
+set_clock_uncertainty -setup 60  [get_clocks pix_clk]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
-set_clock_uncertainty -hold  8   [get_clocks scan_clk]
+set_clock_uncertainty -hold  8   [all_clocks]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
@@ -22,10 +26,10 @@ set_case_analysis 1 [get_ports test_mode]
 # Scan shift: every scan flop takes its SI input.
 set_case_analysis 1 [get_ports scan_en]
 
-# The functional clocks time nothing in shift. Each controller's gate stays
-# closed and its sequencer sees only constant inputs, so the clocks are held
-# to leave scan_clk as the only clock.
-set_case_analysis 0 [get_ports {core_clk pix_clk}]
+# core_clk and pix_clk keep running in shift, so that each controller sees
+# scan_en fall on its own clock. The muxes' select, held at 1 by the two
+# cases above, keeps them off every register but the controllers' own, and
+# their pulse gates are timed here as in capture.
 
 # =============================================================================
 # Ports

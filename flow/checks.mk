@@ -17,6 +17,15 @@ OWN_CHECKS_CHAINS  ?= $(wildcard $(BUILD_DIR)/reports/scan_chains.tcl)
 OWN_CHECKS_SDC_DIR ?= constraints
 OWN_CHECKS_THREADS ?= 3
 
+# The simulations' seeds are fixed, so that a run repeats exactly. With
+# OWN_SEEDS=random each script draws its own and prints them.
+OWN_SEEDS          ?= fixed
+ifeq ($(OWN_SEEDS),fixed)
+OWN_SCAN_SEED      := --seed 20261
+OWN_CAPTURE_SEEDS  := --seeds 11 23 37
+OWN_RESET_SEEDS    := --seeds 41 53 67
+endif
+
 OWN_CHECKS_MODES   := func shift capture
 OWN_CHECKS_CORNERS := SS TT FF
 
@@ -37,13 +46,13 @@ own-checks:
 	@mkdir -p $(OWN_CHECKS_DIR)
 	@rm -f $(OWN_CHECKS_DIR)/*.status
 	@echo "CHECKS: views $(OWN_CHECKS_BASE).{odb,v,spef}, logs in $(OWN_CHECKS_DIR)"
-	$(call own_check,scan_shift,python3 scripts/scan_shift_sim.py $(OWN_CHECKS_BASE).v $(OWN_SCAN_CHAINS) \
+	$(call own_check,scan_shift,python3 scripts/scan_shift_sim.py $(OWN_CHECKS_BASE).v $(OWN_SCAN_CHAINS) $(OWN_SCAN_SEED) \
 	  --work $(OWN_CHECKS_DIR)/scan_shift)
-	$(call own_check,capture,python3 scripts/capture_sim.py $(OWN_CHECKS_BASE).v \
+	$(call own_check,capture,python3 scripts/capture_sim.py $(OWN_CHECKS_BASE).v $(OWN_CAPTURE_SEEDS) \
 	  --work $(OWN_CHECKS_DIR)/capture)
-	$(call own_check,reset_xcheck,python3 scripts/reset_xcheck.py --netlist $(OWN_CHECKS_BASE).v \
+	$(call own_check,reset_xcheck,python3 scripts/reset_xcheck.py --netlist $(OWN_CHECKS_BASE).v $(OWN_RESET_SEEDS) \
 	  --work $(OWN_CHECKS_DIR)/reset_xcheck)
-	$(call own_check,reset_xcheck_rtl,python3 scripts/reset_xcheck.py \
+	$(call own_check,reset_xcheck_rtl,python3 scripts/reset_xcheck.py $(OWN_RESET_SEEDS) \
 	  --work $(OWN_CHECKS_DIR)/reset_xcheck_rtl)
 	$(call own_check,design_figures,env FIGURES_DB=$(OWN_CHECKS_BASE).odb \
 	  openroad -exit -no_init -threads 1 scripts/design_figures.tcl)

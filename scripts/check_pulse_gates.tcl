@@ -69,11 +69,11 @@ foreach controller $controllers {
 # Setup and hold at each enable
 # =============================================================================
 # The gate latches ENA while its clock is low, and the timer checks ENA
-# against the rising clock edge as a clock-gating setup and hold. Where the
-# mode's case analysis holds ENA or CLK at a constant in func (gate held
-# open) or shift (functional clock stopped), the gate never switches and the
-# timer makes no check: that is reported as not gated. In capture the gates
-# make the pulses, so a missing check there counts as a miss.
+# against the rising clock edge as a clock-gating setup and hold. In func the
+# case analysis holds ENA at 1 (gate open), so the timer makes no check and
+# the constant is reported as the timer has it. In shift and capture the
+# functional clocks run and the gates must be timed, so a missing check
+# there counts as a miss.
 set misses 0
 set held 0
 puts ""
@@ -89,12 +89,11 @@ foreach gate $gates {
         set value [sta::pin_sim_logic_value [get_pins $gate_name/$pin_name]]
         lappend values "$pin_name=$value"
       }
-      set clock_value [sta::pin_sim_logic_value [get_pins $gate_name/CLK]]
       set enable_value [sta::pin_sim_logic_value [get_pins $gate_name/ENA]]
-      if {$mode in {func shift} && ($clock_value in {0 1} || $enable_value in {0 1})} {
+      if {$mode eq "func" && $enable_value eq "1"} {
         puts [format "%-8s %-6s %-28s %-6s %-9s %-8s %9s  %s" \
-          $mode $corner $gate_name/ENA $check - - - "not gated"]
-        puts "PULSE HELD $mode $corner $gate_name $check: no gating in this mode ([join $values {, }])"
+          $mode $corner $gate_name/ENA $check - constant - "ENA=1"]
+        puts "PULSE HELD $mode $corner $gate_name $check: gate held open by case analysis ([join $values {, }])"
         incr held
         continue
       }
@@ -123,4 +122,4 @@ if {$misses > 0} {
   fail "$mode $corner: $misses misses"
 }
 puts "PULSE PASS: $mode $corner, setup and hold met where a gate switches,\
-  $held of [expr {2 * [llength $gates]}] checks held by case analysis"
+  $held of [expr {2 * [llength $gates]}] checks held open by case analysis"

@@ -11,13 +11,13 @@ max_delay_ns = 1.0                     # longest bound on a crossing or an async
 
 [[timing.clock]]
 name = "core_clk"
-modes = ["func", "capture"]
+modes = ["func", "shift", "capture"]   # runs in shift: its controller must see scan_en fall
 period_ns = 1.0
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
 name = "pix_clk"
-modes = ["func", "capture"]
+modes = ["func", "shift", "capture"]
 period_ns = 2.0
 uncertainty_ns = [0.008, 0.060]
 
@@ -89,6 +89,12 @@ macro_mw.fakeregfile_128x64 = 1.0
 [routing]
 top_layer = "M7"
 top_supply_layer = "M7"
+
+# Outline, fixed at RTL freeze: 285.66 x 191.70 um from 53% starting utilization
+
+[[goal]]
+figure = "die_area_um2"
+max = 54762
 
 # Throughput
 

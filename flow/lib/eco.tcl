@@ -36,14 +36,14 @@ proc eco_cell_state {} {
 }
 set before [eco_cell_state]
 
-# The parasitics here are extracted, as sign-off's are, so the ECO repairs
-# only what misses a limit, with a hold margin of 2 ps. Every change costs
-# another pass of the detailed router over the whole block.
+# The parasitics here are extracted, as sign-off's are. Electrical repair
+# keeps a little margin, and hold is repaired to a few ps, so that a later
+# rebuild with slightly different wiring does not tip either.
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::eco_slew_margin_pct -cap_margin $::eco_cap_margin_pct
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 2 -setup_margin 0
+repair_timing -hold -hold_margin $::eco_hold_margin_ps -setup_margin 0
 
 set locked {}
 foreach inst [[flow_block] getInsts] {
@@ -79,12 +79,21 @@ global_route -end_incremental
 # -----------------------------------------------------------------------------
 # Routing only the changed cells' nets stopped the router with DRT-1231 (a
 # pin of an untouched cell without an access point) in both attempts on this
-# block, 20 to 40 minutes in, and again after those nets were cleared. So
-# after any change every signal wire is cleared, the block is routed again
-# globally, and the detailed router starts from those guides.
+# block, 20 to 40 minutes in, and again after those nets were cleared. A
+# fresh global route of the whole block instead moved the bank write-bus
+# nets onto longer paths, which broke the slew limit that the repair had
+# just met. So after any change every signal wire is cleared and the
+# detailed router follows the guides that the database keeps, with those of
+# the changed nets from the incremental global route above. Only if that
+# fails is the block routed again globally.
 filler_placement $::route_fill_cells
 global_connect
 check_placement -verbose
+
+proc eco_detailed_route {} {
+  detailed_route -output_drc $::reports_dir/eco_route_drc.rpt \
+    -droute_end_iter $::route_end_iteration -verbose 1
+}
 
 if {[llength $changed_cells] == 0 && $removed_cells == 0} {
   puts "ECO: nothing to repair, the routed wiring stands"
@@ -96,10 +105,18 @@ if {[llength $changed_cells] == 0 && $removed_cells == 0} {
       incr cleared
     }
   }
-  puts "ECO: wires of $cleared nets cleared"
-  global_route -congestion_report_file $::reports_dir/eco_congestion.rpt
-  detailed_route -output_drc $::reports_dir/eco_route_drc.rpt \
-    -droute_end_iter $::route_end_iteration -verbose 1
+  puts "ECO: wires of $cleared nets cleared, detailed routing on the kept guides"
+  if {[catch eco_detailed_route message]} {
+    puts "ECO: detailed routing on the kept guides stopped: $message"
+    foreach net [[flow_block] getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "ECO: global routing of the whole block, then detailed routing"
+    global_route -congestion_report_file $::reports_dir/eco_congestion.rpt
+    eco_detailed_route
+  }
   puts "ECO: [detailed_route_num_drvs] violations left by the router"
 }
 if {![design_is_routed]} {

@@ -31,10 +31,11 @@ set ::clock_gate_direct_sinks 16
 set ::clock_trim_window_ps 30.0
 
 # The macros' inputs need 50 ps of hold, and the write paths into them have
-# the slack to give that much up. They are never put more than 70 ps before
-# the latest register, which keeps 10 ps of the 80 ps skew limit in hand.
+# the slack to give that much up. They are never put more than 60 ps before
+# the latest register. At 70 the routed block read 73.9 ps of skew against
+# the 80 ps limit, since routing spreads the registers by a few ps more.
 set ::clock_macro_lead_ps   50.0
-set ::clock_macro_spread_ps 70.0
+set ::clock_macro_spread_ps 60.0
 
 # A macro's branch starts with the smallest buffer. Ten branches that
 # started with the large one loaded the tree nets they hang on enough to

@@ -15,6 +15,16 @@ set ::route_clock_layers  $::clock_layers
 # beside the macros), so the platform's flat reserve is kept.
 set ::route_layer_adjustment 0.25
 
+# =============================================================================
+# Repair against the global routes
+# =============================================================================
+# The margins cover the difference between the global routes and the
+# detailed ones. Hold missed by 3.5 ps at FF on the extracted routes where
+# the tree's repair, on placement estimates, had kept 10 ps.
+set ::route_slew_margin_pct 20
+set ::route_cap_margin_pct  20
+set ::route_hold_margin_ps  12.0
+
 proc route_setup {} {
   set_routing_layers -signal $::route_signal_layers -clock $::route_clock_layers
   set_global_routing_layer_adjustment $::route_signal_layers $::route_layer_adjustment
@@ -40,3 +50,10 @@ foreach vt $::vt_list {
 # The router reaches its last count of violations by the tenth iteration on
 # this block, and the stock 64 only repeat it for an hour.
 set ::route_end_iteration 24
+
+# =============================================================================
+# ECO
+# =============================================================================
+set ::eco_slew_margin_pct 5
+set ::eco_cap_margin_pct  5
+set ::eco_hold_margin_ps  5.0
