@@ -111,7 +111,7 @@ clean-flow:
 # =============================================================================
 # The sign-off groups that need no layout, the flow through scan stitching
 # with its gates, and the early sign-off run on that database.
-.PHONY: ci ci-model ci-signoff ci-early picture picture-routed
+.PHONY: ci ci-model ci-signoff ci-early picture picture-routed picture-floorplan
 
 ci: ci-model ci-signoff ci-flow ci-early
 
@@ -133,6 +133,13 @@ picture: $(BUILD_DIR)/3_3_place.odb
 picture-routed: $(BUILD_DIR)/7_eco.gds
 	klayout -zz -r scripts/layout_picture.py -rd def=$(BUILD_DIR)/7_eco.def -rd png=runs/routed.png \
 	  -rd layers=M4,M5,M6,M7
+
+# The floorplan by unit, with the clock trunk, for the README. It reads the
+# final DEF and names no stage, so it never starts one.
+PYTHON_EXE ?= /opt/eda/bin/python
+
+picture-floorplan:
+	$(PYTHON_EXE) scripts/floorplan_picture.py $(BUILD_DIR)/7_eco.def runs/floorplan.png
 
 ci-early: $(BUILD_DIR)/3_2_scan.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_2_scan.odb --out build/signoff/ci_early

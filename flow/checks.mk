@@ -80,9 +80,25 @@ own-checks:
 	done > $(OWN_CHECKS_DIR)/pulse_gates.log; \
 	echo $$failed > $(OWN_CHECKS_DIR)/pulse_gates.status
 	@grep -h "^PULSE \(PASS\|FAIL\)" $(OWN_CHECKS_DIR)/pulse_gates.log
+	@# scan_en against the first capture pulse, one session a corner
+	@mkdir -p $(OWN_CHECKS_DIR)/scan_enable
+	@echo "CHECKS: scan_enable"
+	@for corner in $(OWN_CHECKS_CORNERS); do \
+	  env ENABLE_DB=$(OWN_CHECKS_BASE).odb ENABLE_SPEF=$(OWN_CHECKS_BASE).spef ENABLE_CORNER=$$corner \
+	    openroad -exit -no_init -threads 1 scripts/check_scan_enable.tcl \
+	    > $(OWN_CHECKS_DIR)/scan_enable/$$corner.log 2>&1 & \
+	done; wait
+	@failed=0; \
+	for corner in $(OWN_CHECKS_CORNERS); do \
+	  log=$(OWN_CHECKS_DIR)/scan_enable/$$corner.log; \
+	  grep -h "^[a-z_]*clk \|^ENABLE" $$log || echo "ENABLE FAIL: $$corner: no verdict in $$log"; \
+	  grep -q "^ENABLE PASS" $$log || failed=1; \
+	done > $(OWN_CHECKS_DIR)/scan_enable.log; \
+	echo $$failed > $(OWN_CHECKS_DIR)/scan_enable.status
+	@grep -h "^ENABLE \(PASS\|FAIL\)" $(OWN_CHECKS_DIR)/scan_enable.log
 	@# verdict
 	@failed=""; \
-	for check in scan_shift capture reset_xcheck reset_xcheck_rtl design_figures clock_tree pulse_gates; do \
+	for check in scan_shift capture reset_xcheck reset_xcheck_rtl design_figures clock_tree pulse_gates scan_enable; do \
 	  status=$$(cat $(OWN_CHECKS_DIR)/$$check.status 2>/dev/null || echo missing); \
 	  [ "$$status" = 0 ] || failed="$$failed $$check"; \
 	done; \

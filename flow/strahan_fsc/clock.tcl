@@ -31,11 +31,13 @@ set ::clock_gate_direct_sinks 16
 set ::clock_trim_window_ps 30.0
 
 # The macros' inputs need 50 ps of hold, and the write paths into them have
-# the slack to give that much up. They are never put more than 60 ps before
-# the latest register. At 70 the routed block read 73.9 ps of skew against
-# the 80 ps limit, since routing spreads the registers by a few ps more.
+# the slack to give that much up. They are never put more than 50 ps before
+# the latest register as measured before they are hung. Hanging them and the
+# controller branch loads the tree and moves the latest register about 10 ps
+# later, and routing adds a few ps more: at 70 the routed block read 73.9 ps
+# of skew against the 80 ps limit, with the strip buffers' rclk earliest.
 set ::clock_macro_lead_ps   50.0
-set ::clock_macro_spread_ps 60.0
+set ::clock_macro_spread_ps 50.0
 
 # A macro's branch starts with the smallest buffer. Ten branches that
 # started with the large one loaded the tree nets they hang on enough to
