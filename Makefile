@@ -145,3 +145,4 @@ ci-early: $(BUILD_DIR)/3_2_scan.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/3_2_scan.odb --out build/signoff/ci_early
 include flow/back_end.mk
 include flow/checks.mk
+include flow/views.mk

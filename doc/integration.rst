@@ -1,6 +1,6 @@
 ..
    ============================================================================
-   integration.rst : strahan_fsc supplies, die grid and clock ports
+   integration.rst : strahan_fsc hand-off views, supplies, pins, modes and test
    ============================================================================
 
 =======================
@@ -13,13 +13,54 @@ from the die's power grid on M8 and M9 through the M7 straps that form its
 supply pins, and uses no metal above M7. Every coordinate in this note is
 given in the block's own frame, with the block placed in orientation N.
 
-1. Supplies
+1. Views
+========
+
+The hand-off set is written from the ECO's final layout by ``make views``
+into ``build/strahan_fsc/views``. ``make signoff`` runs that target after
+the sign-off command, so the views come from the layout that was judged.
+The set holds the views listed below.
+
+==========  ========================  =========================================
+View        Files                     Content
+==========  ========================  =========================================
+GDS         1                         the whole layout, with decap and filler
+                                      cells in the rows
+Netlist     1                         final Verilog netlist of the layout
+LEF         1                         abstract with the outline, signal pins,
+                                      supply pins on the M7 straps and
+                                      obstructions on M1 to M7
+Liberty     3 (SS, TT, FF)            timing model of func mode
+SPEF        3 (SS, TT, FF)            parasitics extracted from the layout
+SDC         3 (func, shift, capture)  the block's mode constraints (section 8)
+Pin order   1                         order of the signal pins along each
+                                      edge (section 6)
+==========  ========================  =========================================
+
+The ten SRAM macros are empty cells in the GDS, because the kit's memories
+have no layout. Sign-off took them as black boxes by their LEF pins in DRC
+and LVS.
+
+Each Liberty file is written in a session that loads only its own corner,
+from the func constraints without the driving cell of the clock ports. The
+model writer counts that cell into every arc (about 25 ps in ASAP7), and
+with several corners loaded every file would take the slow clock-to-output.
+The die's own clock driver therefore enters the timing once, at the die. The
+models cover func alone. Shift and capture are timed at the die on the
+netlist and SPEF with the block's shift and capture constraints.
+
+The kit has one set of extraction rules, so the wiring parasitics are the
+same at every corner. The sign-off run read 91.97 pF of wire capacitance at
+SS and at FF alike.
+
+2. Supplies
 ===========
 
 The block has one supply and one ground, both on for the whole of
 operation. The supply figures are listed below. The power is that of the
 sign-off workload at the slow corner on the ECO's final views (7_eco,
-flow of commit a158c45), and the drop limit is the specification's.
+flow of commit a158c45), and the drop limit is the specification's. The
+power and current rest on the SRAM models and are estimates (section 10).
 
 ==========  ===========  ==================  ==========  ===================
 Net         Use          Voltage at SS       Current     Static drop limit
@@ -31,10 +72,10 @@ VSS         ground       0 V                 108 mA      3% (18.9 mV)
 The block dissipates 68.3 mW in that workload, of which 53.0 mW is in the
 ten SRAM macros. Averaged over the outline this is 1.25 W/mm2
 (1.98 uA/um2). The drop limit applies to the block's own grid, fed at the
-crossings of section 4. The drop in the die grid, its vias to the block and
+crossings of section 5. The drop in the die grid, its vias to the block and
 the bumps lies outside the block and must be budgeted by the die.
 
-2. Block power grid
+3. Block power grid
 ===================
 
 The block's grid follows the specification, section 15.4. Its layers are
@@ -54,7 +95,7 @@ M7     vertical    0.544 um  10.8 um    2.0 um    straps and supply pins
 Each M7 strap is joined to every M6 strap of its net, every 5.4 um, by an
 array of 28 V6 cuts.
 
-3. Supply pins
+4. Supply pins
 ==============
 
 The supply pins are the M7 straps themselves, 26 for each net, each running
@@ -68,10 +109,10 @@ VDD    M7     0.544 um  5.248 + 10.8 k um       2.151 to 189.549 um
 VSS    M7     0.544 um  4.160 + 10.8 k um       2.151 to 189.549 um
 =====  =====  ========  ======================  ==========================
 
-4. Die grid over the block
+5. Die grid over the block
 ==========================
 
-4.1 M8 straps
+5.1 M8 straps
 -------------
 
 The die grid crosses the block on M8 with horizontal straps, VDD and VSS
@@ -91,7 +132,7 @@ the block so that its own straps fall at these positions. Any other
 orientation or offset moves the crossings, and the block's drop must then be
 judged again at the new points.
 
-4.2 Choice of pitch and width
+5.2 Choice of pitch and width
 -----------------------------
 
 The width of 1.6 um lies within the kit's maximum of 2.0 um for M8.
@@ -121,7 +162,7 @@ M6 straps and the cell rails, and the SRAM macros draw nearly twice the
 average current density. At 10.8 um the die would give up twice the M8
 tracks for a gain of 0.7 mV.
 
-4.3 Vias at the crossings
+5.3 Vias at the crossings
 -------------------------
 
 Each crossing of an M8 strap with an M7 strap of its net overlaps
@@ -133,7 +174,27 @@ The block's static drop is judged with the supply fed at the centre of
 every crossing, 234 points for each net. The die grid and these vias are not
 part of the block's layout, so they add nothing to that figure.
 
-5. Clock ports
+6. Signal pins
+==============
+
+Signal pins on the north and south edges are on M5, and those on the west
+and east edges on M4. Each pin is 0.024 x 0.192 um, with its long side
+normal to the edge. The groups lie as follows:
+
+* north: ``pix_data[39:0]`` west of the centre and ``pix_data[79:40]`` east
+  of it, each half over the strip buffer that stores it, with the clocks,
+  ``test_mode``, ``scan_en``, the pixel controls and the pix and core resets
+  at the centre,
+* south: the readout port at the centre and the APB port west of it,
+  within the centre column,
+* west and east: ``scan_in`` and ``scan_out``, in the band above the bank
+  wings.
+
+The signal pins are listed below in their order along each edge.
+
+.. include:: pin_order.rst
+
+7. Clock ports
 ==============
 
 The block has four clock inputs on M5 at its north edge. core_clk and
@@ -144,17 +205,271 @@ pix_clk the latest register or macro clock pin is given, from the block's
 clock-tree check, and for every clock the mean arrival at the port
 registers, from the sign-off command's port-skew items.
 
-==========  ======  ===============  ==============  ===============  ===============
-Port        Period  Pin (x, y) um    Latest, SS/FF   Port registers,  Port registers,
-                                                     SS               FF
-==========  ======  ===============  ==============  ===============  ===============
-core_clk    1.0 ns  141.180, 191.604 323.9 / 219.9   282.4 ps         191.7 ps
-pix_clk     2.0 ns  142.284, 191.604 152.6 / 101.6   135.5 ps         88.9 ps
-apb_clk     10 ns   143.388, 191.604 not measured    175.7 ps         119.6 ps
-scan_clk    10 ns   144.444, 191.604 not measured    262.7 ps (shift) 179.1 ps (shift)
-==========  ======  ===============  ==============  ===============  ===============
+==========  ======  ================  ==============  ================  ================
+Port        Period  Pin (x, y) um     Latest, SS/FF   Port registers,   Port registers,
+                                                      SS                FF
+==========  ======  ================  ==============  ================  ================
+core_clk    1.0 ns  141.180, 191.604  323.9 / 219.9   282.4 ps          191.7 ps
+pix_clk     2.0 ns  142.284, 191.604  152.6 / 101.6   135.5 ps          88.9 ps
+apb_clk     10 ns   143.388, 191.604  not measured    175.7 ps          119.6 ps
+scan_clk    10 ns   144.444, 191.604  not measured    262.7 ps (shift)  179.1 ps (shift)
+==========  ======  ================  ==============  ================  ================
 
 The specification's budget for insertion delay is 350 ps and for skew 80 ps
 in every mode (section 15.3). The die's clock tree must allow for these
-figures at each port, and its input budgets are those of the block's
-constraints.
+figures at each port, and its input budgets are those of section 8.3.
+
+8. Modes at the die
+===================
+
+8.1 Clocks
+----------
+
+The block is timed in three modes, each by its own constraint file, and the
+die must apply the same clocks and case analysis at the block's pins. Every
+clock is created on its port, and the clocks of each mode are listed below.
+Hold uncertainty is 8 ps on every clock.
+
+==========  ======  =============  ==============  ===============  ==============
+Clock       Period  Setup          func            shift            capture
+                    uncertainty
+==========  ======  =============  ==============  ===============  ==============
+core_clk    1.0 ns  30 ps          core domain     controller only  two pulses
+pix_clk     2.0 ns  60 ps          pix domain      controller only  two pulses
+apb_clk     10 ns   300 ps         APB domain      not created      not created
+scan_clk    10 ns   300 ps         not created     every domain     APB domain
+==========  ======  =============  ==============  ===============  ==============
+
+core_clk and pix_clk must run at their periods in shift as well as in
+capture. Each controller's own registers sit on a branch taken before its
+gate, and they must see ``scan_en`` fall on their own clock (section 9.3).
+In shift the muxes keep the functional clocks off every other register, and
+the pulse gates are timed as in capture. apb_clk reaches no register while
+``test_mode`` is 1, so the die may stop it in both test modes.
+
+8.2 Case analysis and clock muxes
+---------------------------------
+
+``test_mode`` and ``scan_en`` are held by case analysis in every mode, and
+``scan_in`` is held at 0 where no flop takes its SI input. Each controller's
+mux selects ``scan_clk`` when ``test_mode`` and ``scan_en`` are both 1, and
+its gate enable is ``~test_mode | pulse``. The APB mux selects ``scan_clk``
+whenever ``test_mode`` is 1. The settings of each mode are given below.
+
+=========  =========  =======  =======  ==================  ===========  ========
+Mode       test_mode  scan_en  scan_in  Core and pix muxes  Pulse gates  APB mux
+=========  =========  =======  =======  ==================  ===========  ========
+func       0          0        0        gated clock         open         apb_clk
+shift      1          1        free     scan_clk            closed       scan_clk
+capture    1          0        0        gated clock         two pulses   scan_clk
+=========  =========  =======  =======  ==================  ===========  ========
+
+Because the mode constraints hold ``test_mode`` and ``scan_en``, no mode
+times their own transitions. Repair bounded the paths from both pins at
+5.2 ns. Section 9.3 gives the timing that the tester must keep.
+
+8.3 Port budgets
+----------------
+
+Input and output delays count from the mean clock arrival at the block's
+port registers (section 7), so the die's share of each path is measured from
+that same point. The maximum and minimum delay outside the block, and the
+clock that each is taken against, are given below for each mode.
+
+==========================  ==================  ==================  ==================
+Ports                       func                shift               capture
+==========================  ==================  ==================  ==================
+pix_data, pix_valid,        1.30 / 0 ns,        4.5 / 0 ns,         1.30 / 0 ns,
+pix_sof, pix_trigger        pix_clk             scan_clk            pix_clk
+pix_overflow                1.30 / 0 ns,        4.5 / 0 ns,         1.30 / 0 ns,
+                            pix_clk             scan_clk            pix_clk
+rd_ready, rd_data,          0.45 / 0 ns,        4.5 / 0 ns,         0.45 / 0 ns,
+rd_valid, rd_last           core_clk            scan_clk            core_clk
+apb_p*                      4.5 / 0 ns,         4.5 / 0 ns,         4.5 / 0 ns,
+                            apb_clk             scan_clk            scan_clk
+scan_in                     held at 0           4.5 / 0 ns,         held at 0
+                                                scan_clk
+scan_out                    0 (AND with         4.5 / 0 ns,         not timed
+                            test_mode)          scan_clk
+core_rst_n, pix_rst_n,      1.0 ns max          1.0 ns max          1.0 ns max
+apb_rst_n                   delay, no hold      delay, no hold      delay, no hold
+==========================  ==================  ==================  ==================
+
+The clock ports are driven by BUFx4_ASAP7_75t_R and every other input by
+BUFx2_ASAP7_75t_R in every mode. ``pix_overflow`` is loaded with 3 fF in
+func and capture, and every other output with 5 fF. In shift every output
+carries the tester's 5 fF. scan_out is not timed in capture, because the
+tester strobes it only in shift.
+
+In func the resets reach only the reset synchronizers. In shift and capture
+``test_mode`` bypasses the synchronizers, so the 1.0 ns bound then covers
+the synchronous reset of every register.
+
+The crossings between domains are bounded at 1.0 ns without clock latency
+and have no hold check. In func these are pix to core and back and apb to
+core and back. In capture they are pix to core and back and the APB domain,
+on scan_clk, to core and back. Shift has no crossing, since every domain
+runs on scan_clk.
+
+9. Test
+=======
+
+9.1 Scan ports
+--------------
+
+Every functional flop except those of the clock controllers and the reset
+synchronizers is a scan flop. The test ports are listed below.
+
+==========  ===  =====  =====  ======  ========================================
+Port        Dir  Width  Edge   Layer   Function
+==========  ===  =====  =====  ======  ========================================
+scan_clk    in   1      N      M5      tester clock, 10 ns
+test_mode   in   1      N      M5      1 in shift and capture
+scan_en     in   1      N      M5      1 in shift, 0 in capture
+scan_in     in   28     W      M4      chain inputs
+scan_out    out  28     E      M4      chain outputs, the AND of test_mode and
+                                       the chain's last flop, 0 in func
+==========  ===  =====  =====  ======  ========================================
+
+9.2 Chains
+----------
+
+The 28 chains hold 6,138 flops, one clock domain to a chain, and run from
+``scan_in[i]`` to ``scan_out[i]``. A scan flop has only an inverted output,
+so every flop inverts. ``scan_out`` repeats ``scan_in`` after the chain's
+length in shift cycles, inverted where that length is odd, as the shift
+simulation of the ECO's netlist measured. The chains of the current layout
+are listed below by domain.
+
+===================  ========  ======  =========  ============
+Chains               Domain    Flops   Inverted   Flops in all
+===================  ========  ======  =========  ============
+0                    APB       102     no         102
+1, 9, 18             core      226     no         678
+2 to 8, 10 to 17,    core      227     yes        5,221
+19 to 26
+27                   pix       137     yes        137
+===================  ========  ======  =========  ============
+
+The longest chain sets a load at 227 shift cycles, 2.27 us at the 10 ns
+period of scan_clk.
+
+9.3 Capture protocol
+--------------------
+
+A capture is launched and captured on core_clk and pix_clk by their
+controllers (``u_occ_core``, ``u_occ_pix``). Each controller passes
+``scan_en`` through a two-stage synchronizer (``fsc_sync``) clocked by its
+own functional clock, and an edge register behind it detects the fall. The
+fall loads a two-bit counter with 2, which counts down to 0, and the gate is
+open while the counter is not 0. The gate latches its enable while the
+clock is low, so exactly the next two rising edges pass. The sequence is:
+
+#. After the last shift edge scan_clk is stopped low, and it stays low until
+   shift resumes.
+#. scan_en falls while scan_clk is low. core_clk and pix_clk keep running.
+#. Each controller synchronizes the fall and loads its counter, which takes
+   three edges of its own clock.
+#. Each controller passes its launch pulse at the fourth edge and its capture
+   pulse at the fifth, one period apart. Its gate is closed from the sixth
+   edge on.
+#. scan_en rises while scan_clk is low, once both controllers have passed
+   their pulses.
+#. scan_clk restarts for the next shift, at least one scan_clk period after
+   scan_en has risen.
+
+The numbers are given below. Edges are counted from the first rising edge
+of the domain's clock at which the synchronizer's first stage takes
+``scan_en`` low, and times from the fall of ``scan_en`` at the controller.
+If that fall meets the first stage inside its setup and hold window, the
+stage may resolve one edge late, and every later time moves by one period.
+The last row includes that period.
+
+==========================================  ===============  ===============
+Quantity                                    u_occ_core       u_occ_pix
+==========================================  ===============  ===============
+Clock                                       core_clk, 1 ns   pix_clk, 2 ns
+Synchronizer depth of scan_en               2 cycles         2 cycles
+Edge that loads the counter                 3rd              3rd
+Launch pulse                                4th edge,        4th edge,
+                                            3 to 4 ns        6 to 8 ns
+Capture pulse                               5th edge,        5th edge,
+                                            4 to 5 ns        8 to 10 ns
+Spacing of the two pulses                   1 ns             2 ns
+Gate closed and clock low by                5.5 ns           11 ns
+scan_en held low at least                   6.5 ns           13 ns
+==========================================  ===============  ===============
+
+The pix controller sets the bound, so scan_en must stay low for at least 13 ns, two
+periods of scan_clk on the tester's grid. Between captures scan_en must be
+high for at least two cycles of each controller's clock (4 ns for pix_clk),
+so that its edge register sees the next fall. Any shift of one scan_clk
+cycle or more covers that.
+
+scan_en also reaches the SE pin of every scan flop, which must settle before
+the launch pulse. No mode times this path. An unconstrained report on the
+ECO's layout at SS, with 5% late derates, gave 2.58 ns from the scan_en pin
+to the latest SE pin (``u_allocator.bank_wdata_east[19]_reg``) and 0.13 ns to
+the controllers' synchronizers. The core_clk launch pulse comes at least
+3 ns after the fall reaches its controller. When scan_en rises, the first
+shift edge must likewise come after it has reached every SE pin, which the
+wait of one scan_clk period in step 6 covers.
+
+Each mux switches while both of its inputs are low. The controllers' gates
+are closed in shift and behind the capture pulses, and scan_clk is low at
+every change of scan_en, so the core and pix domains see no extra edge. The
+APB domain runs on scan_clk in capture, so with scan_clk held low it takes
+no capture edge and keeps its shifted values, from which the core domain
+captures across the crossing.
+
+9.4 Entering and leaving test mode
+----------------------------------
+
+The synchronizers and counters are cleared while ``test_mode`` is 0, so the
+first capture after entering test mode needs a shift before it. The APB mux
+switches on ``test_mode`` alone, so ``test_mode`` must change while both
+apb_clk and scan_clk are low. The stitched chains hold no functional state
+across shift, so func resumes after all three resets.
+
+10. Figures on the typical-only SRAM models
+===========================================
+
+The eight frame banks (fakeram7_256x256) and two strip buffers
+(fakeregfile_128x64) have only a typical timing view, at 0.7 V and 25 C.
+The same tables are read at SS, TT and FF, with a derate of 10% early and
+late on the macros against 5% on every other cell. Every figure below rests
+on these views and is an estimate.
+
+The figures are listed below with their source.
+
+==============================  ===========================  =========================
+Figure                          Value                        Source
+==============================  ===========================  =========================
+Read, clock to data out         218 ps at every slew and     macro Liberty
+                                load, 196 to 240 ps derated
+Setup and hold at every macro   50 ps each                   macro Liberty
+input
+Minimum clock period            0.157 ns, slack 0.843 ns     macro Liberty, sign-off
+                                at SS, TT and FF alike       run eco7
+Worst setup at TT and FF        +213.1 ps and +237.2 ps,     sign-off run eco7
+                                ``u_frame_bank_7`` read to
+                                the readout word register
+Macro clock pins ahead of the   42.6 ps at SS (262.1         clock-tree check, 7_eco
+register mean, core_clk         against 304.7 ps), built
+                                for the 50 ps input hold
+core_clk skew at SS             73.9 ps, counted from the    clock-tree check, 7_eco
+                                earliest macro clock pin
+                                (``u_strip_buffer_1``)
+Macro power at SS               53.0 mW of 68.3 mW, with     sign-off run eco7
+                                22.0 mW of it added by
+                                the specification
+Supply current and static drop  108 mA, 1.13% VDD and        sign-off run eco7
+                                1.20% VSS
+==============================  ===========================  =========================
+
+The macro power is the specification's addition of 2.5 mW for each frame
+bank and 1.0 mW for each strip buffer, 22.0 mW in all, and 31.0 mW from the
+typical Liberty's internal energy and leakage. The supply current and the drop
+follow from that power, so they are estimates too. No arc of the block's
+own Liberty passes a macro, because every port that switches is registered
+next to its pins (interface, section 1).

@@ -54,8 +54,9 @@ apb_pslverr     out  1            apb_clk      S     transfer error
 The framing, the frame counter, acceptance, drops and the trigger are
 specified in the specification, sections 4 and 5. The port inputs are
 registered at the pins, so a word on the port at edge ``n`` is accepted or
-dropped at edge ``n+1``. If it is dropped, ``pix_overflow`` is high from edge
-``n+2`` for one pix_clk cycle.
+dropped at edge ``n+1``. If it is dropped, ``pix_overflow`` rises just after
+edge ``n+1`` and is sampled high by the receiver at edge ``n+2``, for one
+pix_clk cycle.
 
 3. Readout port
 ===============

@@ -248,7 +248,8 @@ cycle, in each of these cases:
 * the writer is discarding: after any drop, and after a reset of either end,
   every word is dropped until the next ``pix_sof`` word,
 * the word arrives after the 512th word of a frame without ``pix_sof``,
-* the far end (``core_rst_n``) is in reset.
+* the far end (``core_rst_n``) is in reset,
+* the pix domain itself (``pix_rst_n``) is in reset, for every valid word.
 
 A frame that lost a word is never completed. Its rows that were written are
 coded and then abandoned by the strip reader when the next frame's start mark
@@ -270,7 +271,9 @@ sampled while one is held is ignored.
 
 The port has no back-pressure. With four lanes a frame is coded in 1,026
 core_clk cycles (one header cycle, 64 rows of 16 cycles, one end cycle),
-1,026 ns at the nominal period. ``pix_sof`` words must be at least 516 pix_clk
+1,026 ns at the nominal period. This coding time is the distance between
+successive frame ends while the coder is never starved of rows, because the
+header of the next frame follows its predecessor's end cycle directly. ``pix_sof`` words must be at least 516 pix_clk
 cycles (1,032 ns) apart, which covers the coding time with 0.58% to spare for
 the difference between the two clock sources. A frame's words may arrive back
 to back. A shorter period fills the 16 buffer rows, after which words are
@@ -298,7 +301,8 @@ Buffer   Bits          Content
 0        39:0          pixels 0 to 3, pixel i in bits 10i+9 : 10i
 0        40            start mark: row 0, block 0 of a frame
 0        41            drop mark: a word was dropped since the previous
-                       accepted frame start
+                       accepted frame start (a reset of the pix domain
+                       clears it)
 0        42            trigger mark
 0        48:43         trigger age
 0        63:49         0

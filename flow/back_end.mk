@@ -69,7 +69,8 @@ count-hold-buffers: $(BUILD_DIR)/4_cts.odb
 # Sign-off
 # =============================================================================
 # The whole block from a clean checkout: every stage to the ECO's GDS, the
-# sign-off command on it, then the block's own checks.
+# sign-off command on it, the block's own checks, then the hand-off views
+# with the pin order compared against the committed table.
 .PHONY: signoff
 SIGNOFF_OUT  ?= build/signoff/$(DESIGN)
 SIGNOFF_ARGS ?=
@@ -81,4 +82,5 @@ signoff: $(BUILD_DIR)/7_eco.gds
 	  { echo "SOURCES FAIL: signoff/$(DESIGN).sources.toml differs from the points of $(BUILD_DIR)/7_eco.def"; exit 1; }
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) own-checks CHECK_STAGE=7_eco || status=$$?; \
+	$(MAKE) views || status=$$?; \
 	exit $${status:-0}

@@ -40,7 +40,6 @@ module strahan_fsc_tb;
   localparam int          MAX_WORDS    = 32768;
   localparam int          MAX_FRAMES   = 1024;
   localparam int          LOG_SIZE     = 4096;
-  localparam int          SEEN_SIZE    = 256;
   localparam logic [31:0] UNSET        = 32'hBAD0_BAD0;
 
   // minimum reset lengths as cycles of core_clk, pix_clk and apb_clk
@@ -116,10 +115,12 @@ module strahan_fsc_tb;
   // ===========================================================================
   // The four clocks start at unrelated offsets, so that no edge of one lands
   // on an edge of another at the nominal periods.
-  real core_period = 1.0;
-  real pix_period  = 2.0;
-  real apb_period  = 10.0;
-  bit  scan_clk_on = 1'b0;
+  real    core_period = 1.0;
+  real    pix_period  = 2.0;
+  real    apb_period  = 10.0;
+  real    apb_stretch = 0.0;
+  bit     scan_clk_on = 1'b0;
+  longint core_edges  = 0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.0;
@@ -132,9 +133,17 @@ module strahan_fsc_tb;
     forever #(pix_period / 2.0) pix_clk = ~pix_clk;
   end
 
+  // apb_stretch lengthens the next high phase and so moves every later edge.
+  // The tile time uses it to place its reads of FRAMES.
   initial begin
     #1.37;
-    forever #(apb_period / 2.0) apb_clk = ~apb_clk;
+    forever begin
+      #(apb_period / 2.0);
+      apb_clk = 1'b1;
+      #(apb_period / 2.0 + apb_stretch);
+      apb_clk     = 1'b0;
+      apb_stretch = 0.0;
+    end
   end
 
   initial begin
@@ -337,10 +346,10 @@ module strahan_fsc_tb;
   // ===========================================================================
   // APB master
   // ===========================================================================
-  bit  apb_lock          = 1'b0;
-  int  apb_count         = 0;
-  real apb_setup_time    = 0.0;
-  bit  apb_rst_at_edge   = 1'b0;
+  bit     apb_lock        = 1'b0;
+  int     apb_count       = 0;
+  longint apb_setup_edge  = 0;
+  bit     apb_rst_at_edge = 1'b0;
 
   always @(posedge apb_clk) apb_rst_at_edge = !apb_rst_n;
 
@@ -424,7 +433,7 @@ module strahan_fsc_tb;
     apb_pwdata  = write ? transfer_wdata : $urandom();
 
     @(posedge apb_clk);
-    apb_setup_time = $realtime;
+    apb_setup_edge = core_edges;
     copy_low_setup = core_copy_low_sure();
     copy_low_any   = core_copy_low_maybe();
 
@@ -664,10 +673,11 @@ module strahan_fsc_tb;
   // ---------------------------------------------------------------------------
   // Port log and overflow
   // ---------------------------------------------------------------------------
-  // Each pix_clk edge logs the word that the port samples. pix_overflow is
-  // matched to its word by a latency measured once after reset, and from that
-  // the bench keeps the drop and trigger marks that every accepted frame must
-  // carry. A mark of 2 means that either value is allowed.
+  // Each pix_clk edge logs the word that the port samples, and the design
+  // judges it at the next edge. pix_overflow is matched to its word by a
+  // latency measured once after reset, and from that the bench keeps the drop
+  // and trigger marks that every accepted frame must carry. A mark of 2 means
+  // that either value is allowed.
   longint      pix_edges        = 0;
   int          log_frame        [0:LOG_SIZE-1];
   int          log_word         [0:LOG_SIZE-1];
@@ -682,6 +692,9 @@ module strahan_fsc_tb;
   logic [1:0]  drop_pending     = 2'd0;
   logic [1:0]  trig_held        = 2'd0;
   int          trig_held_age    = 0;
+  bit          pix_discarding   = 1'b1;
+  int          own_reset_drops  = 0;
+  int          discard_drops    = 0;
 
   initial begin
     for (int i = 0; i < LOG_SIZE; i++) begin
@@ -696,7 +709,17 @@ module strahan_fsc_tb;
 
   always @(posedge pix_clk) begin
     int slot;
+    int last;
     if (!scan_active) begin
+      // the frame counter takes the word of the last edge, as the design does
+      last = int'(pix_edges % LOG_SIZE);
+      if (!pix_own_q[1]) begin
+        frame_counter = 0;
+      end else if (log_valid[last] && log_sof[last]) begin
+        if (log_frame[last] >= 0) frame_number[log_frame[last]] = frame_counter;
+        frame_counter = (frame_counter + 1) % 65536;
+      end
+
       pix_edges++;
       slot = int'(pix_edges % LOG_SIZE);
       log_valid[slot]   = pix_valid;
@@ -705,12 +728,6 @@ module strahan_fsc_tb;
       log_trigger[slot] = pix_trigger;
       log_frame[slot]   = port_frame;
       log_word[slot]    = port_word_index;
-      if (!pix_own_q[1]) begin
-        frame_counter = 0;
-      end else if (pix_valid && pix_sof) begin
-        if (port_frame >= 0) frame_number[port_frame] = frame_counter;
-        frame_counter = (frame_counter + 1) % 65536;
-      end
     end
   end
 
@@ -727,24 +744,31 @@ module strahan_fsc_tb;
   task automatic attribute(input longint edge_number, input bit dropped);
     int slot;
     int index;
-    bit in_reset;
     slot  = int'(edge_number % LOG_SIZE);
     index = log_frame[slot];
 
-    // A word that meets the pix domain's own reset between its sampling and
-    // its flag is dropped; whether it is flagged is not judged, and the reset
-    // clears the marks.
-    in_reset = 1'b0;
-    for (longint e = edge_number; e <= edge_number + overflow_latency; e++) begin
-      if (log_reset[int'(e % LOG_SIZE)]) in_reset = 1'b1;
-    end
-    if (in_reset) begin
-      if (index >= 0 && log_valid[slot]) frame_dropped[index]++;
+    // judged during the pix domain's own reset: dropped and flagged
+    if (log_reset[int'((edge_number + 1) % LOG_SIZE)]) begin
+      if (dropped && !log_valid[slot]) fail("pix_overflow without a valid word before it");
+      if (!dropped && log_valid[slot]) fail("a word during the pix domain's reset gave no pix_overflow");
+      if (log_valid[slot]) begin
+        own_reset_drops++;
+        if (index >= 0) frame_dropped[index]++;
+      end
+      drop_pending   = 2'd0;
+      trig_held      = 2'd0;
+      pix_discarding = 1'b1;
       return;
     end
     if (!log_valid[slot]) begin
       if (dropped) fail("pix_overflow without a valid word before it");
       return;
+    end
+
+    // after that reset or any drop, discarded until a pix_sof word is accepted
+    if (pix_discarding && !log_sof[slot]) begin
+      if (!dropped) fail("a word before the next pix_sof after a drop or a pix reset gave no pix_overflow");
+      discard_drops++;
     end
     if (index >= 0 && dropped) begin
       if (frame_first_drop[index] < 0) frame_first_drop[index] = log_word[slot];
@@ -759,14 +783,18 @@ module strahan_fsc_tb;
           frame_trig_mark[index] = (trig_held != 2'd0) ? trig_held : {1'b0, log_trigger[slot]};
           frame_age[index]       = (trig_held != 2'd0) ? trig_held_age : 0;
         end
-        drop_pending = 2'd0;
-        trig_held    = 2'd0;
+        drop_pending   = 2'd0;
+        trig_held      = 2'd0;
+        pix_discarding = 1'b0;
       end else if (log_trigger[slot] && trig_held == 2'd0) begin
         trig_held     = 2'd1;
         trig_held_age = 0;
       end
     end
-    if (dropped) drop_pending = 2'd1;
+    if (dropped) begin
+      drop_pending   = 2'd1;
+      pix_discarding = 1'b1;
+    end
   endtask
 
   always @(negedge pix_clk) begin
@@ -821,7 +849,10 @@ module strahan_fsc_tb;
   localparam int READY_LOW    = 2;
   localparam int READY_HELD   = 3;
 
-  always @(posedge core_clk) core_rst_at_edge = !core_rst_n;
+  always @(posedge core_clk) begin
+    core_edges++;
+    core_rst_at_edge = !core_rst_n;
+  end
 
   always @(negedge core_clk) begin
     bit ready;
@@ -1092,8 +1123,9 @@ module strahan_fsc_tb;
     @(negedge apb_clk);
     apb_rst_n = 1'b1;
     repeat (6) @(negedge apb_clk);
-    last_valid  = 1'b0;
-    monitors_on = 1'b1;
+    last_valid     = 1'b0;
+    pix_discarding = 1'b1;
+    monitors_on    = 1'b1;
   endtask
 
   task automatic check_reset_values(input string when);
@@ -1164,50 +1196,116 @@ module strahan_fsc_tb;
   // ===========================================================================
   // Tile time from FRAMES
   // ===========================================================================
-  // FRAMES is polled back to back. An increase between two reads places the
-  // frame's end between their setup edges, and the bounds of all pairs of
-  // frames give the interval.
-  real frame_seen_low  [0:SEEN_SIZE-1];
-  real frame_seen_high [0:SEEN_SIZE-1];
+  // While the coder is never starved, FRAMES steps exactly once a tile, so
+  // step v falls (v - first) tiles after step first. The bench keeps every
+  // pair of tile time and core_clk edge of step first that its reads allow,
+  // and sets each read on the edge that splits the pairs left in half.
+  // A read samples FRAMES a fixed number of core_clk edges after its setup
+  // edge only while apb_clk keeps its phase against core_clk, so apb_clk is
+  // held back by whole core_clk periods and never by less.
+  localparam int TILE_SPAN = 32;
+  localparam int STEP_SPAN = 128;
 
-  task automatic poll_frames(input int target, input real limit_ns);
-    logic [31:0] data;
-    int          previous;
-    real         previous_setup;
-    real         deadline;
-    deadline = $realtime + limit_ns;
-    apb_read(ADDR_FRAMES, data);
-    previous       = int'(data[15:0]);
-    previous_setup = apb_setup_time;
-    while (previous < target) begin
-      apb_read(ADDR_FRAMES, data);
-      if (int'(data[15:0]) != previous) begin
-        if (int'(data[15:0]) != previous + 1) fail($sformatf("FRAMES went from %0d to %0d between two reads", previous, data[15:0]));
-        if (data[15:0] < SEEN_SIZE) begin
-          frame_seen_low[data[15:0]]  = previous_setup;
-          frame_seen_high[data[15:0]] = apb_setup_time;
-        end
-        previous = int'(data[15:0]);
-      end
-      previous_setup = apb_setup_time;
-      if ($realtime > deadline) fail($sformatf("FRAMES stayed at %0d, expected %0d", previous, target));
+  bit tile_kept [TILE_SPAN][STEP_SPAN];
+
+  function automatic void tile_range(output int low, output int high);
+    low  = 0;
+    high = 0;
+    foreach (tile_kept[i, j]) begin
+      if (!tile_kept[i][j]) continue;
+      if (low == 0) low = TILE_CYCLES - TILE_SPAN / 2 + i;
+      high = TILE_CYCLES - TILE_SPAN / 2 + i;
     end
+  endfunction
+
+  // setup edge on core_clk edge target, or at once if that has passed
+  task automatic read_frames_at(input longint target, input int ratio, output logic [31:0] data);
+    longint soonest;
+    forever begin
+      // a read asked for at a falling edge has its setup edge 1.5 cycles later
+      @(negedge apb_clk);
+      soonest = core_edges + 3 * ratio / 2;
+      if (target < soonest + ratio) break;
+    end
+    if (target > soonest) apb_stretch = (target - soonest) * core_period;
+    apb_read(ADDR_FRAMES, data);
   endtask
 
-  task automatic tile_interval(input int first, input int last, output real cycles, output real spread);
-    real lower;
-    real upper;
-    lower = -1.0e9;
-    upper = 1.0e9;
-    for (int i = first; i < last; i++) begin
-      for (int j = i + 1; j <= last; j++) begin
-        if ((frame_seen_low[j] - frame_seen_high[i]) / (j - i) > lower) lower = (frame_seen_low[j] - frame_seen_high[i]) / (j - i);
-        if ((frame_seen_high[j] - frame_seen_low[i]) / (j - i) < upper) upper = (frame_seen_high[j] - frame_seen_low[i]) / (j - i);
-      end
+  task automatic measure_tile(input int first, input int last, input real limit_ns, output int cycles,
+                              output int reads, output int settled);
+    logic [31:0] data;
+    int          ratio;
+    int          value;
+    int          tile;
+    int          tile_low;
+    int          tile_high;
+    longint      lower;
+    longint      upper;
+    longint      step;
+    longint      edges [$];
+    real         deadline;
+
+    ratio = $rtoi(apb_period / core_period + 0.5);
+    if (ratio * core_period - apb_period > 0.001 || apb_period - ratio * core_period > 0.001) begin
+      fail($sformatf("the tile time is counted only with apb_clk a whole number of core_clk periods, not %0.3f ns", core_period));
     end
-    if (lower > upper + 3.0) fail($sformatf("frame ends are not periodic: %0.2f ns to %0.2f ns", lower, upper));
-    cycles = (lower + upper) / 2.0 / core_period;
-    spread = (upper - lower) / 2.0 / core_period;
+    deadline = $realtime + limit_ns;
+
+    // step first between two reads in a row
+    apb_read(ADDR_FRAMES, data);
+    value = int'(data[15:0]);
+    reads = 1;
+    if (value >= first) fail($sformatf("FRAMES at %0d before the tile time is measured from step %0d", value, first));
+    do begin
+      lower = apb_setup_edge;
+      apb_read(ADDR_FRAMES, data);
+      reads++;
+      if (int'(data[15:0]) > value + 1) fail($sformatf("FRAMES went from %0d to %0d between two reads", value, data[15:0]));
+      value = int'(data[15:0]);
+      if ($realtime > deadline) fail($sformatf("FRAMES stayed at %0d, expected %0d", value, first));
+    end while (value < first);
+    upper   = apb_setup_edge;
+    settled = 0;
+    if (upper - lower > STEP_SPAN) fail($sformatf("two reads of FRAMES %0d core_clk edges apart", upper - lower));
+    foreach (tile_kept[i, j]) tile_kept[i][j] = (j < upper - lower);
+
+    // one read per split until FRAMES reaches last
+    while (value < last) begin
+      edges.delete();
+      foreach (tile_kept[i, j]) begin
+        if (tile_kept[i][j]) edges.push_back(lower + 1 + j + longint'(value + 1 - first) * (TILE_CYCLES - TILE_SPAN / 2 + i));
+      end
+      if (edges.size() == 0) break;
+      edges.sort();
+      read_frames_at(edges[(edges.size() - 1) / 2], ratio, data);
+      reads++;
+      if (int'(data[15:0]) < value || int'(data[15:0]) > value + 1) begin
+        fail($sformatf("FRAMES went from %0d to %0d between two reads", value, data[15:0]));
+      end
+      value = int'(data[15:0]);
+      // FRAMES may stop at last, where the ring freezes
+      foreach (tile_kept[i, j]) begin
+        if (!tile_kept[i][j]) continue;
+        tile = TILE_CYCLES - TILE_SPAN / 2 + i;
+        step = lower + 1 + j + longint'(value - first) * tile;
+        tile_kept[i][j] = (step <= apb_setup_edge) && (value == last || apb_setup_edge < step + tile);
+      end
+      tile_range(tile_low, tile_high);
+      if (settled == 0 && tile_low != 0 && tile_low == tile_high) settled = value;
+      if ($realtime > deadline) fail($sformatf("FRAMES stayed at %0d, expected %0d", value, last));
+    end
+
+    // every pair left has the same tile time
+    tile_range(tile_low, tile_high);
+    if (tile_low == 0) begin
+      fail($sformatf("FRAMES steps %0d to %0d are not a whole number of core_clk cycles apart within %0d of %0d",
+                     first, last, TILE_SPAN / 2, TILE_CYCLES));
+    end
+    if (tile_low != tile_high) begin
+      fail($sformatf("tile time not resolved by %0d reads: %0d to %0d cycles", reads, tile_low, tile_high));
+    end
+    cycles = tile_low;
+    check_count++;
   endtask
 
   // ===========================================================================
@@ -1220,8 +1318,9 @@ module strahan_fsc_tb;
     int          period;
     int          trigger;
     real         limit;
-    real         cycles;
-    real         spread;
+    int          cycles;
+    int          reads;
+    int          settled;
 
     load_case(name, 1'b1);
     frames  = int'(param_word[3]);
@@ -1248,7 +1347,8 @@ module strahan_fsc_tb;
     #1;
 
     if (measure) begin
-      poll_frames(int'(param_word[14]), limit);
+      if (int'(param_word[14]) - 5 < 12) fail("too few frames to measure the tile time");
+      measure_tile(5, int'(param_word[14]), limit, cycles, reads, settled);
       apb_read(ADDR_STATUS, data);
       if (!data[ST_FROZEN]) fail($sformatf("not frozen after %0d frames appended", param_word[14]));
     end else begin
@@ -1267,13 +1367,12 @@ module strahan_fsc_tb;
     if (name == "capacity") $display("FIGURE frames_held %0d", data[14:8]);
 
     if (measure) begin
-      if (int'(param_word[14]) - 5 < 12) fail("too few frames to measure the tile time");
-      tile_interval(5, int'(param_word[14]), cycles, spread);
-      report("throughput", $sformatf("%0.2f +- %0.2f core_clk cycles per tile over frames 5 to %0d",
-                                     cycles, spread, param_word[14]));
+      report("throughput", $sformatf("%0d core_clk cycles per tile, the only count that fits %0d reads of FRAMES steps 5 to %0d, alone from step %0d",
+                                     cycles, reads, param_word[14], settled));
       apb_read(ADDR_PARAM, data);
-      $display("FIGURE tile_cycles %0d", $rtoi(cycles + 0.5));
+      $display("FIGURE tile_cycles %0d", cycles);
       $display("FIGURE lanes %0d", data[3:0]);
+      if (cycles != TILE_CYCLES) fail($sformatf("a tile takes %0d core_clk cycles, not %0d", cycles, TILE_CYCLES));
     end
 
     if (param_word[10] != 0) begin
@@ -1301,8 +1400,9 @@ module strahan_fsc_tb;
     int          frame;
     int          first;
     int          appended;
-    real         cycles;
-    real         spread;
+    int          cycles;
+    int          reads;
+    int          settled;
     run_exact("worst_codes", 1'b0, READY_HIGH);
     release_ring("worst codes");
     apb_read(ADDR_FRAMES, data);
@@ -1312,11 +1412,11 @@ module strahan_fsc_tb;
       send_burst(20, 512, -1);
     join_none
     #1;
-    poll_frames(appended + 19, 40000.0);
-    tile_interval(appended + 4, appended + 19, cycles, spread);
-    report("throughput", $sformatf("%0.2f +- %0.2f core_clk cycles per tile with escape codes", cycles, spread));
-    $display("FIGURE worst_tile_cycles %0d", $rtoi(cycles + 0.5));
-    if (cycles - spread > TILE_CYCLES + 0.5) fail($sformatf("escape codes stretch the tile to %0.2f cycles", cycles));
+    measure_tile(appended + 4, appended + 19, 40000.0, cycles, reads, settled);
+    report("throughput", $sformatf("%0d core_clk cycles per tile with escape codes, the only count that fits %0d reads of FRAMES steps %0d to %0d, alone from step %0d",
+                                   cycles, reads, appended + 4, appended + 19, settled));
+    $display("FIGURE worst_tile_cycles %0d", cycles);
+    if (cycles != TILE_CYCLES) fail($sformatf("escape codes make a tile %0d core_clk cycles, not %0d", cycles, TILE_CYCLES));
     while (pix_busy) @(negedge pix_clk);
 
     // frames 0 and 5 of word_boundary fill their last word exactly
@@ -1834,7 +1934,13 @@ module strahan_fsc_tb;
     int          base;
     int          index;
     int          count;
+    int          reset_words;
+    int          discard_words;
     real         asserted;
+
+    // port cycles around a pix reset: 0 idle, 1 word, 2 pix_sof, 3 pix_sof with pix_trigger
+    int          during_reset  [12] = '{1, 1, 0, 2, 1, 0, 0, 3, 1, 1, 0, 1};
+    int          after_release [6]  = '{1, 0, 1, 1, 0, 1};
 
     start_fixed("disturb");
     ready_mode = READY_HIGH;
@@ -2043,6 +2149,54 @@ module strahan_fsc_tb;
     if ((status & 32'h7F1D) != 32'h0609) fail($sformatf("STATUS 0x%08h after the readout across resets", status));
     report("pix reset", "no effect on a readout");
     report("apb reset", "transfer abandoned, readout unaffected, first cycle after it accepted");
+
+    // pix_overflow during pix_rst_n and up to the next pix_sof. The start
+    // words and the trigger sent during the reset must leave no frame number
+    // and no held trigger behind.
+    ready_mode = READY_HIGH;
+    release_ring("before the pix reset with words");
+    apb_write(ADDR_POST, 32'd0);
+    reset_words   = own_reset_drops;
+    discard_words = discard_drops;
+    @(negedge pix_clk);
+    #(0.3);
+    pix_rst_n = 1'b0;
+    foreach (during_reset[i]) begin
+      @(negedge pix_clk);
+      pix_valid   = (during_reset[i] != 0);
+      pix_sof     = (during_reset[i] >= 2);
+      pix_trigger = (during_reset[i] == 3);
+      pix_data    = PORT_W'({$urandom, $urandom, $urandom});
+    end
+    #(0.3);
+    pix_rst_n = 1'b1;
+    foreach (after_release[i]) begin
+      @(negedge pix_clk);
+      pix_valid   = (after_release[i] != 0);
+      pix_sof     = 1'b0;
+      pix_trigger = 1'b0;
+      pix_data    = PORT_W'({$urandom, $urandom, $urandom});
+    end
+    @(negedge pix_clk);
+    pix_valid = 1'b0;
+    index = frame_count;
+    send_frame(0);
+    pix_stop();
+    expect_freeze(index, 1, 3000.0, "frame after the pix reset with words");
+
+    reset_words   = own_reset_drops - reset_words;
+    discard_words = discard_drops - discard_words;
+    if (reset_words != 8) fail($sformatf("%0d words judged during the pix reset, 8 sent", reset_words));
+    if (discard_words != 4) fail($sformatf("%0d words discarded after the pix reset, 4 sent", discard_words));
+    if (!frame_accepted[index] || frame_dropped[index] != 0 || frame_number[index] != 0 || frame_drop_mark[index] != 2'd1) begin
+      fail($sformatf("frame after the pix reset with words: accepted %0d, %0d words dropped, number %0d, drop mark %0d",
+                     frame_accepted[index], frame_dropped[index], frame_number[index], frame_drop_mark[index]));
+    end
+    readout(-1, 5000.0);
+    check_held_frames("frame after the pix reset with words");
+    if (held_total != 1 || held_frame[0] != index || !held_header[0][34]) fail($sformatf("held frames%s", held_list()));
+    report("pix reset", $sformatf("%0d words flagged during it and %0d after it, then frame 0 accepted whole with the drop mark",
+                                  reset_words, discard_words));
   endtask
 
   // ===========================================================================
