@@ -143,6 +143,64 @@ Bench runs are named by their ``+test`` argument (testbench test plan).
      - A minimum row period of 16 pix_clk cycles with two lanes
        (specification 4.5); four lanes are built.
      - Specification only; two lanes are not built
+   * - C1
+     - ``core_clk`` and ``pix_clk`` were held at 0 by case analysis in
+       shift, so the controllers' sequencers and pulse gates were untimed
+       there, although both clocks run through shift and each controller
+       must see ``scan_en`` fall on its own clock.
+     - high
+     - Both clocks defined in shift at their functional periods and
+       uncertainties; the muxes' select, held by the case analysis on
+       ``test_mode`` and ``scan_en``, keeps them off every other register.
+     - Whole sign-off run in all modes (slack, clocks, crossings,
+       constrained, sdc pass in shift); pulse-gate check in shift and
+       capture at SS, TT and FF (``make own-checks``), which fails on the
+       old shift constraints
+   * - C2
+     - Data-pin slew on the frame-bank write bus: 35 pins over 0.32 ns at
+       SS on eco7, worst 0.757 ns. The nets cross the inner bank and run 2
+       to 3 times their half perimeter in the crowded channel, beyond the
+       placement estimate, and the ECO's whole reroute recreated the
+       misses it had just repaired.
+     - high
+     - Slew, capacitance and hold repaired against the global routes with
+       20%, 20% and 12 ps of margin before detailed routing; the ECO routes
+       on the database's kept guides and repairs with 5% and 5 ps.
+     - Electrical check of the clean ``make signoff`` (run c2: no data pin over 0.32 ns at any corner, worst 0.298 ns at SS; the ECO's repair on the routed database found no slew miss)
+   * - C3
+     - core_clk skew 73.9 ps against 80 ps and hold +2.9 ps at FF on eco7.
+     - medium
+     - Macro branches at most 50 ps before the latest register (the strip
+       buffers' rclk was the earliest sink); hold repaired at global route
+       with 12 ps of margin and in the ECO to 5 ps.
+     - Skew script and slack check of the clean ``make signoff``
+       (run c2: hold +6.0 ps at FF; core_clk skew 73.1 ps, 2.5 ps better than c1, since the macro branches arrive about 24 ps earlier once routed than the tree estimates; both margins stay under 10 ps, and the remaining fix is listed in the closure record)
+   * - C4
+     - The own simulations drew fresh seeds each run, so a sign-off run
+       could not be repeated exactly.
+     - low
+     - Fixed seeds in ``make signoff`` (scan shift 20261, capture 11, 23,
+       37, reset 41, 53, 67); ``OWN_SEEDS=random`` draws new ones.
+     - Own checks of the clean ``make signoff``, seeds printed in each log
+   * - C5
+     - The bench measured throughput by polling FRAMES over APB, to about
+       1.5 cycles, and did not judge ``pix_overflow`` during the pix
+       domain's own reset.
+     - medium
+     - The bench times each FRAMES read to the core_clk edge and keeps the
+       only tile time that fits every read (1,026 cycles, as specified);
+       ``resets_alone`` sends words during and after the pix reset and
+       judges every flag.
+     - ``workload`` and ``worst_codes`` (tile_cycles 1,026, exact);
+       ``resets_alone`` and ``resets_min`` (pix reset flags); both seen to
+       fail on a faulty copy
+   * - C6
+     - The README picture showed mostly M7 straps and not the floorplan.
+     - low
+     - A floorplan picture by unit with the macros, the standard cells by
+       unit and the clock trunk, straps left out (``make
+       picture-floorplan``).
+     - ``runs/floorplan.png`` from the final database
    * - P1
      - The rate controller sees a frame's end several cycles after the
        strip reader has started the next frame, so it cannot choose the

@@ -53,13 +53,45 @@ The kit has one set of extraction rules, so the wiring parasitics are the
 same at every corner. The sign-off run read 91.97 pF of wire capacitance at
 SS and at FF alike.
 
+The writer holds ``test_mode`` at 0 on every load but the two pulse-gate
+enables, because a clock gate whose enable is held at 1 passes no rising
+edge in the timer, which left the core and pix registers without arcs. It
+also drops the constraints' derates and gives one clock-to-output value for
+setup and hold. Against flat timing of the block with the same budgets, the
+models' hold at the readout port reads about 20 ps better at ``rd_ready``
+and 35 ps better at the outputs, so the die should keep that much hold
+margin at these ports, or time them flat.
+
+``make views-top`` loads the LEF and the three Liberty files in one
+OpenROAD session at a small top that instantiates the block, and times its
+ports in OpenSTA at SS and FF with the func budgets, counted from the mean
+clock arrival at the block's registers. The block's netlist, SPEF and GDS
+and the shift and capture constraints are not loaded there. The worst slack
+of each interface on the views of run c2 is given below (ps).
+
+=========  ======  ===========  ==========  ============  ===========  ==============
+Interface  Corner  Input setup  Input hold  Output setup  Output hold  Clock to output
+=========  ======  ===========  ==========  ============  ===========  ==============
+pix        SS      503.8        50.0        288.6         287.9        351.4
+rd         SS      263.8        98.7        319.1         110.2        200.9
+apb        SS      5,076.8      73.6        4,947.2       177.4        252.8
+pix        FF      573.8        20.2        468.6         138.5        171.4
+rd         FF      392.4        46.2        415.8         49.8         104.2
+apb        FF      5,134.4      28.7        5,075.0       83.2         125.0
+=========  ======  ===========  ==========  ============  ===========  ==============
+
+The budgets are 1.30 ns for the pixel port, 0.45 ns for the readout port and
+4.5 ns for APB, as in section 8.3. Every interface meets them at both
+corners.
+
 2. Supplies
 ===========
 
 The block has one supply and one ground, both on for the whole of
 operation. The supply figures are listed below. The power is that of the
-sign-off workload at the slow corner on the ECO's final views (7_eco,
-flow of commit a158c45), and the drop limit is the specification's. The
+sign-off workload at the slow corner on the final views of run c2 (the
+clean ``make signoff`` at commit a784848), and the drop limit is the
+specification's. The
 power and current rest on the SRAM models and are estimates (section 10).
 
 ==========  ===========  ==================  ==========  ===================
@@ -69,7 +101,7 @@ VDD         power        0.63 V              108 mA      3% (18.9 mV)
 VSS         ground       0 V                 108 mA      3% (18.9 mV)
 ==========  ===========  ==================  ==========  ===================
 
-The block dissipates 68.3 mW in that workload, of which 53.0 mW is in the
+The block dissipates 68.4 mW in that workload, of which 53.0 mW is in the
 ten SRAM macros. Averaged over the outline this is 1.25 W/mm2
 (1.98 uA/um2). The drop limit applies to the block's own grid, fed at the
 crossings of section 5. The drop in the die grid, its vias to the block and
@@ -199,8 +231,8 @@ The signal pins are listed below in their order along each edge.
 
 The block has four clock inputs on M5 at its north edge. core_clk and
 pix_clk each pass an on-chip clock controller, and apb_clk a clock mux,
-ahead of their trees. The insertion delays below are those of the ECO's
-final views built by make (7_eco, extracted, 5% OCV). For core_clk and
+ahead of their trees. The insertion delays below are those of the final
+views of run c2 (extracted, 5% OCV). For core_clk and
 pix_clk the latest register or macro clock pin is given, from the block's
 clock-tree check, and for every clock the mean arrival at the port
 registers, from the sign-off command's port-skew items.
@@ -209,10 +241,10 @@ registers, from the sign-off command's port-skew items.
 Port        Period  Pin (x, y) um     Latest, SS/FF   Port registers,   Port registers,
                                                       SS                FF
 ==========  ======  ================  ==============  ================  ================
-core_clk    1.0 ns  141.180, 191.604  323.9 / 219.9   282.4 ps          191.7 ps
-pix_clk     2.0 ns  142.284, 191.604  152.6 / 101.6   135.5 ps          88.9 ps
-apb_clk     10 ns   143.388, 191.604  not measured    175.7 ps          119.6 ps
-scan_clk    10 ns   144.444, 191.604  not measured    262.7 ps (shift)  179.1 ps (shift)
+core_clk    1.0 ns  141.180, 191.604  326.7 / 222.1   283.9 ps          193.0 ps
+pix_clk     2.0 ns  142.284, 191.604  154.0 / 103.3   135.8 ps          89.3 ps
+apb_clk     10 ns   143.388, 191.604  not measured    176.8 ps          120.2 ps
+scan_clk    10 ns   144.444, 191.604  not measured    264.1 ps (shift)  180.3 ps (shift)
 ==========  ======  ================  ==============  ================  ================
 
 The specification's budget for insertion delay is 350 ps and for skew 80 ps
@@ -266,7 +298,9 @@ capture    1          0        0        gated clock         two pulses   scan_cl
 
 Because the mode constraints hold ``test_mode`` and ``scan_en``, no mode
 times their own transitions. Repair bounded the paths from both pins at
-5.2 ns. Section 9.3 gives the timing that the tester must keep.
+5.2 ns, and the fall of ``scan_en`` into capture is timed by the block's
+own check (section 9.3), which also gives the timing that the tester must
+keep.
 
 8.3 Port budgets
 ----------------
@@ -407,11 +441,14 @@ so that its edge register sees the next fall. Any shift of one scan_clk
 cycle or more covers that.
 
 scan_en also reaches the SE pin of every scan flop, which must settle before
-the launch pulse. No mode times this path. An unconstrained report on the
-ECO's layout at SS, with 5% late derates, gave 2.58 ns from the scan_en pin
-to the latest SE pin (``u_allocator.bank_wdata_east[19]_reg``) and 0.13 ns to
-the controllers' synchronizers. The core_clk launch pulse comes at least
-3 ns after the fall reaches its controller. When scan_en rises, the first
+the launch pulse. No mode times this path, so the block's own check
+(``make own-checks``, scan enable) times it without constraints at SS, TT
+and FF with 5% derates, against three periods of each domain's clock less
+100 ps. In run c2 the fall reached the latest core SE pin
+(``u_allocator.bank_wdata_east[19]_reg``) in 2,581.0 ps at SS, against
+2,900 ps, and the latest pix SE pin in 286.7 ps, against 5,900 ps. The
+core_clk launch pulse comes at least 3 ns after the fall reaches its
+controller. When scan_en rises, the first
 shift edge must likewise come after it has reached every SE pin, which the
 wait of one scan_clk period in step 6 covers.
 
@@ -450,20 +487,18 @@ Read, clock to data out         218 ps at every slew and     macro Liberty
 Setup and hold at every macro   50 ps each                   macro Liberty
 input
 Minimum clock period            0.157 ns, slack 0.843 ns     macro Liberty, sign-off
-                                at SS, TT and FF alike       run eco7
-Worst setup at TT and FF        +213.1 ps and +237.2 ps,     sign-off run eco7
-                                ``u_frame_bank_7`` read to
-                                the readout word register
-Macro clock pins ahead of the   42.6 ps at SS (262.1         clock-tree check, 7_eco
-register mean, core_clk         against 304.7 ps), built
+                                at SS, TT and FF alike       run c2
+Worst setup at TT and FF        +179.5 ps and +202.4 ps      sign-off run c2
+Macro clock pins ahead of the   38.8 ps at SS (267.5         clock-tree check, c2
+register mean, core_clk         against 306.3 ps), built
                                 for the 50 ps input hold
-core_clk skew at SS             73.9 ps, counted from the    clock-tree check, 7_eco
+core_clk skew at SS             73.1 ps, counted from the    clock-tree check, c2
                                 earliest macro clock pin
-                                (``u_strip_buffer_1``)
-Macro power at SS               53.0 mW of 68.3 mW, with     sign-off run eco7
+                                (``u_frame_bank_6``)
+Macro power at SS               53.0 mW of 68.4 mW, with     sign-off run c2
                                 22.0 mW of it added by
                                 the specification
-Supply current and static drop  108 mA, 1.13% VDD and        sign-off run eco7
+Supply current and static drop  108 mA, 1.13% VDD and        sign-off run c2
                                 1.20% VSS
 ==============================  ===========================  =========================
 
@@ -473,3 +508,24 @@ typical Liberty's internal energy and leakage. The supply current and the drop
 follow from that power, so they are estimates too. No arc of the block's
 own Liberty passes a macro, because every port that switches is registered
 next to its pins (interface, section 1).
+
+11. Measured results
+====================
+
+The two results that the requirements ask to be measured are given below,
+from the own checks of run c2 (``make signoff`` at commit a784848).
+
+==============================  ===============================================
+Result                          Run c2
+==============================  ===============================================
+Capture pulses                  96 controller captures in the netlist
+                                simulation (seeds 11, 23, 37), two functional
+                                pulses in each and none in shift
+Pulse-gate timing, every mode   setup and hold met in shift and capture at SS,
+                                TT and FF, worst hold 103.8 ps (pix, FF);
+                                in func the enable is held at 1 by case
+                                analysis and the gates stay open
+Capture insertion against func  equal at every corner: core_clk 326.7, 258.1
+                                and 222.1 ps, pix_clk 154.0, 120.3 and
+                                103.3 ps at SS, TT and FF
+==============================  ===============================================

@@ -3,9 +3,9 @@
    plan.rst : strahan_fsc specification, floorplan and clocking
    ============================================================================
 
-==========================================
+===========================================
 strahan_fsc frame-store slice specification
-==========================================
+===========================================
 
 1. Function
 ===========

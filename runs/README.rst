@@ -3,9 +3,9 @@
    README.rst : table of flow runs and their records
    ============================================================================
 
-========
+=========
 Run table
-========
+=========
 
 Each run that decided something has a record in this folder. The table
 below lists the stage each run reached and its main figures at the slow
@@ -30,11 +30,18 @@ make, a158c45          6_final      +22.7       0        -3.5      0           0
 (final6 sign-off)
 make, ECO of d6aec35   7_eco        +37.3       0        +2.9      0           0      5,594
 (eco7 sign-off)
+make signoff c1,       7_eco        +25.2       0        +4.3      0           0      5,681
+b9e2b7a, fresh clone
+make signoff c2,       7_eco        +25.1       0        +6.0      0           0      5,681
+a784848, fresh clone
+(c2r, rel1)
 =====================  ===========  ==========  =======  ========  ==========  =====  ==========
 
 From the routed trials on, WNS and hold are the flow's final report
 (extracted, flow SDC), except for final6 and eco7, whose figures are the
-sign-off command's over all modes and corners (hold at FF). DRC is the router's count
+sign-off command's over all modes and corners (hold at FF), and so are
+those of c1 and c2. c2r and rel1 are the sign-off command run again on c2's
+database, with the same layout figures. DRC is the router's count
 of violations left.
 
 Records:
@@ -49,3 +56,7 @@ Records:
   to fail on a bad copy.
 * ``2026-12-25_first_full_pass.rst``: make from synthesis to GDS, the hold
   buffers by kind, the whole sign-off run final6 and the ECO's router stops.
+* ``2026-12-25_closure.rst``: the clean ``make signoff`` runs c1 and c2,
+  slew, hold and skew before and after, the ECO's routing, the shift
+  constraints and pulse gates, scan enable into capture, and the release
+  run.

@@ -1,0 +1,77 @@
+..
+   ============================================================================
+   release_notes.rst : strahan_fsc releases
+   ============================================================================
+
+=========================
+strahan_fsc release notes
+=========================
+
+1. Release 1.0
+==============
+
+Release 1.0 is the first hard block of strahan_fsc, the compressing
+frame-store slice of the stacked burst sensor's logic die, in ASAP7 at a
+1.0 GHz core clock. It is taken at commit da56680.
+
+1.1 Sign-off
+------------
+
+The block was built by ``make signoff THREADS=8`` in a fresh clone at
+commit a784848 with an empty build folder (run ``c2``), which ended in
+``SIGNOFF PASS`` with every own check passing. The commits after it change
+the bench, the view scripts and the documents, and no flow input. On c2's
+database the sign-off command was run with ``--record`` at commit c47dc0c
+(``c2r``, figures in ``runs/signoff.csv``), and then as the release run::
+
+   signoff run signoff/strahan_fsc.toml --release
+
+which gave ``SIGNOFF PASS`` with nothing open (run ``rel1``).
+``signoff/pending`` is empty. The figures are in the README and the run
+record ``runs/2026-12-25_closure.rst``.
+
+1.2 Views
+---------
+
+The hand-off set is written by ``make views`` from the final database into
+``build/strahan_fsc/views``, and ``make signoff`` writes it after the
+sign-off command and the own checks. None of it is committed. The set is
+listed below.
+
+================================  ==============================================
+File                              Content
+================================  ==============================================
+``strahan_fsc.gds``               layout with fill, macros as empty cells
+``strahan_fsc.v``                 final Verilog netlist
+``strahan_fsc.lef``               abstract: outline, 297 signal pins, VDD and
+                                  VSS on the 26 M7 straps each, obstructions
+                                  on M1 to M7
+``strahan_fsc_{SS,TT,FF}.lib``    func timing model, one corner a session, from
+                                  the func constraints without the clock
+                                  ports' driving cell
+``strahan_fsc_{SS,TT,FF}.spef``   parasitics (one set of extraction rules)
+``strahan_fsc_func.sdc``,         the block's mode constraints
+``_shift.sdc``, ``_capture.sdc``
+``strahan_fsc_pins.csv``          pin order, also ``doc/pin_order.rst``
+================================  ==============================================
+
+To build them, run ``make signoff``, or ``make views`` on a build that has
+reached the ECO stage. ``make views-top`` loads the LEF and the three
+Liberty files at a small top and times the block's ports at SS and FF.
+
+1.3 Known limitations
+---------------------
+
+* Every prediction within a strip is a multiple of the step, so the lane's
+  correction by the low bits of the prediction never applies. The logic is
+  correct and small, and is kept (review table, P3).
+* Three mutants survive that no input can reach: the pix controller's mux
+  select, a condition of lane 2's prediction and the packer's ``partial``
+  condition (review table, P3, P4, P5).
+* The SRAM models have only a typical view. Macro timing, power and IR drop
+  rest on them and are estimates (integration note, section 10).
+* The timing models drop the constraints' derates and carry one
+  clock-to-output value for setup and hold, so their hold at the readout
+  port reads 20 to 35 ps better than flat timing (integration note,
+  section 1).
+* Hold has 6.0 ps of margin at FF, on the strip buffers' write inputs.
