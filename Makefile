@@ -146,3 +146,4 @@ ci-early: $(BUILD_DIR)/3_2_scan.odb
 include flow/back_end.mk
 include flow/checks.mk
 include flow/views.mk
+include flow/report.mk

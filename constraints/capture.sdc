@@ -27,6 +27,12 @@ set_case_analysis 1 [get_ports test_mode]
 # At-speed capture: every scan flop takes its D input.
 set_case_analysis 0 [get_ports scan_en]
 
+# The tester holds the three resets inactive from the first shift to the
+# last capture. test_mode takes the reset ports past the synchronizers to
+# the synchronous reset of every register, so a reset edge here would reach
+# every flop at once with no synchronizer, and is not part of the protocol.
+set_case_analysis 1 [get_ports {core_rst_n pix_rst_n apb_rst_n}]
+
 # Scan inputs are read only through SI, which scan_en deselects here, so they
 # are held to keep the timer off paths that no flop samples.
 set_case_analysis 0 [get_ports scan_in*]
@@ -102,16 +108,6 @@ set_output_delay {*}$scan_outside -min 0    $scan_outputs
 # The tester strobes scan outputs only in shift. In capture they show the
 # chains' last flops mid-capture, which nothing samples.
 set_false_path -to $scan_outputs
-
-# =============================================================================
-# Resets
-# =============================================================================
-# The reset ports are asynchronous. test_mode bypasses the synchronizers, so
-# here they also reach the synchronous reset of every register, and the whole
-# path is bounded instead of timed against a clock.
-set_max_delay 1000 -ignore_clock_latency -from $reset_ports
-# An asynchronous reset has no hold relation to the clock.
-set_false_path -hold -from $reset_ports
 
 # =============================================================================
 # Crossings

@@ -118,11 +118,13 @@ set_output_delay {*}$scan_outside -min 0    $scan_outputs
 # =============================================================================
 # Resets
 # =============================================================================
-# The reset ports are asynchronous. They reach the reset synchronizers and,
-# through the test_mode bypass, the synchronous reset of every register, so
-# the whole path is bounded instead of timed against a clock.
+# The reset ports are asynchronous. With test_mode free they reach the reset
+# synchronizers and, through the test_mode bypass, the synchronous reset of
+# every register, so the whole path is bounded instead of timed against a
+# clock.
 set_max_delay 1000 -ignore_clock_latency -from $reset_ports
-# An asynchronous reset has no hold relation to the clock.
+# In func the synchronizers retime the release, and in shift and capture the
+# tester holds the resets inactive, so no hold is repaired on them.
 set_false_path -hold -from $reset_ports
 
 # =============================================================================
@@ -139,7 +141,8 @@ set_input_delay -clock test_control -min 0 $test_ports
 # static. A 1 ns bound here made repair buffer the 6,100 scan enables as if
 # they switched at core_clk.
 set_max_delay 5200 -ignore_clock_latency -from $test_ports
-# A static control has no hold relation to the clock.
+# Both change only while scan_clk is stopped low and the controllers' gates
+# are closed, so no register is clocked while they settle.
 set_false_path -hold -from $test_ports
 
 # =============================================================================

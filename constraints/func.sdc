@@ -104,7 +104,8 @@ set_output_delay {*}$apb_outside -min 0    $apb_outputs
 # synchronizers' asynchronous pins, so the delay is bounded and removal is
 # left to the synchronizers.
 set_max_delay 1000 -ignore_clock_latency -from $reset_ports
-# An asynchronous reset has no hold relation to the clock.
+# Each synchronizer retimes the release on its own clock, so removal at
+# their asynchronous pins is left unchecked.
 set_false_path -hold -from $reset_ports
 
 # =============================================================================

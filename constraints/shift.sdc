@@ -26,6 +26,12 @@ set_case_analysis 1 [get_ports test_mode]
 # Scan shift: every scan flop takes its SI input.
 set_case_analysis 1 [get_ports scan_en]
 
+# The tester holds the three resets inactive from the first shift to the
+# last capture. test_mode takes the reset ports past the synchronizers to
+# the synchronous reset of every register, so a reset edge here would reach
+# every flop at once with no synchronizer, and is not part of the protocol.
+set_case_analysis 1 [get_ports {core_rst_n pix_rst_n apb_rst_n}]
+
 # core_clk and pix_clk keep running in shift, so that each controller sees
 # scan_en fall on its own clock. The muxes' select, held at 1 by the two
 # cases above, keeps them off every register but the controllers' own, and
@@ -83,12 +89,3 @@ set_input_delay  {*}$scan_outside -min 0    $tester_inputs
 set_output_delay {*}$scan_outside -max 4500 $tester_outputs
 set_output_delay {*}$scan_outside -min 0    $tester_outputs
 
-# =============================================================================
-# Resets
-# =============================================================================
-# The reset ports are asynchronous. test_mode bypasses the synchronizers, so
-# here they also reach the synchronous reset of every register, and the whole
-# path is bounded instead of timed against scan_clk.
-set_max_delay 1000 -ignore_clock_latency -from $reset_ports
-# An asynchronous reset has no hold relation to the clock.
-set_false_path -hold -from $reset_ports

@@ -201,6 +201,79 @@ Bench runs are named by their ``+test`` argument (testbench test plan).
        unit and the clock trunk, straps left out (``make
        picture-floorplan``).
      - ``runs/floorplan.png`` from the final database
+   * - H1
+     - The hand-off SDCs source a file of the sign-off installation and test
+       a flow variable to place the port budgets, so none of them loads at
+       the die.
+     - high
+     - ``make views`` writes each mode's constraints in plain SDC, with the
+       port budgets' reference resolved to the register clock pin nearest
+       the mean clock arrival of the final layout.
+     - ``make views``: a plain OpenSTA session on the hand-off netlist, SPEF
+       and each written SDC gives the project constraints' worst setup,
+       worst hold and port slacks within 1 ps at SS, TT and FF
+   * - H2
+     - The Liberty models drop the derates and give one clock-to-output for
+       setup and hold, so at the readout port their hold reads 20 to 35 ps
+       better than flat timing.
+     - medium
+     - See section 1 of the integration note for how the models are held
+       to flat timing.
+     - ``make views-top``: port-by-port comparison of models against flat
+       timing at SS and FF, failing where a model reads better by more than
+       1 ps
+   * - H3
+     - The views held three identical SPEF files named for corners that the
+       single extraction does not have.
+     - low
+     - One SPEF file, named for the extraction, which serves every corner.
+     - ``make views`` file list
+   * - H4
+     - The capture netlist simulation kept scan_clk running through
+       capture, while the documented protocol stops it low.
+     - medium
+     - The simulation stops scan_clk low from the last shift edge through
+       the scan_en fall, the two pulses and one period after scan_en rises,
+       and checks that the APB domain's 108 registers hold their state.
+     - Capture simulation of the clean ``make signoff`` (seeds 11, 23, 37);
+       seen to fail with one APB register on core_clk's tree and with
+       scan_clk left running
+   * - H5
+     - Hold was +6.0 ps at FF on the strip buffers' write inputs and
+       core_clk skew 73.1 of 80 ps, both from known causes.
+     - medium
+     - The macro branches' target allows for the tree's loading and for
+       the 12 ps by which routed macro branches come out early; the hold
+       margin at global route is 20 ps, sized from the 6 ps lost on these
+       endpoints; the ECO repairs hold to 10 ps.
+     - Slack check and clock-tree check of the clean ``make signoff``
+   * - H6
+     - The block had no spare cells, so every logic fix after tape-out
+       would need new base layers.
+     - medium
+     - 36 groups of eight gates and 18 flops, spread by the standard-cell
+       density of each unit (specification, section 15.7).
+     - Floorplan check's spare count in CI and on the final layout; seen to
+       fail on spare flops without a clock
+   * - H7
+     - In shift and capture the reset ports reach every register past the
+       synchronizers, yet their hold false path gave the reason that an
+       asynchronous reset has no hold relation to the clock.
+     - low
+     - The tester holds the resets inactive through shift and capture, and
+       the shift and capture constraints hold them so by case analysis. The
+       func and flow exceptions state their real reasons.
+     - ``sdc``, ``exceptions``, ``constrained`` and ``crossings`` checks of
+       the clean ``make signoff``
+   * - H8
+     - The README called DRC and LVS clean without the sign-off run's own
+       limits on them, and the six compare points left to random cycles
+       were not written down.
+     - medium
+     - The README, the run record and the release notes state the sampled
+       DRC windows with the markers by rule, the LVS limits and the cause
+       of the six points.
+     - README, run record and release notes of release 1.1
    * - P1
      - The rate controller sees a frame's end several cycles after the
        strip reader has started the next frame, so it cannot choose the

@@ -672,3 +672,39 @@ Core            281.34 x 187.38 um     52,717 um2
 
 Any later change is made as an ECO on the frozen database, so that make
 still rebuilds it.
+
+15.7 Spare cells
+----------------
+
+Spare cells allow a logic fix after tape-out to be made in the metal layers
+alone. Their mix follows the synthesized netlist, which holds 27,345 logic
+gates, 6,170 flops, 2,904 buffers and 175 clock gates. The eight gate kinds
+below make up 71.9% of the gates. NOR2 is taken before AND3 and OR2,
+because with NAND2 and INV it builds any function that a fix may need.
+
+==========  ===========  ============
+Kind        In netlist   Per group
+==========  ===========  ============
+INV         4,214        1
+AO21        4,158        1
+AND2        2,944        1
+OA211       2,396        1
+NAND2       1,893        1
+OA21        1,753        1
+OR3         1,729        1
+NOR2        573          1
+DFFHQN      6,170        1 in every
+                         second group
+==========  ===========  ============
+
+The count is about 1% of the gates and 0.3% of the flops: 36 groups, or 288
+gates and 18 flops, in the smallest drive and the primary Vt, so they add
+nothing to the SLVT share. The groups are shared out among the units in
+proportion to each unit's standard-cell count, and inside a unit among 25 um
+bins in proportion to the cells in each bin, each group at its bin's centroid.
+Spares are created once the scan chains are stitched on the global
+placement, so that legalization places them among the logic they may serve.
+Every gate input is tied low through a tie cell of its own, and gates and
+ties are dont_touch. The flops take their clock from the core clock
+controller and their data from a tie cell, and are not dont_touch, so that
+the tree builder can buffer their clock. They are not on a scan chain.

@@ -69,8 +69,8 @@ count-hold-buffers: $(BUILD_DIR)/4_cts.odb
 # Sign-off
 # =============================================================================
 # The whole block from a clean checkout: every stage to the ECO's GDS, the
-# sign-off command on it, the block's own checks, then the hand-off views
-# with the pin order compared against the committed table.
+# sign-off command on it, the block's own checks, the hand-off views with
+# the pin order compared against the committed table, and the worst paths.
 .PHONY: signoff
 SIGNOFF_OUT  ?= build/signoff/$(DESIGN)
 SIGNOFF_ARGS ?=
@@ -83,4 +83,5 @@ signoff: $(BUILD_DIR)/7_eco.gds
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) own-checks CHECK_STAGE=7_eco || status=$$?; \
 	$(MAKE) views || status=$$?; \
+	$(MAKE) worst-paths || status=$$?; \
 	exit $${status:-0}

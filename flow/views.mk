@@ -20,16 +20,25 @@ VIEWS_CORNERS  := SS TT FF
 VIEWS_MODES    := func shift capture
 VIEWS_OPENROAD := openroad -exit -no_init -threads $(VIEWS_THREADS)
 
-VIEWS_FILES := $(DESIGN).gds $(DESIGN).v $(DESIGN).lef \
-               $(foreach corner,$(VIEWS_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef) \
-               $(foreach mode,$(VIEWS_MODES),$(DESIGN)_$(mode).sdc) \
+# The kit has one set of extraction rules, so one SPEF serves every corner.
+VIEWS_FILES := $(DESIGN).gds $(DESIGN).v $(DESIGN).lef $(DESIGN).spef \
+               $(foreach corner,$(VIEWS_CORNERS),$(DESIGN)_$(corner).lib) \
+               $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(DESIGN)_$(mode)_$(corner).sdc)) \
                $(DESIGN)_pins.csv
 
 # write_timing_model counts the clock ports' driving cell into every arc, so
-# the timing models are written from a copy of func.sdc without this line.
-# The copy fails unless the line is found exactly once and no other driving
-# cell names a clock port.
-VIEWS_CLOCK_DRIVER := set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $$clock_ports
+# the timing models are written from a copy of the written func SDC without
+# this line, and the flat timing beside them puts it back. The copy fails
+# unless the line is found exactly once and no other driving cell names a
+# clock port.
+VIEWS_CLOCK_DRIVER := set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk pix_clk apb_clk scan_clk}]
+
+# Sessions run side by side, one thread each.
+VIEWS_SESSION := openroad -exit -no_init -threads 1
+VIEWS_STA     := sta -no_init -no_splash -exit -threads 1
+
+# guard added to every model arc that read better than flat timing (ps)
+VIEWS_MODEL_GUARD ?= 2
 
 # =============================================================================
 # Abstract
@@ -149,8 +158,6 @@ foreach lib [concat [platform_libs $corner] $::macro_libs] {
 }
 read_db $::env(VIEWS_DB)
 read_spef $::env(VIEWS_SPEF)
-
-set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 
 # -----------------------------------------------------------------------------
@@ -233,15 +240,9 @@ puts "VIEWS: $corner gates released [join [lmap pin $enables {get_full_name $pin
   test_mode held at [llength $held] loads"
 
 # -----------------------------------------------------------------------------
-# Model and mean clock arrival
+# Model
 # -----------------------------------------------------------------------------
 write_timing_model -library_name ${::design}_$corner -cell_name $::design $liberty
-
-set handle [open $::env(VIEWS_ARRIVAL) w]
-foreach clock [all_clocks] {
-  puts $handle [format "%s %.1f" [get_name $clock] [mean_clock_arrival [get_name $clock]]]
-}
-close $handle
 
 # -----------------------------------------------------------------------------
 # Arcs on every clock
@@ -268,6 +269,78 @@ foreach clock [all_clocks] {
   }
   puts "VIEWS: $corner Liberty $name: $setup setup, $hold hold, $outputs clock-to-output arcs"
 }
+if {[regexp {timing_type : combinational} $text]} {
+  fail "$corner: combinational arcs in $liberty, which the adjustment does not cover"
+}
+
+# -----------------------------------------------------------------------------
+# Flat timing with the same budgets
+# -----------------------------------------------------------------------------
+# The clock ports' driver goes back in, so that this is the written func SDC
+# whole, with the controllers' gates released as for the model.
+eval $::env(VIEWS_CLOCK_DRIVER)
+
+proc slack {value} {
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    return none
+  }
+  return [format %.2f $value]
+}
+
+# The reference pins' clock arrival, early and late, is read with the
+# sign-off helper's own path walk. It places the budgets at the model's top.
+source /opt/signoff/sdc.tcl
+set handle [open $::env(VIEWS_SDC) r]
+set constraints [read $handle]
+close $handle
+set references [dict create]
+foreach {match clock pin} [regexp -all -inline {\-clock (\w+) -reference_pin \[get_pins \{([^\}]+)\}\]} $constraints] {
+  dict set references $clock $pin
+}
+if {[dict size $references] == 0} {
+  fail "$corner: no reference pin in $::env(VIEWS_SDC)"
+}
+
+sta::worst_slack_cmd max
+sta::worst_slack_cmd min
+set handle [open $::env(VIEWS_FLAT) w]
+puts $handle "corner $corner"
+dict for {clock pin} $references {
+  set early {}
+  set late {}
+  dict for {key time} [::clock_arrival::edges [lindex [[get_pins $pin] vertices] 0] rise min] {
+    if {[lindex $key 0] eq $clock && [lindex $key 2] eq "rise"} {
+      lappend early [sta::time_sta_ui $time]
+    }
+  }
+  dict for {key time} [::clock_arrival::edges [lindex [[get_pins $pin] vertices] 0] rise max] {
+    if {[lindex $key 0] eq $clock && [lindex $key 2] eq "rise"} {
+      lappend late [sta::time_sta_ui $time]
+    }
+  }
+  if {[llength $early] == 0 || [llength $late] == 0} {
+    fail "$corner: no clock arrival of $clock at $pin"
+  }
+  set early [tcl::mathfunc::min {*}$early]
+  set late [tcl::mathfunc::max {*}$late]
+  puts "VIEWS: $corner reference $clock $pin, arrival [format {%.2f to %.2f} $early $late] ps"
+  puts $handle [format "reference %s %s %.2f %.2f" $clock $pin $early $late]
+}
+# An input with no load reads as an endpoint and one held by case analysis
+# as met, so both are marked.
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  set net [get_nets -quiet $name]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] == 0} {
+    puts $handle "port $name open open"
+  } elseif {[sta::pin_sim_logic_value [sta::get_port_pin_error port $port]] ne "X"} {
+    puts $handle "port $name constant constant"
+  } else {
+    puts $handle "port $name [slack [get_property $port slack_max]] [slack [get_property $port slack_min]]"
+  }
+}
+close $handle
+puts "VIEWS: $corner flat port timing in [file tail $::env(VIEWS_FLAT)]"
 endef
 
 # =============================================================================
@@ -298,30 +371,98 @@ views: $(VIEWS_WORK)/abstract.tcl $(VIEWS_WORK)/liberty.tcl
 	  $(VIEWS_OPENROAD) $(VIEWS_WORK)/abstract.tcl > $(VIEWS_WORK)/abstract.log 2>&1 || \
 	  { grep -h "^VIEWS" $(VIEWS_WORK)/abstract.log || tail -20 $(VIEWS_WORK)/abstract.log; exit 1; }
 	@grep -h "^VIEWS" $(VIEWS_WORK)/abstract.log
-	@# timing models, one session a corner
-	@awk -v line='$(VIEWS_CLOCK_DRIVER)' \
-	  '$$0 == line { found++; next } /set_driving_cell/ && /clock_ports|_clk/ { other++ } { print } \
-	   END { exit found != 1 || other > 0 }' \
-	  $(VIEWS_SDC_DIR)/func.sdc > $(VIEWS_WORK)/model.sdc || \
-	  { echo 'VIEWS FAIL: $(VIEWS_SDC_DIR)/func.sdc holds no single line "$(VIEWS_CLOCK_DRIVER)",' \
-	    'or drives the clock ports elsewhere'; exit 1; }
+	@# The project's constraints, a mode and corner a session, as sign-off
+	@# reads them. Each session leaves its port slacks and every register's
+	@# clock arrival for the plain SDC.
+	@for mode in $(VIEWS_MODES); do \
+	  for corner in $(VIEWS_CORNERS); do \
+	    echo "VIEWS_CORNER=$$corner VIEWS_NETLIST=$(VIEWS_DIR)/$(DESIGN).v VIEWS_SPEF=$(VIEWS_BASE).spef \
+	      VIEWS_SDC=$(VIEWS_SDC_DIR)/$$mode.sdc VIEWS_FLOW=1 VIEWS_REPORT=$(VIEWS_WORK)/ports_project_$${mode}_$$corner.txt \
+	      VIEWS_ARRIVALS=$(VIEWS_WORK)/arrivals_$${mode}_$$corner.txt \
+	      VIEWS_LIB_DIR=$(VIEWS_WORK)/liberty $(VIEWS_SESSION) scripts/views_ports.tcl > $(VIEWS_WORK)/ports_project_$${mode}_$$corner.log 2>&1"; \
+	  done; \
+	done > $(VIEWS_WORK)/project_jobs.txt
+	@echo "VIEWS: project's constraints, $(VIEWS_THREADS) sessions at a time"
+	@rm -f $(VIEWS_WORK)/ports_*_*.txt $(VIEWS_WORK)/arrivals_*_*.txt
+	@xargs -d '\n' -P $(VIEWS_THREADS) -I{} sh -c '{}' < $(VIEWS_WORK)/project_jobs.txt; \
+	status=0; \
+	for mode in $(VIEWS_MODES); do \
+	  for corner in $(VIEWS_CORNERS); do \
+	    grep -h "^VIEWS" $(VIEWS_WORK)/ports_project_$${mode}_$$corner.log | sed "s/^VIEWS: /VIEWS: $$mode /" || \
+	      { tail -20 $(VIEWS_WORK)/ports_project_$${mode}_$$corner.log; status=1; }; \
+	    grep -q "^VIEWS FAIL" $(VIEWS_WORK)/ports_project_$${mode}_$$corner.log && status=1; \
+	    [ -s $(VIEWS_WORK)/arrivals_$${mode}_$$corner.txt ] || status=1; \
+	  done; \
+	done; \
+	exit $$status
+	@# constraints in plain SDC, a file a mode and corner, since sign-off
+	@# times each corner in a session of its own and the register nearest the
+	@# mean can differ between corners
+	@for mode in $(VIEWS_MODES); do \
+	  for corner in $(VIEWS_CORNERS); do \
+	    env VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_SOURCE=$(VIEWS_SDC_DIR)/$$mode.sdc \
+	      VIEWS_WRITTEN=$(VIEWS_DIR)/$(DESIGN)_$${mode}_$$corner.sdc \
+	      VIEWS_ARRIVALS=$(VIEWS_WORK)/arrivals_$${mode}_$$corner.txt \
+	      tclsh scripts/views_sdc.tcl || exit 1; \
+	  done; \
+	done
+	@# written SDC against the project's, plain sta a corner a session
+	@for mode in $(VIEWS_MODES); do \
+	  for corner in $(VIEWS_CORNERS); do \
+	    echo "VIEWS_CORNER=$$corner VIEWS_NETLIST=$(VIEWS_DIR)/$(DESIGN).v VIEWS_SPEF=$(VIEWS_BASE).spef \
+	      VIEWS_SDC=$(VIEWS_DIR)/$(DESIGN)_$${mode}_$$corner.sdc VIEWS_FLOW=0 VIEWS_REPORT=$(VIEWS_WORK)/ports_written_$${mode}_$$corner.txt \
+	      VIEWS_LIB_DIR=$(VIEWS_WORK)/liberty $(VIEWS_STA) scripts/views_ports.tcl > $(VIEWS_WORK)/ports_written_$${mode}_$$corner.log 2>&1"; \
+	  done; \
+	done > $(VIEWS_WORK)/written_jobs.txt
+	@echo "VIEWS: written SDC in plain sta, $(VIEWS_THREADS) sessions at a time"
+	@# A miss fails the target once every view is written.
+	@xargs -d '\n' -P $(VIEWS_THREADS) -I{} sh -c '{}' < $(VIEWS_WORK)/written_jobs.txt; \
+	rm -f $(VIEWS_WORK)/sdc_misses.txt; \
+	for mode in $(VIEWS_MODES); do \
+	  python3 scripts/views_sdc_compare.py $$mode \
+	    $(foreach corner,$(VIEWS_CORNERS),$(corner):$(VIEWS_WORK)/ports_project_$${mode}_$(corner).txt:$(VIEWS_WORK)/ports_written_$${mode}_$(corner).txt) \
+	    || echo $$mode >> $(VIEWS_WORK)/sdc_misses.txt; \
+	done
+	@# timing models and flat port timing, one session a corner
 	@for corner in $(VIEWS_CORNERS); do \
-	  echo "VIEWS: Liberty $$corner"; \
-	  env VIEWS_CORNER=$$corner VIEWS_DB=$(VIEWS_BASE).odb VIEWS_SPEF=$(VIEWS_BASE).spef \
-	    VIEWS_SDC=$(VIEWS_WORK)/model.sdc VIEWS_LIBERTY=$(VIEWS_DIR)/$(DESIGN)_$$corner.lib \
-	    VIEWS_ARRIVAL=$(VIEWS_WORK)/clock_arrival_$$corner.txt \
-	    $(VIEWS_OPENROAD) $(VIEWS_WORK)/liberty.tcl > $(VIEWS_WORK)/liberty_$$corner.log 2>&1 || \
-	    { grep -h "^VIEWS" $(VIEWS_WORK)/liberty_$$corner.log || tail -20 $(VIEWS_WORK)/liberty_$$corner.log; exit 1; }; \
-	  grep -h "^VIEWS" $(VIEWS_WORK)/liberty_$$corner.log; \
+	  awk -v line='$(VIEWS_CLOCK_DRIVER)' \
+	    '$$0 == line { found++; next } /set_driving_cell/ && /core_clk|pix_clk|apb_clk|scan_clk/ { other++ } { print } \
+	     END { exit found != 1 || other > 0 }' \
+	    $(VIEWS_DIR)/$(DESIGN)_func_$$corner.sdc > $(VIEWS_WORK)/model_$$corner.sdc || \
+	    { echo "VIEWS FAIL: $(DESIGN)_func_$$corner.sdc holds no single line of the clock ports' driver," \
+	      'or drives the clock ports elsewhere'; exit 1; }; \
+	done
+	@for corner in $(VIEWS_CORNERS); do \
+	  echo "VIEWS_CORNER=$$corner VIEWS_DB=$(VIEWS_BASE).odb VIEWS_SPEF=$(VIEWS_BASE).spef \
+	    VIEWS_SDC=$(VIEWS_WORK)/model_$$corner.sdc VIEWS_LIBERTY=$(VIEWS_WORK)/model_$$corner.lib \
+	    VIEWS_FLAT=$(VIEWS_WORK)/flat_ports_$$corner.txt VIEWS_CLOCK_DRIVER='$(VIEWS_CLOCK_DRIVER)' \
+	    $(VIEWS_SESSION) $(VIEWS_WORK)/liberty.tcl > $(VIEWS_WORK)/liberty_$$corner.log 2>&1"; \
+	done > $(VIEWS_WORK)/liberty_jobs.txt
+	@echo "VIEWS: timing models, $(VIEWS_THREADS) sessions at a time"
+	@rm -f $(VIEWS_WORK)/model_*.lib $(VIEWS_WORK)/flat_ports_*.txt
+	@xargs -d '\n' -P $(VIEWS_THREADS) -I{} sh -c '{}' < $(VIEWS_WORK)/liberty_jobs.txt; \
+	status=0; \
+	for corner in $(VIEWS_CORNERS); do \
+	  grep -h "^VIEWS" $(VIEWS_WORK)/liberty_$$corner.log || { tail -20 $(VIEWS_WORK)/liberty_$$corner.log; status=1; }; \
+	  grep -q "^VIEWS FAIL" $(VIEWS_WORK)/liberty_$$corner.log && status=1; \
+	  [ -s $(VIEWS_WORK)/flat_ports_$$corner.txt ] || status=1; \
+	done; \
+	exit $$status
+	@# models no better than flat timing: the written models timed at the
+	@# top, then every arc that read better moved by the difference and a guard
+	@echo "VIEWS: written models at the top, log in $(VIEWS_WORK)/model_top.log"
+	@env VIEWS_DIR=$(VIEWS_DIR) VIEWS_LIBERTY_DIR=$(VIEWS_WORK) VIEWS_LIBERTY_PREFIX=model_ \
+	  VIEWS_TOP_SLACKS=$(VIEWS_WORK)/model_ports \
+	  $(VIEWS_OPENROAD) scripts/views_top.tcl > $(VIEWS_WORK)/model_top.log 2>&1 || \
+	  { grep -h "^TOP" $(VIEWS_WORK)/model_top.log || tail -20 $(VIEWS_WORK)/model_top.log; exit 1; }
+	@for corner in $(VIEWS_CORNERS); do \
+	  python3 scripts/views_liberty_adjust.py --guard $(VIEWS_MODEL_GUARD) \
+	    --flat $(VIEWS_WORK)/flat_ports_$$corner.txt --model $(VIEWS_WORK)/model_ports_$$corner.txt \
+	    --log $(VIEWS_WORK)/model_adjust_$$corner.txt \
+	    $(VIEWS_WORK)/model_$$corner.lib $(VIEWS_DIR)/$(DESIGN)_$$corner.lib || exit 1; \
 	done
 	@# parasitics, one extraction for every corner
-	@for corner in $(VIEWS_CORNERS); do \
-	  cp $(VIEWS_BASE).spef $(VIEWS_DIR)/$(DESIGN)_$$corner.spef; \
-	done
-	@# constraints
-	@for mode in $(VIEWS_MODES); do \
-	  cp $(VIEWS_SDC_DIR)/$$mode.sdc $(VIEWS_DIR)/$(DESIGN)_$$mode.sdc; \
-	done
+	@cp $(VIEWS_BASE).spef $(VIEWS_DIR)/$(DESIGN).spef
 	@# pin order
 	@python3 scripts/pin_order.py $(VIEWS_BASE).def --csv $(VIEWS_DIR)/$(DESIGN)_pins.csv
 	@# every view
@@ -331,6 +472,10 @@ views: $(VIEWS_WORK)/abstract.tcl $(VIEWS_WORK)/liberty.tcl
 	done; \
 	if [ -n "$$missing" ]; then echo "VIEWS FAIL: missing or empty in $(VIEWS_DIR):$$missing"; exit 1; fi
 	@cd $(VIEWS_DIR) && ls -l $(VIEWS_FILES) | awk '{ printf "VIEWS: %-24s %12d bytes\n", $$NF, $$5 }'
+	@if [ -s $(VIEWS_WORK)/sdc_misses.txt ]; then \
+	  echo "VIEWS FAIL: the written SDC of $$(tr '\n' ' ' < $(VIEWS_WORK)/sdc_misses.txt)times apart from the project's"; \
+	  exit 1; \
+	fi
 	@echo "VIEWS PASS: $(words $(VIEWS_FILES)) views of $(VIEWS_BASE) in $(VIEWS_DIR)"
 	@python3 scripts/pin_order.py $(VIEWS_BASE).def --compare doc/pin_order.rst
 
@@ -338,10 +483,15 @@ views: $(VIEWS_WORK)/abstract.tcl $(VIEWS_WORK)/liberty.tcl
 # Views in use
 # =============================================================================
 # The block's abstract and its three timing models at a top of their own,
-# with the budgets of func.sdc at its ports. Run after views.
+# with the budgets of the written func SDC at its ports, each port against
+# flat timing. Run after views.
+VIEWS_TOP_LIBERTY_DIR    ?= $(VIEWS_DIR)
+VIEWS_TOP_LIBERTY_PREFIX ?= $(DESIGN)_
+
 views-top:
 	@mkdir -p $(VIEWS_WORK)
 	@echo "VIEWS: top from $(VIEWS_DIR), log in $(VIEWS_WORK)/views_top.log"
-	@env VIEWS_DIR=$(VIEWS_DIR) $(VIEWS_OPENROAD) scripts/views_top.tcl > $(VIEWS_WORK)/views_top.log 2>&1 || \
+	@env VIEWS_DIR=$(VIEWS_DIR) VIEWS_LIBERTY_DIR=$(VIEWS_TOP_LIBERTY_DIR) VIEWS_LIBERTY_PREFIX=$(VIEWS_TOP_LIBERTY_PREFIX) \
+	  $(VIEWS_OPENROAD) scripts/views_top.tcl > $(VIEWS_WORK)/views_top.log 2>&1 || \
 	  { grep -h "^TOP" $(VIEWS_WORK)/views_top.log || tail -20 $(VIEWS_WORK)/views_top.log; exit 1; }
 	@sed -n '/^TOP/,$$p' $(VIEWS_WORK)/views_top.log

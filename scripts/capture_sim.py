@@ -19,6 +19,10 @@ FLOP_DELAY_NS = 0.02
 CAPTURES = 16
 TOLERANCE_NS = 0.001
 
+# APB domain, on scan_clk in capture
+APB_MUX = "u_apb_clock_mux.u_mux"
+APB_UNITS = ("u_regs_apb", "u_apb_rst_apb", "u_core_rst_apb")
+
 
 class CheckError(Exception):
     pass
@@ -88,6 +92,7 @@ def read_netlist(path, top):
         raise CheckError(f"no module {top} in {path}")
     ports = {}
     outputs = {}
+    instances = []
     for statement in match.group(2).split(";"):
         statement = statement.strip()
         declaration = re.match(r"(input|output|inout)\b\s*(?:\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*(.*)$",
@@ -102,6 +107,8 @@ def read_netlist(path, top):
         if not instance:
             continue
         cell, name, body = instance.groups()
+        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)", body)}
+        instances.append((cell, name, pins))
         for controller, (prefix, _, _) in CONTROLLERS.items():
             if name.startswith(f"{prefix}.u_mux.") and cell.startswith("AO22"):
                 pin = re.search(r"\.Y\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)", body)
@@ -113,7 +120,63 @@ def read_netlist(path, top):
     for controller, (prefix, _, _) in CONTROLLERS.items():
         if controller not in outputs:
             raise CheckError(f"no AO22 mux {prefix}.u_mux.* in {path}")
-    return ports, outputs
+    return ports, outputs, instances
+
+
+# Registers reached from the APB mux through buffers, inverters and clock
+# gates, joined with every register of the APB units. A unit's register is
+# kept even when its clock comes from another tree, because the hold check
+# must catch that register.
+def apb_registers(instances):
+    def is_register(cell):
+        return re.match(r"(DFF|SDF|DHL|DLL)", cell) is not None
+
+    loads = {}
+    start = None
+    for cell, name, pins in instances:
+        if name == APB_MUX:
+            start = pins.get("Y")
+        for pin, net in pins.items():
+            if net:
+                loads.setdefault(net, []).append((cell, name, pins, pin))
+    if not start:
+        raise CheckError(f"no output net on {APB_MUX}")
+
+    on_tree = set()
+    registers = {}
+    frontier = [start]
+    seen = {start}
+    while frontier:
+        net = frontier.pop()
+        for cell, name, pins, pin in loads.get(net, []):
+            follow = None
+            if re.match(r"(BUF|HB|INV|CKINV)", cell) and pin == "A":
+                follow = pins.get("Y")
+            elif cell.startswith("ICG") and pin == "CLK":
+                follow = pins.get("GCLK")
+            elif is_register(cell) and pin == "CLK":
+                on_tree.add(name)
+                registers[name] = pins
+            if follow and follow not in seen:
+                seen.add(follow)
+                frontier.append(follow)
+
+    named = set()
+    for cell, name, pins in instances:
+        if is_register(cell) and name.split(".")[0] in APB_UNITS:
+            named.add(name)
+            registers[name] = pins
+    if not registers:
+        raise CheckError(f"no APB domain register found, neither behind {APB_MUX} nor in {', '.join(APB_UNITS)}")
+
+    found = []
+    for name in sorted(registers):
+        pins = registers[name]
+        output = "QN" if "QN" in pins else "Q" if "Q" in pins else None
+        if not output:
+            raise CheckError(f"APB register {name} has no Q or QN pin in the netlist")
+        found.append((name, output))
+    return found, len(on_tree), len(named)
 
 
 def reference(net):
@@ -127,10 +190,16 @@ def reference(net):
 # -----------------------------------------------------------------------------
 # Testbench
 # -----------------------------------------------------------------------------
+def pin_reference(instance, pin):
+    if re.fullmatch(r"[A-Za-z_][\w$]*", instance):
+        return f"dut.{instance}.{pin}"
+    return f"dut.\\{instance} .{pin}"
+
+
 # Functional clock edges fall on whole picoseconds, and scan_clk edges and
 # mode changes between them, so the source of every edge at an output is
 # known from its time alone.
-def write_testbench(path, top, ports, outputs, seed):
+def write_testbench(path, top, ports, outputs, registers, seed):
     generator = random.Random(seed)
     lines = ["`timescale 1ns/10fs", "", "module capture_tb;", ""]
     for name, (kind, width) in ports.items():
@@ -144,9 +213,31 @@ def write_testbench(path, top, ports, outputs, seed):
     for controller, (_, clock, period) in CONTROLLERS.items():
         phase = generator.randrange(0, int(period * 1000)) / 1000.0
         lines.append(f"  initial begin #{phase:.3f}; forever #{period / 2:.3f} {clock} = ~{clock}; end")
-    lines.append(f"  initial begin #0.0004; forever #{SCAN_PERIOD_NS / 2:.3f} scan_clk = ~scan_clk; end")
-    lines.append(f"  initial forever #{APB_PERIOD_NS / 2:.3f} apb_clk = ~apb_clk;")
     lines.append("")
+
+    # The tester's grid keeps its slots while scan_clk is stopped. A slot is
+    # where scan_clk falls, and scan_clk rises only while scan_run is 1.
+    lines += ["  reg scan_run = 1'b1;",
+              "  event scan_slot;",
+              "  initial begin",
+              "    #0.0004;",
+              "    forever begin",
+              "      if (scan_run) scan_clk = 1'b1;",
+              f"      #{SCAN_PERIOD_NS / 2:.3f};",
+              "      scan_clk = 1'b0;",
+              "      -> scan_slot;",
+              f"      #{SCAN_PERIOD_NS / 2:.3f};",
+              "    end",
+              "  end", ""]
+
+    # apb_clk is high in the first half of each slot, so it is low at every
+    # change of test_mode as well.
+    lines.append(f"  initial begin #0.0002; forever begin apb_clk = ~apb_clk; #{APB_PERIOD_NS / 2:.3f}; end end")
+    lines.append("")
+
+    # APB domain state
+    state = ",\n".join(f"    {pin_reference(name, pin)}" for name, pin in registers)
+    lines += [f"  wire [{len(registers) - 1}:0] apb_state = {{", state, "  };", ""]
 
     # edge log
     lines += ["  integer window;", "  integer mode;", "  initial window = 0;", "  initial mode = 0;", ""]
@@ -158,17 +249,34 @@ def write_testbench(path, top, ports, outputs, seed):
                      f"$display(\"O {controller} %0d %0d %.5f\", window, mode, $realtime);")
     lines.append("")
 
-    # A mode changes a random time after a falling scan_clk edge, while
-    # scan_clk is low.
+    # shift data
+    lines += [f"  integer scan_seed = {seed};",
+              "  always @(scan_slot) if (mode == 1) scan_in = $random(scan_seed);", ""]
+
+    # A mode changes a random time after a slot, while scan_clk is low. Into
+    # capture, scan_clk stops after the last shift edge. Out of capture, it
+    # starts again on the grid once scan_en has been high for one period.
     lines += ["  task automatic enter(input integer next_mode, input integer cycles, input real offset);",
+              "    reg restart;",
               "    begin",
-              "      repeat (cycles) @(negedge scan_clk);",
+              "      repeat (cycles) @(scan_slot);",
+              "      if (next_mode == 2) begin",
+              "        scan_run = 1'b0;",
+              "        $display(\"S %0d before %b\", window + 1, apb_state);",
+              "      end",
               "      #(offset);",
+              "      restart = (mode == 2);",
               "      window = window + 1;",
               "      mode = next_mode;",
               "      test_mode = (next_mode != 0);",
               "      scan_en = (next_mode == 1);",
+              "      if (next_mode == 2) scan_in = '0;",
               "      $display(\"W %0d %0d %.5f\", window, mode, $realtime);",
+              "      if (restart) begin",
+              f"        #{SCAN_PERIOD_NS:.3f};",
+              "        $display(\"S %0d after %b\", window - 1, apb_state);",
+              "        scan_run = 1'b1;",
+              "      end",
               "    end",
               "  endtask", ""]
     lines += ["  initial begin",
@@ -179,7 +287,10 @@ def write_testbench(path, top, ports, outputs, seed):
     def offset():
         return generator.randrange(500, 4500) / 1000.0 + 0.0002
 
+    # The first shift has as many cycles as the APB domain has registers, so
+    # that its chain holds known values in every capture.
     lines.append(f"    enter(1, 3, {offset():.4f});")
+    lines.append(f"    repeat ({len(registers)}) @(scan_slot);")
     for capture in range(CAPTURES):
         lines.append(f"    enter(2, {generator.randint(3, 8)}, {offset():.4f});")
         lines.append(f"    enter(1, {generator.randint(3, 6)}, {offset():.4f});")
@@ -256,11 +367,47 @@ def judge(log, outputs):
     return rows, failures
 
 
+# The state is read after the last shift edge, before scan_en falls, and
+# again just before scan_clk starts for the next shift.
+def judge_apb(log, registers):
+    windows = {}
+    states = {}
+    for line in log.splitlines():
+        fields = line.split()
+        if len(fields) == 4 and fields[0] == "W":
+            windows[int(fields[1])] = float(fields[3])
+        elif len(fields) == 4 and fields[0] == "S":
+            states.setdefault(int(fields[1]), {})[fields[2]] = fields[3]
+
+    failures = []
+    held = 0
+    if len(states) != CAPTURES:
+        failures.append(f"APB state logged in {len(states)} captures, not {CAPTURES}")
+    for index in sorted(states):
+        span = f"window {index} (capture, {windows.get(index, 0.0):.1f} to {windows.get(index + 1, 0.0):.1f} ns)"
+        before = states[index].get("before", "")
+        after = states[index].get("after", "")
+        if len(before) != len(registers) or len(after) != len(registers):
+            failures.append(f"{span}: APB state not logged before and after")
+            continue
+        unknown = [name for (name, _), old, new in zip(registers, before, after) if old not in "01" or new not in "01"]
+        changed = [(name, pin, old, new) for (name, pin), old, new in zip(registers, before, after) if old != new]
+        if unknown:
+            failures.append(f"{span}: {len(unknown)} APB registers unknown, first {unknown[0]}")
+        if changed:
+            name, pin, old, new = changed[0]
+            failures.append(f"{span}: {len(changed)} APB registers changed, first {name} ({pin} {old} to {new})")
+        if not unknown and not changed:
+            held += 1
+    return held, failures
+
+
 # -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
 def main():
-    parser = argparse.ArgumentParser(description="Count the clock controllers' pulses in shift and capture.")
+    parser = argparse.ArgumentParser(description="Count the clock controllers' pulses in shift and capture, "
+                                     "and check that the APB domain holds through capture.")
     parser.add_argument("design", nargs="?", default="build/strahan_fsc/1_synth.v",
                         help="netlist (.v) or database (.odb)")
     parser.add_argument("--top", default="strahan_fsc")
@@ -279,20 +426,24 @@ def main():
     models = os.path.join(args.work, "kit_cells.v")
     write_cell_models(models)
     macro_models = sorted(glob.glob("tb/macros/*.sv"))
-    ports, outputs = read_netlist(netlist, args.top)
-    for port in ("core_clk", "pix_clk", "scan_clk", "test_mode", "scan_en"):
+    ports, outputs, instances = read_netlist(netlist, args.top)
+    for port in ("core_clk", "pix_clk", "scan_clk", "apb_clk", "test_mode", "scan_en", "scan_in"):
         if port not in ports:
             raise CheckError(f"netlist has no port {port}")
     for controller, (instance, net) in outputs.items():
         print(f"CAPTURE: {CONTROLLERS[controller][0]} output is net {net.strip()} (Y of {instance})")
+    registers, on_tree, named = apb_registers(instances)
+    print(f"CAPTURE: {len(registers)} APB domain registers, {on_tree} behind {APB_MUX} "
+          f"and {named} in {', '.join(APB_UNITS)}")
 
     seeds = args.seeds or [random.randrange(1, 1 << 30) for _ in range(3)]
     failures = []
     captures = 0
+    apb_held = 0
     for seed in seeds:
         testbench = os.path.join(args.work, f"capture_tb_{seed}.v")
         compiled = os.path.join(args.work, f"capture_tb_{seed}.vvp")
-        write_testbench(testbench, args.top, ports, outputs, seed)
+        write_testbench(testbench, args.top, ports, outputs, registers, seed)
         command = ["iverilog", "-g2012", "-o", compiled, "-s", "capture_tb", testbench, netlist, models] + macro_models
         result = subprocess.run(command, capture_output=True, text=True, timeout=args.timeout)
         errors = [line for line in result.stderr.splitlines() if "error" in line.lower()]
@@ -319,13 +470,19 @@ def main():
                 captures += 1
         failures += [f"seed {seed}: {failure}" for failure in seed_failures]
 
+        held, apb_failures = judge_apb(result.stdout, registers)
+        apb_held += held
+        print(f"CAPTURE: seed {seed}, APB domain held in {held} of {CAPTURES} captures")
+        failures += [f"seed {seed}: {failure}" for failure in apb_failures]
+
     print()
     if failures:
         for failure in failures:
             print(f"CAPTURE FAIL: {failure}")
         return 1
     print(f"CAPTURE PASS: {captures} controller captures over seeds {' '.join(map(str, seeds))}, "
-          "two functional pulses in each and none in shift")
+          f"two functional pulses in each and none in shift, {len(registers)} APB registers held "
+          f"through {apb_held} captures with scan_clk stopped low")
     return 0
 
 

@@ -7,6 +7,7 @@
 
 source flow/lib/common.tcl
 source scripts/scan_insert.tcl
+source flow/$::design/place.tcl
 
 set check_db $::env(CHECK_DB)
 set misses 0
@@ -390,6 +391,103 @@ check signal_pin_layers [expr {$high_pins == 0}] "$high_pins pins above M7" "non
 check signal_wire_layers [expr {$high_wires == 0}] "$high_wires wire shapes above M7" "none"
 set supply_pin_layers [lsort -unique $supply_pin_layers]
 check supply_pin_layer [expr {$supply_pin_layers eq "M7"}] "{$supply_pin_layers}" "M7"
+
+# =============================================================================
+# Spare cells
+# =============================================================================
+# Every group holds one gate of each kind, every second group a flop. Gates
+# and ties are dont_touch with each input on a tie-low cell, and each flop
+# takes its clock from the core controller and its data from a tie.
+# first driver above a net that is not a buffer
+proc spare_clock_source {net} {
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+set spare_gates 0
+set spare_flops 0
+set spare_faults {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name] || [string match *_tie $name]} {
+    continue
+  }
+  set master [$inst getMaster]
+  set flop [string match ${::spare_flop}_* [$master getName]]
+  if {$flop} {
+    incr spare_flops
+  } else {
+    incr spare_gates
+    if {![$inst isDoNotTouch]} {
+      lappend spare_faults "$name not dont_touch"
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {$flop && $pin eq "CLK"} {
+      set source [spare_clock_source $net]
+      if {![string match u_occ_core.* $source]} {
+        lappend spare_faults "$name/CLK driven from {$source}"
+      }
+      continue
+    }
+    set tied 0
+    if {$net ne "NULL"} {
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {[$other isOutputSignal] && [string match TIELO* [[$other_inst getMaster] getName]] \
+            && [$other_inst isDoNotTouch]} {
+          set tied 1
+        }
+      }
+    }
+    if {!$tied} {
+      lappend spare_faults "$name/$pin not on a dont_touch tie-low cell"
+    }
+  }
+}
+# groups by unit, with the span of their cells
+set spare_groups_of [dict create]
+set spare_xs [dict create]
+set spare_ys [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(.+)_([0-9]+)_([a-z0-9]+)$} [$inst getName] -> unit group kind]} {
+    lassign [$inst getLocation] x y
+    dict set spare_groups_of $unit $group 1
+    dict lappend spare_xs $unit [flow_um $x]
+    dict lappend spare_ys $unit [flow_um $y]
+  }
+}
+foreach unit [lsort [dict keys $spare_groups_of]] {
+  set xs [dict get $spare_xs $unit]
+  set ys [dict get $spare_ys $unit]
+  puts [format "CHECK %-28s info  %-34s" spare_region \
+    [format "%-16s %2d groups, x %.0f-%.0f um, y %.0f-%.0f um" $unit [dict size [dict get $spare_groups_of $unit]] \
+      [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]]
+}
+
+set spare_gate_target [expr {$::spare_groups * [llength $::spare_kinds]}]
+set spare_flop_target [expr {($::spare_groups + $::spare_flop_every - 1) / $::spare_flop_every}]
+check spare_gates [expr {$spare_gates == $spare_gate_target}] "$spare_gates gates" "$spare_gate_target"
+check spare_flops [expr {$spare_flops == $spare_flop_target}] "$spare_flops flops" "$spare_flop_target"
+check spare_ties [expr {[llength $spare_faults] == 0}] "[llength $spare_faults] faults" "none"
+foreach fault [lrange $spare_faults 0 9] {
+  puts "  $fault"
+}
 
 if {$misses} {
   error "$misses floorplan checks missed on $check_db"

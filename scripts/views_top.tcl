@@ -17,18 +17,24 @@ set top       ${block}_top
 set corners   {SS TT FF}
 set timed     {SS FF}
 
+# The models under test, and where a measuring run leaves their port slack
+set liberty_dir $::env(VIEWS_LIBERTY_DIR)
+set prefix      $::env(VIEWS_LIBERTY_PREFIX)
+set measure     [expr {[info exists ::env(VIEWS_TOP_SLACKS)] ? $::env(VIEWS_TOP_SLACKS) : ""}]
+
 set block_lef $views_dir/$block.lef
-set sdc       $views_dir/${block}_func.sdc
-set top_file  $views_dir/$top.v
+# The budgets are the same in every corner's file, and the reference pins
+# are set aside here.
+set sdc       $views_dir/${block}_func_SS.sdc
+set top_file  $views_dir/work/$top.v
+set top_sdc   $views_dir/work/${top}_${prefix}func.sdc
 set libraries [dict create]
+set flat_files [dict create]
 foreach corner $corners {
-  dict set libraries $corner $views_dir/${block}_$corner.lib
+  dict set libraries $corner $liberty_dir/$prefix$corner.lib
+  dict set flat_files $corner $views_dir/work/flat_ports_$corner.txt
 }
-set arrival_files [dict create]
-foreach corner $timed {
-  dict set arrival_files $corner $views_dir/work/clock_arrival_$corner.txt
-}
-foreach file [concat $block_lef $sdc [dict values $libraries] [dict values $arrival_files]] {
+foreach file [concat $block_lef $sdc [dict values $libraries] [dict values $flat_files]] {
   if {![file exists $file] || [file size $file] == 0} {
     fail "no view $file"
   }
@@ -47,8 +53,10 @@ if {$master eq "NULL"} {
 # Ports follow the abstract's signal pins, a bus as one port.
 set widths [dict create]
 set directions [dict create]
+set supplies {}
 foreach mterm [$master getMTerms] {
   if {[$mterm getSigType] in {POWER GROUND}} {
+    lappend supplies [$mterm getName]
     continue
   }
   set name [$mterm getName]
@@ -93,30 +101,31 @@ dict for {corner liberty} $libraries {
 read_verilog $top_file
 link_design $top
 
-# The block's pins are timed with propagated clocks. With ideal ones OpenSTA
-# takes a model's clock pin for its registers and moves the pin early by the
-# model's clock tree path, which it reads from the first corner loaded at
-# every corner.
-set ::clock_tree_built 1
-read_sdc $sdc
+# The block's reference pins do not exist at the top, so the budgets count
+# from the clock edge at the block's clock pins here and are moved to the
+# reference pins' arrival when compared. The clocks stay propagated. With
+# ideal ones OpenSTA takes a model's clock pin for its registers and moves
+# the pin early by the model's clock tree path, which it reads from the first
+# corner loaded at every corner.
+set handle [open $sdc r]
+set constraints [read $handle]
+close $handle
+set handle [open $top_sdc w]
+puts -nonewline $handle [regsub -all { -reference_pin \[get_pins \{[^\}]+\}\]} $constraints {}]
+close $handle
+read_sdc $top_sdc
 
 set bits [tcl::mathop::+ {*}[lmap width [dict values $widths] {expr {max($width, 1)}}]]
 puts "TOP views loaded: $block_lef (abstract), [join [dict values $libraries] {, }] (timing models)"
 puts "TOP kit views loaded: technology LEF, Liberty of the buffers and macros at each corner"
 puts "TOP views not loaded: the block's netlist, parasitics and GDS, the shift and capture SDCs"
-puts "TOP top netlist $top_file, [dict size $widths] ports ($bits bits), constraints $sdc"
+puts "TOP top netlist $top_file, [dict size $widths] ports ($bits bits), constraints $sdc without its reference pins"
 
 # =============================================================================
-# Port timing
+# Port timing by interface
 # =============================================================================
 # The top has no clock tree, so the SDC's budgets count from the clock edge
-# at the block's clock pins. The block's own sign-off counts them from the
-# mean clock arrival at its registers instead, which the views' sessions
-# measured, so the second table shifts every port by that arrival.
-#
-# The models carry no on-chip variation, since write_timing_model sets the
-# SDC's derates aside, and one clock-to-output value serves both checks.
-# Hold read here is therefore optimistic against flat timing of the block.
+# at the block's clock pins.
 set interfaces {
   pix {pix_*}
   rd  {rd_*}
@@ -138,24 +147,14 @@ proc worst {from to side corner} {
   return $found
 }
 
-proc read_arrivals {file} {
-  set arrivals [dict create]
-  set handle [open $file r]
-  foreach line [split [read $handle] "\n"] {
-    if {[llength $line] == 2} {
-      dict set arrivals {*}$line
-    }
-  }
-  close $handle
-  return $arrivals
-}
-
 set rule [string repeat - 132]
-set header [format "%-4s %-6s %9s %9s  %9s %9s %9s %9s %9s  %9s  %s" \
-  port corner in_setup in_hold c2o_max allowed out_setup c2o_min out_hold mean_clk "worst pins"]
-set rows [dict create]
+puts ""
+puts "TOP port timing, budgets of func.sdc from the clock edge at the block's clock pins (ps)"
+puts $rule
+puts [format "%-4s %-6s %9s %9s  %9s %9s %9s %9s %9s  %s" \
+  port corner in_setup in_hold c2o_max allowed out_setup c2o_min out_hold "worst pins"]
+puts $rule
 foreach corner $timed {
-  set arrivals [read_arrivals [dict get $arrival_files $corner]]
   foreach {interface pattern} $interfaces {
     set inputs  [get_ports -filter "direction == input" $pattern]
     set outputs [get_ports -filter "direction == output" $pattern]
@@ -172,43 +171,148 @@ foreach corner $timed {
         fail "$corner: no $name path"
       }
     }
-    set clock [lindex $out_setup 4]
-    if {![dict exists $arrivals $clock]} {
-      fail "$corner: no mean arrival of $clock in [dict get $arrival_files $corner]"
+    lassign $in_setup in_setup_slack - - in_setup_pin
+    lassign $in_hold in_hold_slack - - in_hold_pin
+    lassign $out_setup out_setup_slack c2o_max budget out_setup_pin
+    lassign $out_hold out_hold_slack c2o_min - out_hold_pin
+    puts [format "%-4s %-6s %9.1f %9.1f  %9.1f %9.1f %9.1f %9.1f %9.1f  %s %s %s %s" \
+      $interface $corner $in_setup_slack $in_hold_slack $c2o_max $budget $out_setup_slack \
+      $c2o_min $out_hold_slack [file tail $in_setup_pin] [file tail $in_hold_pin] $out_setup_pin $out_hold_pin]
+  }
+}
+puts $rule
+
+# =============================================================================
+# Models against flat timing, port by port
+# =============================================================================
+# Flat timing is the block's netlist and SPEF under the written func SDC,
+# from the views' model sessions. A port whose budget has a reference pin is
+# moved here by that pin's clock arrival, midway between early and late.
+# Flat timing credits the clock tree that the port register shares with the
+# reference pin, so the early and late arrivals would each move it too far.
+proc read_flat {file} {
+  set flat [dict create ports {} references {}]
+  set handle [open $file r]
+  foreach line [split [read $handle] "\n"] {
+    switch -- [lindex $line 0] {
+      corner - "" {}
+      reference {
+        lassign $line - clock pin early late
+        dict set flat references $clock [list $early $late]
+      }
+      port {
+        lassign $line - name max min
+        dict set flat ports $name [string map {open none constant none} [list $max $min]]
+      }
+      default {
+        fail "unparsed line in $file: $line"
+      }
     }
-    dict set rows $corner $interface [list $in_setup $in_hold $out_setup $out_hold [dict get $arrivals $clock] $clock]
+  }
+  close $handle
+  return $flat
+}
+
+proc port_slack {port direction side corner} {
+  set option [expr {$direction eq "input" ? "-from" : "-to"}]
+  set found [worst [list $option $port] {} $side $corner]
+  if {$found eq ""} {
+    return none
+  }
+  return [lindex $found 0]
+}
+
+# the clock of each port's budget
+set port_clocks [dict create]
+foreach {match command clock patterns} [regexp -all -inline \
+    {(set_input_delay|set_output_delay)\s+-clock (\w+) -reference_pin \[get_pins \{[^\}]+\}\] -max \S+ \[get_ports \{?([^\]\}]+)\}?\]} \
+    $constraints] {
+  foreach port [get_ports $patterns] {
+    dict set port_clocks [get_full_name $port] $clock
+  }
+}
+if {[dict size $port_clocks] == 0} {
+  fail "no budget with a reference pin in $sdc"
+}
+
+set clock_ports [lmap pin [get_ports {core_clk pix_clk apb_clk scan_clk}] {get_full_name $pin}]
+set rows {}
+set misses {}
+foreach corner $corners {
+  set flat [read_flat [dict get $flat_files $corner]]
+  set slacks {}
+  foreach name [lsort -dictionary [dict keys [dict get $flat ports]]] {
+    if {$name in $clock_ports || $name in $supplies} {
+      continue
+    }
+    set port [get_ports $name]
+    if {$port eq ""} {
+      fail "no top port $name"
+    }
+    set direction [get_property $port direction]
+    set shifts {0 0}
+    if {[dict exists $port_clocks $name]} {
+      set clock [dict get $port_clocks $name]
+      if {![dict exists $flat references $clock]} {
+        fail "$corner: no reference arrival of $clock in [dict get $flat_files $corner]"
+      }
+      lassign [dict get $flat references $clock] early late
+      set middle [expr {($early + $late) / 2.0}]
+      set shifts [expr {$direction eq "input" ? [list [expr {-$middle}] $middle] : [list $middle [expr {-$middle}]]}]
+    }
+    set model_pair {}
+    foreach side {max min} check {setup hold} flat_slack [dict get $flat ports $name] shift $shifts {
+      set model_slack [port_slack $port $direction $side $corner]
+      if {$model_slack ne "none"} {
+        set model_slack [format %.2f [expr {$model_slack + $shift}]]
+      }
+      lappend model_pair $model_slack
+      if {$flat_slack eq "none" && $model_slack eq "none"} {
+        continue
+      }
+      if {$flat_slack eq "none"} {
+        set difference none
+      } elseif {$model_slack eq "none"} {
+        set difference none
+        lappend misses "$name $corner $check: timed flat ($flat_slack ps), untimed in the model"
+      } else {
+        set difference [format %.2f [expr {$model_slack - $flat_slack}]]
+        if {$difference > 1.0} {
+          lappend misses "$name $corner $check: model $model_slack ps, flat $flat_slack ps, better by $difference ps"
+        }
+      }
+      lappend rows [list $name $corner $check $flat_slack $model_slack $difference]
+    }
+    lappend slacks "port $name [join $model_pair { }]"
+  }
+  if {$measure ne ""} {
+    set handle [open ${measure}_$corner.txt w]
+    puts $handle [join $slacks "\n"]
+    close $handle
   }
 }
 
-# Clock edges are at 0, so an output's arrival is its clock-to-output from
-# the clock port, whose driving cell adds about 1.5 ps, and its setup
-# requirement the latest clock-to-output that the budget allows.
-foreach frame {pin mean} {
-  puts ""
-  if {$frame eq "pin"} {
-    puts "TOP port timing, budgets of func.sdc from the clock edge at the block's clock pins (ps)"
-  } else {
-    puts "TOP port timing, budgets of func.sdc from the mean clock arrival at the block's registers (ps)"
-  }
-  puts $rule
-  puts $header
-  puts $rule
-  foreach corner $timed {
-    foreach {interface pattern} $interfaces {
-      lassign [dict get $rows $corner $interface] in_setup in_hold out_setup out_hold mean clock
-      set shift [expr {$frame eq "mean" ? $mean : 0.0}]
-      lassign $in_setup in_setup_slack - - in_setup_pin
-      lassign $in_hold in_hold_slack - - in_hold_pin
-      lassign $out_setup out_setup_slack c2o_max budget out_setup_pin
-      lassign $out_hold out_hold_slack c2o_min - out_hold_pin
-      puts [format "%-4s %-6s %9.1f %9.1f  %9.1f %9.1f %9.1f %9.1f %9.1f  %9.1f  %s %s %s %s" \
-        $interface $corner [expr {$in_setup_slack - $shift}] [expr {$in_hold_slack + $shift}] \
-        [expr {$c2o_max - $shift}] $budget [expr {$out_setup_slack + $shift}] \
-        [expr {$c2o_min - $shift}] [expr {$out_hold_slack - $shift}] $mean \
-        [file tail $in_setup_pin] [file tail $in_hold_pin] $out_setup_pin $out_hold_pin]
-    }
-  }
-  puts $rule
+set rule [string repeat - 72]
+puts ""
+puts "TOP models against flat timing, port by port (ps; difference is model minus flat)"
+puts $rule
+puts [format "%-18s %-6s %-6s %12s %12s %12s" port corner check flat model difference]
+puts $rule
+foreach row $rows {
+  puts [format "%-18s %-6s %-6s %12s %12s %12s" {*}$row]
+}
+puts $rule
+
+if {$measure ne ""} {
+  puts "TOP measured: [llength $rows] port checks of the models in ${measure}_*.txt, [llength $misses] better than flat"
+  exit 0
+}
+foreach miss $misses {
+  puts "TOP FAIL: $miss"
+}
+if {[llength $misses] > 0} {
+  exit 1
 }
 puts ""
-puts "TOP DONE: $block timed at $top from its abstract and timing models, at [join $timed { and }]"
+puts "TOP DONE: $block timed at $top from its abstract and timing models at [join $corners {, }],\
+  [llength $rows] port checks no better than flat timing"

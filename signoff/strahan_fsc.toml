@@ -88,11 +88,8 @@ from   = ["core_rst_n", "pix_rst_n", "apb_rst_n"]
 modes  = ["func"]
 reason = "each reset is synchronized into its own domain and into every domain that shares a crossing with it"
 
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "pix_rst_n", "apb_rst_n"]
-modes  = ["shift", "capture"]
-reason = "test_mode bypasses the reset synchronizers, so in scan test every register takes its reset straight from the port"
+# In shift and capture the tester holds the resets inactive, and the mode
+# constraints hold them so by case analysis.
 
 # test control
 [[crossing]]

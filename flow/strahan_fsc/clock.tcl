@@ -31,13 +31,19 @@ set ::clock_gate_direct_sinks 16
 set ::clock_trim_window_ps 30.0
 
 # The macros' inputs need 50 ps of hold, and the write paths into them have
-# the slack to give that much up. They are never put more than 50 ps before
-# the latest register as measured before they are hung. Hanging them and the
-# controller branch loads the tree and moves the latest register about 10 ps
-# later, and routing adds a few ps more: at 70 the routed block read 73.9 ps
-# of skew against the 80 ps limit, with the strip buffers' rclk earliest.
+# the slack to give that much up, so they are clocked early, but never more
+# than clock_macro_spread_ps before the latest register once routed. The
+# target is set from the latest register before they are hung, and allows
+# for two shifts measured on the routed block (run c2, SS): hanging them and
+# the controller branch loads the tree and moves the latest register about
+# 10 ps later (328.4 to 337.9 ps), and once routed the macro branches come
+# out 12 ps earlier against it than the tree's estimate (bank 6 from 277.0
+# to 253.6 ps, the latest register from 337.9 to 326.7 ps). Without these
+# allowances a bound of 50 ps gave 73.1 ps of skew against the 80 ps limit.
 set ::clock_macro_lead_ps   50.0
 set ::clock_macro_spread_ps 50.0
+set ::clock_hang_load_ps    10.0
+set ::clock_macro_routed_ps 12.0
 
 # A macro's branch starts with the smallest buffer. Ten branches that
 # started with the large one loaded the tree nets they hang on enough to
@@ -331,7 +337,8 @@ proc clock_post_tree {} {
     set latest [tcl::mathfunc::max {*}[lmap iterm $registers {clock_arrival $iterm}]]
     puts [format "CLOCK: %s, %d registers below the controller, mean arrival %.1f ps, latest %.1f" \
       $clock [llength $registers] $mean $latest]
-    set target [expr {max($mean - $::clock_macro_lead_ps, $latest - $::clock_macro_spread_ps)}]
+    set target [expr {max($mean - $::clock_macro_lead_ps, \
+      $latest + $::clock_hang_load_ps + $::clock_macro_routed_ps - $::clock_macro_spread_ps)}]
     clock_hang_macros $clock $mux_net $target
     clock_build_controller_branch $clock $controller $mean
 

@@ -19,11 +19,13 @@ set ::route_layer_adjustment 0.25
 # Repair against the global routes
 # =============================================================================
 # The margins cover the difference between the global routes and the
-# detailed ones. Hold missed by 3.5 ps at FF on the extracted routes where
-# the tree's repair, on placement estimates, had kept 10 ps.
+# detailed ones. With 12 ps of hold margin here, the strip buffers' write
+# inputs read +11.9 ps at FF on the global routes and +6.0 ps at sign-off
+# (run c2), a loss of 6 ps to detailed routing and extraction. 20 ps keeps
+# 10 ps at sign-off with 4 ps to spare.
 set ::route_slew_margin_pct 20
 set ::route_cap_margin_pct  20
-set ::route_hold_margin_ps  12.0
+set ::route_hold_margin_ps  20.0
 
 proc route_setup {} {
   set_routing_layers -signal $::route_signal_layers -clock $::route_clock_layers
@@ -56,4 +58,6 @@ set ::route_end_iteration 24
 # =============================================================================
 set ::eco_slew_margin_pct 5
 set ::eco_cap_margin_pct  5
-set ::eco_hold_margin_ps  5.0
+# Hold is repaired to the sign-off aim of 10 ps, which the route stage's
+# margin is sized to leave untouched.
+set ::eco_hold_margin_ps  10.0
