@@ -33,6 +33,15 @@ repair_design -slew_margin $::route_slew_margin_pct -cap_margin $::route_cap_mar
 repair_timing -hold -hold_margin $::route_hold_margin_ps -setup_margin $::setup_slack_margin
 global_route -start_incremental
 detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# Legalizing some 5,000 hold buffers moves their neighbours and reroutes
+# their nets, which took 4 ps of the margin (20.0 to 16.0 ps), so hold is
+# repaired once more on the legal placement.
+repair_timing -hold -hold_margin $::route_hold_margin_ps -setup_margin $::setup_slack_margin
+global_route -start_incremental
+detailed_placement
 global_route -end_incremental -congestion_report_file $::reports_dir/route_congestion_repaired.rpt
 estimate_parasitics -global_routing
 flow_report_timing grt_repaired
