@@ -217,8 +217,10 @@ Bench runs are named by their ``+test`` argument (testbench test plan).
        setup and hold, so at the readout port their hold reads 20 to 35 ps
        better than flat timing.
      - medium
-     - See section 1 of the integration note for how the models are held
-       to flat timing.
+     - Each raw model is timed at a small top, and every arc that reads
+       better than flat timing of the block with the same budgets is moved
+       by the difference and a guard of 2 ps (integration note, section
+       1.2). The writer's own source shows why it cannot be set to do this.
      - ``make views-top``: port-by-port comparison of models against flat
        timing at SS and FF, failing where a model reads better by more than
        1 ps
@@ -243,9 +245,10 @@ Bench runs are named by their ``+test`` argument (testbench test plan).
        core_clk skew 73.1 of 80 ps, both from known causes.
      - medium
      - The macro branches' target allows for the tree's loading and for
-       the 12 ps by which routed macro branches come out early; the hold
-       margin at global route is 20 ps, sized from the 6 ps lost on these
-       endpoints; the ECO repairs hold to 10 ps.
+       the 12 ps by which routed macro branches come out early. Hold is
+       repaired to 20 ps at global route, sized from the 6 ps lost on these
+       endpoints, a second time after legalization, and to 10 ps by the
+       ECO on the extracted routes.
      - Slack check and clock-tree check of the clean ``make signoff``
    * - H6
      - The block had no spare cells, so every logic fix after tape-out

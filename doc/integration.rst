@@ -21,68 +21,98 @@ into ``build/strahan_fsc/views``. ``make signoff`` runs that target after
 the sign-off command, so the views come from the layout that was judged.
 The set holds the views listed below.
 
-==========  ========================  =========================================
-View        Files                     Content
-==========  ========================  =========================================
-GDS         1                         the whole layout, with decap and filler
-                                      cells in the rows
-Netlist     1                         final Verilog netlist of the layout
-LEF         1                         abstract with the outline, signal pins,
-                                      supply pins on the M7 straps and
-                                      obstructions on M1 to M7
-Liberty     3 (SS, TT, FF)            timing model of func mode
-SPEF        3 (SS, TT, FF)            parasitics extracted from the layout
-SDC         3 (func, shift, capture)  the block's mode constraints (section 8)
-Pin order   1                         order of the signal pins along each
-                                      edge (section 6)
-==========  ========================  =========================================
+==========  ==========================  =======================================
+View        Files                       Content
+==========  ==========================  =======================================
+GDS         1                           the whole layout, with decap and filler
+                                        cells in the rows
+Netlist     1                           final Verilog netlist of the layout
+LEF         1                           abstract with the outline, signal pins,
+                                        supply pins on the M7 straps and
+                                        obstructions on M1 to M7
+Liberty     3 (SS, TT, FF)              timing model of func mode
+SPEF        1                           parasitics of the one extraction, for
+                                        every corner
+SDC         9 (func, shift, capture     the block's mode constraints in plain
+            at SS, TT, FF)              SDC (section 8)
+Pin order   1                           order of the signal pins along each
+                                        edge (section 6)
+==========  ==========================  =======================================
 
 The ten SRAM macros are empty cells in the GDS, because the kit's memories
 have no layout. Sign-off took them as black boxes by their LEF pins in DRC
 and LVS.
 
-Each Liberty file is written in a session that loads only its own corner,
-from the func constraints without the driving cell of the clock ports. The
-model writer counts that cell into every arc (about 25 ps in ASAP7), and
-with several corners loaded every file would take the slow clock-to-output.
-The die's own clock driver therefore enters the timing once, at the die. The
-models cover func alone. Shift and capture are timed at the die on the
-netlist and SPEF with the block's shift and capture constraints.
-
 The kit has one set of extraction rules, so the wiring parasitics are the
-same at every corner. The sign-off run read 91.97 pF of wire capacitance at
-SS and at FF alike.
+same at every corner, and one SPEF file (``strahan_fsc.spef``) serves SS, TT
+and FF alike.
+
+1.1 Mode constraints
+--------------------
+
+The project's constraints place the port budgets at the mean clock arrival
+of the layout's registers through a helper of the sign-off installation.
+``make views`` resolves that reference for the final layout and writes each
+mode's constraints as plain SDC, with no sourced file, variable or
+procedure. Sign-off times each corner in a session of its own, and the
+register nearest the mean can differ between corners (in shift it does), so
+there is one file for each mode and corner. Each file names its reference
+pin, the clock pin of the register nearest the mean clock arrival at that
+corner, in a comment above the port delays. The pins are those of the
+sign-off run's own effective constraints.
+
+The die applies each file in the block's scope. In OpenSTA or OpenROAD that
+is ``current_instance`` set to the block's instance before ``read_sdc``, and
+``current_instance`` reset after it. A tool that cannot read constraints in
+an instance's scope needs the instance path put in front of every
+``-reference_pin`` (for example ``u_fsc/u_readout.word_q[145]_reg/CLK``) and
+the port names mapped to the instance's pins.
+
+OpenSTA passes no rising edge through the kit's clock gate while its ENA or
+SE input is held at 1, because the gate's arc carries that condition. The
+controllers' gates have ENA held at 1 in func, and the inferred gates have
+SE held at 1 in shift, so a plain session with the kit's Liberty leaves most
+registers untimed in those modes. The block's own sessions and sign-off read
+a run-time copy of the kit's sequential Liberty with the condition removed
+from that arc, and the die must do the same, or time the block with another
+timer that passes the edge.
+
+``make views`` checks the written files. A plain ``sta`` session that reads
+only the hand-off netlist, the SPEF and one written file must give the same
+worst setup, the same worst hold and the same slack at every port as the
+project's constraints for that mode on the same netlist and SPEF, within
+1 ps, at SS, TT and FF, or the target fails.
+
+1.2 Timing models
+-----------------
+
+Each Liberty file is written in a session that loads only its own corner,
+from the written func constraints of that corner without the driving cell of
+the clock ports. The model writer counts that cell into every arc (about
+25 ps in ASAP7), and with several corners loaded every file would take the
+slow clock-to-output. The models cover func alone. Shift and capture are
+timed at the die on the netlist and SPEF with the block's shift and capture
+constraints.
 
 The writer holds ``test_mode`` at 0 on every load but the two pulse-gate
-enables, because a clock gate whose enable is held at 1 passes no rising
-edge in the timer, which left the core and pix registers without arcs. It
-also drops the constraints' derates and gives one clock-to-output value for
-setup and hold. Against flat timing of the block with the same budgets, the
-models' hold at the readout port reads about 20 ps better at ``rd_ready``
-and 35 ps better at the outputs, so the die should keep that much hold
-margin at these ports, or time them flat.
+enables, so that the core and pix registers get arcs (section 1.1). OpenSTA's
+model writer also removes the derates, port delays and loads while it builds
+the model, keeps the largest margin for hold checks as for setup, and builds
+each clock-to-output arc from the late arrival alone, so a raw model reads
+hold up to 45 ps better than flat timing of the block with the same budgets.
+``make views`` therefore times each raw model at a small top, times the block
+flat (netlist, SPEF and the written func constraints of the corner), and
+moves every setup, hold and clock-to-output arc that reads better than flat
+timing by the difference and a guard of 2 ps. Each clock-to-output arc is
+written as a pair, a late one for setup and an early one for hold, with two
+conditions that always hold, because the timer keeps only one of two equal
+arcs.
 
-``make views-top`` loads the LEF and the three Liberty files in one
-OpenROAD session at a small top that instantiates the block, and times its
-ports in OpenSTA at SS and FF with the func budgets, counted from the mean
-clock arrival at the block's registers. The block's netlist, SPEF and GDS
-and the shift and capture constraints are not loaded there. The worst slack
-of each interface on the views of run c2 is given below (ps).
-
-=========  ======  ===========  ==========  ============  ===========  ==============
-Interface  Corner  Input setup  Input hold  Output setup  Output hold  Clock to output
-=========  ======  ===========  ==========  ============  ===========  ==============
-pix        SS      503.8        50.0        288.6         287.9        351.4
-rd         SS      263.8        98.7        319.1         110.2        200.9
-apb        SS      5,076.8      73.6        4,947.2       177.4        252.8
-pix        FF      573.8        20.2        468.6         138.5        171.4
-rd         FF      392.4        46.2        415.8         49.8         104.2
-apb        FF      5,134.4      28.7        5,075.0       83.2         125.0
-=========  ======  ===========  ==========  ============  ===========  ==============
-
-The budgets are 1.30 ns for the pixel port, 0.45 ns for the readout port and
-4.5 ns for APB, as in section 8.3. Every interface meets them at both
-corners.
+``make views-top`` loads the LEF and the three Liberty files in one OpenROAD
+session at a small top that instantiates the block, times every port at SS,
+TT and FF with the func budgets, and compares each port's setup and hold
+slack with flat timing. It fails where a model reads better than flat timing
+by more than 1 ps.
 
 2. Supplies
 ===========
@@ -282,19 +312,20 @@ the pulse gates are timed as in capture. apb_clk reaches no register while
 8.2 Case analysis and clock muxes
 ---------------------------------
 
-``test_mode`` and ``scan_en`` are held by case analysis in every mode, and
-``scan_in`` is held at 0 where no flop takes its SI input. Each controller's
+``test_mode`` and ``scan_en`` are held by case analysis in every mode, the
+resets are held inactive in shift and capture, and ``scan_in`` is held at 0
+where no flop takes its SI input. Each controller's
 mux selects ``scan_clk`` when ``test_mode`` and ``scan_en`` are both 1, and
 its gate enable is ``~test_mode | pulse``. The APB mux selects ``scan_clk``
 whenever ``test_mode`` is 1. The settings of each mode are given below.
 
-=========  =========  =======  =======  ==================  ===========  ========
-Mode       test_mode  scan_en  scan_in  Core and pix muxes  Pulse gates  APB mux
-=========  =========  =======  =======  ==================  ===========  ========
-func       0          0        0        gated clock         open         apb_clk
-shift      1          1        free     scan_clk            closed       scan_clk
-capture    1          0        0        gated clock         two pulses   scan_clk
-=========  =========  =======  =======  ==================  ===========  ========
+=========  =========  =======  ======  =======  ==================  ===========  ========
+Mode       test_mode  scan_en  Resets  scan_in  Core and pix muxes  Pulse gates  APB mux
+=========  =========  =======  ======  =======  ==================  ===========  ========
+func       0          0        free    0        gated clock         open         apb_clk
+shift      1          1        1       free     scan_clk            closed       scan_clk
+capture    1          0        1       0        gated clock         two pulses   scan_clk
+=========  =========  =======  ======  =======  ==================  ===========  ========
 
 Because the mode constraints hold ``test_mode`` and ``scan_en``, no mode
 times their own transitions. Repair bounded the paths from both pins at
@@ -325,8 +356,8 @@ scan_in                     held at 0           4.5 / 0 ns,         held at 0
                                                 scan_clk
 scan_out                    0 (AND with         4.5 / 0 ns,         not timed
                             test_mode)          scan_clk
-core_rst_n, pix_rst_n,      1.0 ns max          1.0 ns max          1.0 ns max
-apb_rst_n                   delay, no hold      delay, no hold      delay, no hold
+core_rst_n, pix_rst_n,      1.0 ns max          held at 1           held at 1
+apb_rst_n                   delay, no hold      (inactive)          (inactive)
 ==========================  ==================  ==================  ==================
 
 The clock ports are driven by BUFx4_ASAP7_75t_R and every other input by
@@ -335,9 +366,12 @@ func and capture, and every other output with 5 fF. In shift every output
 carries the tester's 5 fF. scan_out is not timed in capture, because the
 tester strobes it only in shift.
 
-In func the resets reach only the reset synchronizers. In shift and capture
-``test_mode`` bypasses the synchronizers, so the 1.0 ns bound then covers
-the synchronous reset of every register.
+In func the resets reach only the reset synchronizers, which retime their
+release, so removal at their asynchronous pins is not checked. In shift and
+capture ``test_mode`` takes the reset ports past the synchronizers to the
+synchronous reset of every register. The tester holds the three resets
+inactive from the first shift to the last capture (section 9.3), and the
+shift and capture constraints hold them at 1 by case analysis.
 
 The crossings between domains are bounded at 1.0 ns without clock latency
 and have no hold check. In func these are pix to core and back and apb to
@@ -399,8 +433,11 @@ fall loads a two-bit counter with 2, which counts down to 0, and the gate is
 open while the counter is not 0. The gate latches its enable while the
 clock is low, so exactly the next two rising edges pass. The sequence is:
 
-#. After the last shift edge scan_clk is stopped low, and it stays low until
-   shift resumes.
+#. ``core_rst_n``, ``pix_rst_n`` and ``apb_rst_n`` are held high from the
+   first shift to the last capture.
+#. After the last shift edge scan_clk is stopped low, and it gives no rising
+   edge until shift resumes. The APB domain runs on scan_clk in capture, so
+   any scan_clk edge there would change its state.
 #. scan_en falls while scan_clk is low. core_clk and pix_clk keep running.
 #. Each controller synchronizes the fall and loads its counter, which takes
    three edges of its own clock.
@@ -450,7 +487,7 @@ and FF with 5% derates, against three periods of each domain's clock less
 core_clk launch pulse comes at least 3 ns after the fall reaches its
 controller. When scan_en rises, the first
 shift edge must likewise come after it has reached every SE pin, which the
-wait of one scan_clk period in step 6 covers.
+wait of one scan_clk period in step 7 covers.
 
 Each mux switches while both of its inputs are low. The controllers' gates
 are closed in shift and behind the capture pulses, and scan_clk is low at
@@ -529,3 +566,36 @@ Capture insertion against func  equal at every corner: core_clk 326.7, 258.1
                                 and 222.1 ps, pix_clk 154.0, 120.3 and
                                 103.3 ps at SS, TT and FF
 ==============================  ===============================================
+
+12. Spare cells
+===============
+
+The block holds 36 groups of spare gates and 18 spare flops for metal-only
+changes after tape-out (specification, section 15.7). All are LVT cells of
+the smallest drive, named ``spare_UNIT_GROUP_KIND``, and every input of a
+spare gate is tied low by a TIELOx1 of its own, named after the gate with
+``_tie``. The gates and their ties are dont_touch. A flop's clock comes from
+the core clock tree and its data from its own tie, so a flop that is put to
+use runs on core_clk. None of them is on a scan chain. The kinds are listed
+below.
+
+============  ======  ===========================================
+Kind          Count   Cell
+============  ======  ===========================================
+Inverter      36      INVx1_ASAP7_75t_L
+NAND2         36      NAND2x1_ASAP7_75t_L
+NOR2          36      NOR2x1_ASAP7_75t_L
+AND2          36      AND2x2_ASAP7_75t_L
+OR3           36      OR3x1_ASAP7_75t_L
+AO21          36      AO21x1_ASAP7_75t_L
+OA21          36      OA21x2_ASAP7_75t_L
+OA211         36      OA211x2_ASAP7_75t_L
+Flop          18      DFFHQNx1_ASAP7_75t_L, in every second group
+Tie-low       306     TIELOx1_ASAP7_75t_L, one for each spare
+============  ======  ===========================================
+
+The groups follow the density of each unit's standard cells, so most lie in
+the packer and the allocator. Their regions in the final layout are given
+below, as the floorplan check reports them (``make check-floorplan``). The
+unit ``top`` stands for the areas that hold no unit's registers, such as the
+port buffers and the bank channels.
