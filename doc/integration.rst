@@ -599,3 +599,22 @@ the packer and the allocator. Their regions in the final layout are given
 below, as the floorplan check reports them (``make check-floorplan``). The
 unit ``top`` stands for the areas that hold no unit's registers, such as the
 port buffers and the bank channels.
+
+==============  ======  ==============  ==============
+Unit            Groups  x (um)          y (um)
+==============  ======  ==============  ==============
+u_packer        12      113 to 188      87 to 114
+u_allocator     7       43 to 244       41 to 112
+g_lane[0]       3       94 to 115       113 to 115
+g_lane[3]       3       94 to 115       137 to 138
+u_strip_reader  3       138 to 166      135 to 136
+top             3       43 to 244       13 to 64
+g_lane[1]       1       185 to 187      115 to 116
+g_lane[2]       1       113 to 115      157
+u_pixel_in      1       142 to 145      163
+u_readout       1       159 to 161      69
+u_regs_apb      1       111 to 114      6
+==============  ======  ==============  ==============
+
+The coordinates are those of the spare cells' origins in the final layout
+of run c3, at commit cfd6f02. The flops lie in the even-numbered groups.
