@@ -75,3 +75,40 @@ Liberty files at a small top and times the block's ports at SS and FF.
   port reads 20 to 35 ps better than flat timing (integration note,
   section 1).
 * Hold has 6.0 ps of margin at FF, on the strip buffers' write inputs.
+
+2. Release 1.1
+==============
+
+Release 1.1 keeps the RTL and the outline of 1.0 and changes the flow's
+clock and repair settings, adds spare cells, restates the test-mode
+constraints and rewrites the hand-off views so that the die can load them.
+It is taken at commit cfd6f02, whose flow inputs built it.
+
+2.1 Changes since 1.0
+---------------------
+
+* Skew. The macro branches of core_clk are targeted with the tree's
+  loading (10 ps) and their routed lead (12 ps) allowed for, both measured
+  on c2, so the macros' clock pins now sit among the registers instead of
+  up to 50 ps before them.
+* Hold. Hold is repaired to 20 ps against the global routes instead of
+  12 ps, a second time after legalization, and to 10 ps by the ECO on the
+  extracted routes, so that hold keeps 10 ps at sign-off.
+* Spare cells. 36 groups of eight gates of the kinds the netlist uses most
+  and 18 flops, spread by each unit's cell density, gates and ties
+  dont_touch, for metal-only changes (specification, section 15.7;
+  integration note, section 12).
+* Test constraints. The tester holds the three resets inactive through
+  shift and capture, and the shift and capture constraints hold them by
+  case analysis. The hold false path from the reset ports, whose reason
+  did not hold in test mode, is gone from those modes, and every other
+  exception states its real reason.
+* Capture simulation. scan_clk is stopped low through every capture, as
+  the capture protocol has it, and the APB domain's 108 registers are
+  checked to hold their state.
+* Views. The mode constraints are written per mode and corner in plain SDC,
+  with the port budgets' reference pins resolved, and are checked against
+  the project's constraints in plain OpenSTA. The timing models are moved
+  port by port to no better than flat timing. One SPEF file serves every
+  corner. ``make signoff`` also lists the worst paths of each mode.
+

@@ -78,3 +78,142 @@ Hold buffers added      794             5,145           5,030 and 13
 Hold after repair       11.9 ps         16.0 ps         20.0 ps
 Setup estimate (SS)     -45.1 ps        -70.6 ps        -68.2 ps
 ======================  ==============  ==============  ==============
+
+4. Results of c3
+================
+
+c3 took 4 h 36 min (15:29 to about 20:05) on eight threads, beside the
+trial b3 for its first hour. The sign-off command ended in ``SIGNOFF PASS
+strahan_fsc: 27 passed``, every own check passed and the views were
+written. The ECO found one slew miss and five hold endpoints under its
+10 ps margin on the extracted routes, added six cells and routed the block
+again on its kept guides (about 65 minutes, 0 violations).
+
+The table compares c3 with c2, the run of release 1.0. Slack is the
+sign-off command's over three modes and three corners; skew and insertion
+are the own clock-tree check at SS.
+
+=======================  ==============  ==============  =============
+Figure                   c2 (1.0)        c3 (1.1)        Aim
+=======================  ==============  ==============  =============
+Setup (SS)               +25.1 ps        +47.7 ps        no worse
+Hold (FF)                +6.0 ps         +8.2 ps         +10 ps
+core_clk skew            73.1 ps         52.5 ps         70 ps
+core_clk insertion       326.7 ps        322.1 ps        350 ps
+pix_clk skew             16.6 ps         16.2 ps         80 ps
+Worst data slew (SS)     0.298 ns        0.278 ns        0.32 ns
+Clock slew (TT)          36.6 ps         33.0 ps         60 ps
+Cells placed             40,668          45,907          none
+Utilization              54.6%           55.3%           none
+SLVT share               26.2%           23.2%           35%
+Power (SS, workload)     68.4 mW         68.5 mW         none
+IR drop, VDD / VSS       1.13% / 1.20%   1.13% / 1.20%   3%
+=======================  ==============  ==============  =============
+
+Skew met its aim with 17.5 ps to spare: the earliest core_clk pin at SS is
+now a frame bank at 269.6 ps, against 253.6 ps in c2, and the latest a
+frame bank at 322.1 ps. Setup gained 22.6 ps, because the packer's worst
+path no longer meets a capture clock that is early against its launch.
+
+Hold is short of its aim by 1.8 ps. The worst endpoint is no longer a
+strip buffer but the pixel port: ``pix_data[9]`` to
+``u_pixel_in.buf_wdata0[9]`` at FF in func and capture, +8.2 ps, with one
+hold buffer. The flow's own timing of the ECO's result read +10.2 ps for
+pix_clk at FF, so the 2 ps lie between the flow's constraints and the
+mode constraints at a port, where the input budget counts from the mean
+clock arrival. The strip buffers' write inputs read +11.1 ps (shift, FF).
+In c3 these endpoints lost 13 ps between the global routes and the
+extracted routes (``u_strip_buffer_1`` ``wdata_in[22]`` read 20 ps at
+global route and 6.7 ps before the ECO, with no hold buffer on the path),
+twice the loss measured in c2, so the global-route estimate of the short
+flop-to-macro nets is not a safe base for hold. What would be tried next is
+an ECO hold margin of 12 ps with the port paths timed by the mode
+constraints in the ECO, which needs another full run; the figure stays
+listed with its cause. This was one attempt at the hold aim, not three.
+
+6. What the sign-off run leaves out
+===================================
+
+6.1 DRC
+-------
+
+The ASAP7 deck is run on a sample of the die: 116 of its 580 windows of
+about 10 um, a fifth, drawn by the sign-off command (``--seed`` draws
+others). The other 464 windows were not checked. The command writes the
+markers it keeps to ``drc/violations.txt``, 48,411 in c3, all in 16 rules
+that the kit's stock cells and blocks also break, and judges none of them.
+The deck's own reports of the 116 windows (``drc/window*.lyrdb``) hold more,
+as ``scripts/drc_markers.py`` counts them below: 61,144 markers, 55,355 of
+them distinct once the overlaps of neighbouring windows are merged, in 28
+rules. The 12 rules that the command's list leaves out hold 862 markers of
+the deck's reports. A reading of c2's markers placed most of those that the
+list leaves out in the overlaps of neighbouring windows or within about
+1 um of the black-box macros, and about 280 fitted neither. The command does
+not state how it filters them, and c3's markers were not read that way.
+
+==================  ========  ========  ==========  ========================================
+Rule                Markers   Distinct  Kept by     Description (deck)
+                                        sign-off
+==================  ========  ========  ==========  ========================================
+V4.M5.AUX.2         18,618    17,156    15,200      V4 as wide as M5 across the M5 length
+V6.M7.AUX.2         13,080    11,993    10,879      V6 as wide as M7 across the M7 length
+V2.M3.AUX.2         8,118     7,410     6,698       V2 as wide as M3 across the M3 length
+V5.M6.AUX.2         5,769     5,140     4,516       V5 as wide as M6 across the M6 length
+M1.S.2              5,189     4,450     4,070       M1 spacing, one edge over 36 nm: 25 nm
+LIG.S.4-5           4,650     4,003     3,635       LIG spacing, both edges to 24 nm: 31 nm
+M4.S.5              1,276     1,100     976         M4 parallel run on adjacent tracks: 44 nm
+LIG.LISD.S.7        1,182     1,116     1,048       LISD to LIG corner spacing: 15 nm
+V1.S.4              908       776       718         V1 corner spacing with M2 end-cap: 27 nm
+M4.S.3              706       678       16          M4 tip to tip, adjacent tracks: 40 nm
+V0.S.1              500       461       438         V0 spacing on parallel M1 tracks: 27 nm
+M4.S.2              396       382       0           M4 horizontal spacing: 40 nm
+GCUT.AUX.1          216       204       0           GCUT without GATE
+M1.S.6              141       118       111         M1 corner spacing: 20 nm
+GATE.S.1            122       122       0           exact GATE pitch: 54 nm
+M4.W.5              66        58        0           M4 horizontal width: 44 nm
+GATE.ACTIVE.S.4     65        55        50          ACTIVE to GATE spacing: 9 nm
+M5.S.5              58        56        42          M5 parallel run on adjacent tracks: 44 nm
+V1.M2.EN.2          18        18        0           V1 enclosure by M2 on one side: 5 nm
+M4.S.4              17        12        12          M4 tip to tip: 40 nm
+M3.A.1              13        13        0           M3 area: 504 nm2
+M3.W.1              10        10        0           M3 width: 18 nm
+M2.A.1              9         9         0           M2 area: 504 nm2
+M5.W.5              8         6         0           M5 vertical width: 44 nm
+LIG.SDT.S.8         5         5         2           LIG to SDT spacing: 14 nm
+M1.A.1              2         2         0           M1 area: 504 nm2
+M2.S.2              1         1         0           M2 spacing, one edge over 36 nm: 25 nm
+M2.S.6              1         1         0           M2 corner spacing: 20 nm
+Total               61,144    55,355    48,411
+==================  ========  ========  ==========  ========================================
+
+The router and the sign-off command's own checks of the GDS against the
+database (wires, vias, pins and cells) found nothing, over the whole die.
+
+6.2 LVS
+-------
+
+The kit has no LVS deck. The sign-off command traced the GDS's metal and
+vias to the cells' pins, checked wells, labels, shorts and opens (0 of
+47,947 nets open, no short), and extracted no device. The ten macros have no
+layout and were taken as black boxes by their LEF pins, in LVS as in DRC.
+
+6.3 RTL against the netlist
+---------------------------
+
+The comparison of the final netlist with the RTL proved 21,130 of its
+21,136 compare points. The other six are the next states of
+``u_regs_apb.req_addr[11:6]``, which rest on 64 random runs of 20,000
+cycles with no difference, as the check's note says. These registers take
+the APB address only when a request is sent, and a request is sent only for
+an address in the core's register range (``REG_CTRL`` to ``REG_FRAMES``,
+0x010 to 0x02C), where bits 11:6 are zero. They are therefore zero in every
+state reachable after the first request, a fact that the check, which
+compares next states from any matching start, has no means of taking in.
+The check's output does not say more about why these six were left
+undecided, and the final netlist still holds the six flops with the
+address bits as data behind the request's clock gate. A Yosys induction
+on the RTL proved bits 11:6 zero after one step from a zero start, and
+failed for bits 5:2, as expected. The comparison cannot be completed
+without a change of the frozen RTL (registering only bits 5:2), so the cause
+is stated here and the six points stay on random cycles. The synthesized
+and final netlists agree on all their 6,172 registers (``equiv``).
