@@ -114,24 +114,46 @@ TT and FF with the func budgets, and compares each port's setup and hold
 slack with flat timing. It fails where a model reads better than flat timing
 by more than 1 ps.
 
+On the views of run c3, ``make views`` moved the arcs of 183, 154 and 152
+ports at SS, TT and FF, setup by up to 182.1 ps (the reset ports, whose
+bound without clock latency the model cannot carry) and hold by up to
+49.9 ps. ``make views-top`` then found every one of the 1,317 port checks
+between 1.6 and 18.7 ps worse in the model than in flat timing, and none
+better. The worst model slacks are listed below with flat timing beside
+them (ps).
+
+======  ======  =================  =============  ============
+Corner  Check   Port               Flat timing    Model
+======  ======  =================  =============  ============
+SS      setup   ``rd_ready``       191.9          189.9
+SS      hold    ``pix_data[9]``    29.1           27.1
+TT      setup   ``rd_ready``       296.8          294.8
+TT      hold    ``pix_data[9]``    18.5           16.5
+FF      setup   ``rd_ready``       352.4          350.4
+FF      hold    ``pix_data[9]``    8.2            6.2
+======  ======  =================  =============  ============
+
+The die's own derates should not be applied to the models again, since
+the block's derates are already in them.
+
 2. Supplies
 ===========
 
 The block has one supply and one ground, both on for the whole of
 operation. The supply figures are listed below. The power is that of the
-sign-off workload at the slow corner on the final views of run c2 (the
-clean ``make signoff`` at commit a784848), and the drop limit is the
+sign-off workload at the slow corner on the final views of run c3 (the
+clean ``make signoff`` at commit cfd6f02), and the drop limit is the
 specification's. The
 power and current rest on the SRAM models and are estimates (section 10).
 
 ==========  ===========  ==================  ==========  ===================
 Net         Use          Voltage at SS       Current     Static drop limit
 ==========  ===========  ==================  ==========  ===================
-VDD         power        0.63 V              108 mA      3% (18.9 mV)
-VSS         ground       0 V                 108 mA      3% (18.9 mV)
+VDD         power        0.63 V              109 mA      3% (18.9 mV)
+VSS         ground       0 V                 109 mA      3% (18.9 mV)
 ==========  ===========  ==================  ==========  ===================
 
-The block dissipates 68.4 mW in that workload, of which 53.0 mW is in the
+The block dissipates 68.5 mW in that workload, of which 53.0 mW is in the
 ten SRAM macros. Averaged over the outline this is 1.25 W/mm2
 (1.98 uA/um2). The drop limit applies to the block's own grid, fed at the
 crossings of section 5. The drop in the die grid, its vias to the block and
@@ -262,7 +284,7 @@ The signal pins are listed below in their order along each edge.
 The block has four clock inputs on M5 at its north edge. core_clk and
 pix_clk each pass an on-chip clock controller, and apb_clk a clock mux,
 ahead of their trees. The insertion delays below are those of the final
-views of run c2 (extracted, 5% OCV). For core_clk and
+views of run c3 (extracted, 5% OCV). For core_clk and
 pix_clk the latest register or macro clock pin is given, from the block's
 clock-tree check, and for every clock the mean arrival at the port
 registers, from the sign-off command's port-skew items.
@@ -271,10 +293,10 @@ registers, from the sign-off command's port-skew items.
 Port        Period  Pin (x, y) um     Latest, SS/FF   Port registers,   Port registers,
                                                       SS                FF
 ==========  ======  ================  ==============  ================  ================
-core_clk    1.0 ns  141.180, 191.604  326.7 / 222.1   283.9 ps          193.0 ps
-pix_clk     2.0 ns  142.284, 191.604  154.0 / 103.3   135.8 ps          89.3 ps
-apb_clk     10 ns   143.388, 191.604  not measured    176.8 ps          120.2 ps
-scan_clk    10 ns   144.444, 191.604  not measured    264.1 ps (shift)  180.3 ps (shift)
+core_clk    1.0 ns  141.180, 191.604  322.1 / 217.2   282.2 ps          191.2 ps
+pix_clk     2.0 ns  142.284, 191.604  153.9 / 103.0   135.6 ps          89.0 ps
+apb_clk     10 ns   143.388, 191.604  not measured    176.3 ps          119.6 ps
+scan_clk    10 ns   144.444, 191.604  not measured    262.4 ps (shift)  178.6 ps (shift)
 ==========  ======  ================  ==============  ================  ================
 
 The specification's budget for insertion delay is 350 ps and for skew 80 ps
@@ -481,9 +503,9 @@ scan_en also reaches the SE pin of every scan flop, which must settle before
 the launch pulse. No mode times this path, so the block's own check
 (``make own-checks``, scan enable) times it without constraints at SS, TT
 and FF with 5% derates, against three periods of each domain's clock less
-100 ps. In run c2 the fall reached the latest core SE pin
-(``u_allocator.bank_wdata_east[19]_reg``) in 2,581.0 ps at SS, against
-2,900 ps, and the latest pix SE pin in 286.7 ps, against 5,900 ps. The
+100 ps. In run c3 the fall reached the latest core SE pin
+(``u_allocator.bank_wdata_east[19]_reg``) in 2,594.6 ps at SS, against
+2,900 ps, and the latest pix SE pin in 288.5 ps, against 5,900 ps. The
 core_clk launch pulse comes at least 3 ns after the fall reaches its
 controller. When scan_en rises, the first
 shift edge must likewise come after it has reached every SE pin, which the
@@ -524,18 +546,19 @@ Read, clock to data out         218 ps at every slew and     macro Liberty
 Setup and hold at every macro   50 ps each                   macro Liberty
 input
 Minimum clock period            0.157 ns, slack 0.843 ns     macro Liberty, sign-off
-                                at SS, TT and FF alike       run c2
-Worst setup at TT and FF        +179.5 ps and +202.4 ps      sign-off run c2
-Macro clock pins ahead of the   38.8 ps at SS (267.5         clock-tree check, c2
-register mean, core_clk         against 306.3 ps), built
-                                for the 50 ps input hold
-core_clk skew at SS             73.1 ps, counted from the    clock-tree check, c2
-                                earliest macro clock pin
-                                (``u_frame_bank_6``)
-Macro power at SS               53.0 mW of 68.4 mW, with     sign-off run c2
+                                at SS, TT and FF alike       run c3
+Worst setup at TT and FF        +165.2 ps and +198.8 ps,     sign-off run c3
+                                frame bank read paths
+Macro clock pins against the    7.1 ps ahead at SS (297.0    clock-tree check, c3
+register mean, core_clk         against 304.1 ps)
+core_clk skew at SS             52.5 ps, between two frame   clock-tree check, c3
+                                banks (``u_frame_bank_3``
+                                earliest, ``u_frame_bank_5``
+                                latest)
+Macro power at SS               53.0 mW of 68.5 mW, with     sign-off run c3
                                 22.0 mW of it added by
                                 the specification
-Supply current and static drop  108 mA, 1.13% VDD and        sign-off run c2
+Supply current and static drop  109 mA, 1.13% VDD and        sign-off run c3
                                 1.20% VSS
 ==============================  ===========================  =========================
 
@@ -550,21 +573,24 @@ next to its pins (interface, section 1).
 ====================
 
 The two results that the requirements ask to be measured are given below,
-from the own checks of run c2 (``make signoff`` at commit a784848).
+from the own checks of run c3 (``make signoff`` at commit cfd6f02).
 
 ==============================  ===============================================
-Result                          Run c2
+Result                          Run c3
 ==============================  ===============================================
 Capture pulses                  96 controller captures in the netlist
                                 simulation (seeds 11, 23, 37), two functional
-                                pulses in each and none in shift
+                                pulses in each and none in shift, with
+                                scan_clk stopped low through every capture
+                                and the APB domain's 108 registers held
+                                through all 48 captures
 Pulse-gate timing, every mode   setup and hold met in shift and capture at SS,
-                                TT and FF, worst hold 103.8 ps (pix, FF);
+                                TT and FF, worst hold 103.7 ps (pix, FF);
                                 in func the enable is held at 1 by case
                                 analysis and the gates stay open
-Capture insertion against func  equal at every corner: core_clk 326.7, 258.1
-                                and 222.1 ps, pix_clk 154.0, 120.3 and
-                                103.3 ps at SS, TT and FF
+Capture insertion against func  equal at every corner: core_clk 322.1, 253.4
+                                and 217.2 ps, pix_clk 153.9, 120.1 and
+                                103.0 ps at SS, TT and FF
 ==============================  ===============================================
 
 12. Spare cells

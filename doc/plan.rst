@@ -635,9 +635,12 @@ Insertion delay from the pin through the controller must stay under 350 ps
 and skew within 80 ps in every mode. The port buffer, gate and mux take about
 90 to 110 ps at SS, so the tree below the controller is budgeted at 230 ps.
 The whole clock path is SLVT, and the core_clk trunk runs on wide M7 from the
-controller to the sink centroid. The frame banks' clock pins hang on the
-register tree at a point about 50 ps earlier than the flops, so that the
-banks' 50 ps input hold needs few buffers. The controllers' registers sit on
+controller to the sink centroid. The macros' clock pins hang on the
+register tree at a target 50 ps before the latest register, with
+allowances for the loading that hanging them adds to the tree (10 ps) and
+for the lead that their routed branches gain over the registers (12 ps),
+so that skew, counted over registers and macros, stays well inside its
+limit while their 50 ps input hold needs few buffers. The controllers' registers sit on
 a free-running branch built to the domain's mean insertion delay.
 
 15.4 Power

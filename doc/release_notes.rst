@@ -73,7 +73,7 @@ Liberty files at a small top and times the block's ports at SS and FF.
 * The timing models drop the constraints' derates and carry one
   clock-to-output value for setup and hold, so their hold at the readout
   port reads 20 to 35 ps better than flat timing (integration note,
-  section 1).
+  section 1; fixed in release 1.1).
 * Hold has 6.0 ps of margin at FF, on the strip buffers' write inputs.
 
 2. Release 1.1
@@ -112,3 +112,67 @@ It is taken at commit cfd6f02, whose flow inputs built it.
   port by port to no better than flat timing. One SPEF file serves every
   corner. ``make signoff`` also lists the worst paths of each mode.
 
+
+2.2 Sign-off
+------------
+
+The block was built by ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in
+a fresh clone of commit cfd6f02 with an empty build folder (run ``c3``,
+4 h 35 min), which ended in ``SIGNOFF PASS`` with 27 checks passed, every
+own check passing, the views written and their checks passing. At commit
+32e154e, which adds c3's record and documents, the release run::
+
+   signoff run signoff/strahan_fsc.toml --release
+
+on c3's database gave ``SIGNOFF PASS`` with 29 checks passed and nothing
+open, the locked limits and the record compared (run ``rel2``).
+``signoff/pending`` is empty. The figures are in the README and the run
+record ``runs/2026-12-25_release_1_1.rst``.
+
+2.3 Views
+---------
+
+The hand-off set is written by ``make views`` from the final database into
+``build/strahan_fsc/views``. None of it is committed. The set is listed
+below.
+
+===================================  ==============================================
+File                                 Content
+===================================  ==============================================
+``strahan_fsc.gds``                  layout with fill, macros as empty cells
+``strahan_fsc.v``                    final Verilog netlist, spare cells included
+``strahan_fsc.lef``                  abstract: outline, 297 signal pins, VDD and
+                                     VSS on the 26 M7 straps each, obstructions
+                                     on M1 to M7
+``strahan_fsc_{SS,TT,FF}.lib``       func timing model, one corner a session,
+                                     moved port by port to no better than flat
+                                     timing
+``strahan_fsc.spef``                 parasitics of the one extraction, which
+                                     serves every corner
+``strahan_fsc_MODE_CORNER.sdc``      plain mode constraints for func, shift and
+                                     capture at SS, TT and FF, with resolved
+                                     reference pins
+``strahan_fsc_pins.csv``             pin order, also ``doc/pin_order.rst``
+===================================  ==============================================
+
+The integration note (section 1) says how the die applies the constraints
+and what the models' adjustment means.
+
+2.4 Known limitations
+---------------------
+
+* Hold at FF is +8.2 ps, at the pixel port's input registers, short of the
+  10 ps aimed at for this release by 1.8 ps (run record, section 4).
+* core_clk skew is 52.5 ps at SS, inside the 70 ps aimed at.
+* The ECO reroutes the whole block after any change, about an hour.
+* The kit's clock gate passes no edge in OpenSTA while its ENA or SE is
+  held at 1; the die must time the block with that condition removed from
+  the gate's arc (integration note, section 1.1).
+* The SRAM models have only a typical view, so macro timing, power and IR
+  drop are estimates (integration note, section 10).
+* DRC ran on 116 of the die's 580 windows, and its 48,411 markers in 16
+  stock rules are not judged. LVS traced the metal and vias and extracted
+  no device, with the macros as black boxes. Six compare points of the
+  RTL comparison, ``u_regs_apb.req_addr[11:6]``, rest on random cycles.
+* The lane's redundant correction and three unreachable mutant survivors
+  are kept (review table, P3, P4, P5).

@@ -15,7 +15,9 @@ SIGNOFF_ARGS=--record`` in a fresh clone of commit cfd6f02 with an empty
 build folder under ``/var/cache`` (run ``c3``). The flow inputs of
 cfd6f02 are those of the release. The release run ``rel2`` is the sign-off
 command with ``--release`` on c3's database in the project checkout, where
-the locked limits are compared.
+the locked limits are compared. It ended in ``SIGNOFF PASS strahan_fsc:
+29 passed``, with the lock compared and the record matching c3's in 20 of
+20 items.
 
 One trial, ``b3``, ran the flow of commit a5694b2 from global placement to
 detailed routing on a build of its own, to judge the clock target, the spare
@@ -82,7 +84,7 @@ Setup estimate (SS)     -45.1 ps        -70.6 ps        -68.2 ps
 4. Results of c3
 ================
 
-c3 took 4 h 36 min (15:29 to about 20:05) on eight threads, beside the
+c3 took 4 h 35 min (15:29 to 20:04) on eight threads, beside the
 trial b3 for its first hour. The sign-off command ended in ``SIGNOFF PASS
 strahan_fsc: 27 passed``, every own check passed and the views were
 written. The ECO found one slew miss and five hold endpoints under its
@@ -112,15 +114,17 @@ IR drop, VDD / VSS       1.13% / 1.20%   1.13% / 1.20%   3%
 
 Skew met its aim with 17.5 ps to spare: the earliest core_clk pin at SS is
 now a frame bank at 269.6 ps, against 253.6 ps in c2, and the latest a
-frame bank at 322.1 ps. Setup gained 22.6 ps, because the packer's worst
-path no longer meets a capture clock that is early against its launch.
+frame bank at 322.1 ps. Setup gained 22.6 ps on the same packer paths as
+in c2 (launch ``u_packer.place3_q[0]``, 160 ps clock to output, capture
+clock 45 ps early against launch in both runs); where the gain comes from
+along these paths was not traced.
 
 Hold is short of its aim by 1.8 ps. The worst endpoint is no longer a
 strip buffer but the pixel port: ``pix_data[9]`` to
 ``u_pixel_in.buf_wdata0[9]`` at FF in func and capture, +8.2 ps, with one
 hold buffer. The flow's own timing of the ECO's result read +10.2 ps for
 pix_clk at FF, so the 2 ps lie between the flow's constraints and the
-mode constraints at a port, where the input budget counts from the mean
+mode constraints at a port (not traced further), where the input budget counts from the mean
 clock arrival. The strip buffers' write inputs read +11.1 ps (shift, FF).
 In c3 these endpoints lost 13 ps between the global routes and the
 extracted routes (``u_strip_buffer_1`` ``wdata_in[22]`` read 20 ps at
@@ -130,6 +134,69 @@ flop-to-macro nets is not a safe base for hold. What would be tried next is
 an ECO hold margin of 12 ps with the port paths timed by the mode
 constraints in the ECO, which needs another full run; the figure stays
 listed with its cause. This was one attempt at the hold aim, not three.
+
+5. Worst paths
+==============
+
+``make worst-paths`` lists the five worst setup and hold endpoints of each
+mode at SS and FF on c3's final database, with the same figures as the
+sign-off command. Capture gives the same paths as func at both corners, and
+is left out below. Skew is the capture clock's arrival less the launch
+clock's, clock to output is that of the launching register or macro, and
+the limit is the stage that weighs most on the path (ps).
+
+==========  =====  ======  =========================================  ==========================================  =========================================
+Mode, cnr   Check  Slack   Start point                                End point                                   Limit
+==========  =====  ======  =========================================  ==========================================  =========================================
+func SS     setup  47.7    u_packer.place3_q[0]_reg/QN                u_packer.ring_q[46]_reg/D                   launch register, 160.1 clock to output
+func SS     setup  50.1    u_packer.place3_q[0]_reg/QN                u_packer.ring_q[250]_reg/D                  same, capture 45.3 early
+func SS     setup  50.5    u_packer.place3_q[0]_reg/QN                u_packer.wr_data[209]_reg/D                 same
+func SS     setup  52.2    u_packer.place3_q[0]_reg/QN                u_packer.ring_q[209]_reg/D                  same
+func SS     setup  52.2    u_packer.place3_q[0]_reg/QN                u_packer.wr_data[5]_reg/D                   same, capture 48.6 early
+func SS     hold   29.1    pix_data[9]                                u_pixel_in.buf_wdata0[9]_reg/D              port input, one hold buffer
+func SS     hold   29.8    pix_data[12]                               u_pixel_in.buf_wdata0[12]_reg/D             port input, one hold buffer
+func SS     hold   43.1    u_readout.rd_data[58]_reg/QN               u_readout.word_q[53]_reg/SI                 scan path, capture 45.6 late
+func SS     hold   43.6    u_readout.rd_data[62]_reg/QN               u_readout.skid_data_q[59]_reg/SI            scan path, capture 44.0 late
+func SS     hold   45.2    u_allocator.bank_wdata_east[211]_reg/QN    u_packer.ring_q[466]_reg/SI                 scan path, capture 44.2 late
+func FF     setup  198.8   u_frame_bank_2.u_mem/rd_out[152]           u_readout.word_q[152]_reg/D                 read-data net, 425.8 to the bank mux
+func FF     setup  223.5   u_frame_bank_7.u_mem/rd_out[150]           u_readout.word_q[150]_reg/D                 read-data net, 399.6
+func FF     setup  230.0   u_frame_bank_3.u_mem/rd_out[168]           u_readout.word_q[168]_reg/D                 read-data net, 395.9
+func FF     setup  243.8   u_frame_bank_2.u_mem/rd_out[148]           u_readout.word_q[148]_reg/D                 read-data net, 381.8
+func FF     setup  253.9   u_frame_bank_7.u_mem/rd_out[194]           u_readout.word_q[194]_reg/D                 read-data net, 372.5
+func FF     hold   8.2     pix_data[9]                                u_pixel_in.buf_wdata0[9]_reg/D              port input, one hold buffer
+func FF     hold   8.7     pix_data[12]                               u_pixel_in.buf_wdata0[12]_reg/D             port input, one hold buffer
+func FF     hold   10.3    pix_data[3]                                u_pixel_in.buf_wdata0[3]_reg/D              port input, two hold buffers
+func FF     hold   11.1    u_pixel_in.buf_wdata1[39]_reg/QN           u_strip_buffer_1.u_mem/wdata_in[39]         macro hold 50.0, no hold buffer
+func FF     hold   11.2    u_allocator.bank_wdata_east[64]_reg/QN     u_frame_bank_4.u_mem/wd_in[64]              macro hold 50.0, one hold buffer
+shift SS    setup  536.9   u_occ_core.pulse_count_q[1]_reg/QN         u_occ_core.u_gate.u_icg/ENA                 gate clock 295.4 early (pulse gate)
+shift SS    setup  800.2   u_occ_core.u_scan_en_sync.q_reg/QN         u_occ_core.pulse_count_q[0]_reg/D           controller register
+shift SS    setup  813.9   u_occ_core.u_scan_en_sync.q_reg/QN         u_occ_core.pulse_count_q[1]_reg/D           controller register
+shift SS    setup  851.6   u_occ_core.u_scan_en_sync.q_reg/QN         u_occ_core.scan_en_last_q_reg/D             controller register
+shift SS    setup  874.8   u_occ_core.u_scan_en_sync.stage1_q_reg/QN  u_occ_core.u_scan_en_sync.q_reg/D           synchronizer stage
+shift SS    hold   34.5    scan_in[25]                                u_strip_reader.row_half_q[4][33]_reg/SI     port input, register hold 9.1
+shift SS    hold   39.6    scan_in[23]                                u_strip_reader.lane_ctl[15]_reg/SI          port input
+shift SS    hold   41.6    scan_in[13]                                u_packer.header1_q[6]_reg/SI                port input
+shift SS    hold   43.1    u_readout.rd_data[58]_reg/QN               u_readout.word_q[53]_reg/SI                 scan path, capture 42.4 late
+shift SS    hold   43.6    u_readout.rd_data[62]_reg/QN               u_readout.skid_data_q[59]_reg/SI            scan path, capture 40.8 late
+shift FF    setup  719.2   u_occ_core.pulse_count_q[0]_reg/QN         u_occ_core.u_gate.u_icg/ENA                 gate clock 177.3 early (pulse gate)
+shift FF    setup  880.7   u_occ_core.u_scan_en_sync.q_reg/QN         u_occ_core.pulse_count_q[0]_reg/D           controller register
+shift FF    setup  887.9   u_occ_core.u_scan_en_sync.q_reg/QN         u_occ_core.pulse_count_q[1]_reg/D           controller register
+shift FF    setup  912.1   u_occ_core.u_scan_en_sync.q_reg/QN         u_occ_core.scan_en_last_q_reg/D             controller register
+shift FF    setup  920.3   u_occ_core.u_scan_en_sync.stage1_q_reg/QN  u_occ_core.u_scan_en_sync.q_reg/D           synchronizer stage
+shift FF    hold   11.1    u_pixel_in.buf_wdata1[39]_reg/QN           u_strip_buffer_1.u_mem/wdata_in[39]         macro hold 50.0, no hold buffer
+shift FF    hold   11.2    u_allocator.bank_wdata_east[64]_reg/QN     u_frame_bank_4.u_mem/wd_in[64]              macro hold 50.0, one hold buffer
+shift FF    hold   11.3    u_pixel_in.buf_wdata1[3]_reg/QN            u_strip_buffer_1.u_mem/wdata_in[3]          macro hold 50.0, no hold buffer
+shift FF    hold   11.8    u_pixel_in.buf_wdata1[25]_reg/QN           u_strip_buffer_1.u_mem/wdata_in[25]         macro hold 50.0, no hold buffer
+shift FF    hold   11.9    u_pixel_in.buf_wdata1[0]_reg/QN            u_strip_buffer_1.u_mem/wdata_in[0]          macro hold 50.0, no hold buffer
+==========  =====  ======  =========================================  ==========================================  =========================================
+
+For the worst setup, the launching flop ``u_packer.place3_q[0]`` is an
+SDFHx1 whose output drives 13 loads, and scan flops are barred from
+resizing in the flow, so the next step would be to size that one instance
+up, or split its load, by an ECO. For the worst hold, the next step would be
+to repair hold in the ECO against the mode constraints rather than the
+flow's, since the pixel port's input budget counts from the mean clock
+arrival there, and the flow read pix_clk hold at FF 2 ps better.
 
 6. What the sign-off run leaves out
 ===================================
@@ -217,3 +284,48 @@ failed for bits 5:2, as expected. The comparison cannot be completed
 without a change of the frozen RTL (registering only bits 5:2), so the cause
 is stated here and the six points stay on random cycles. The synthesized
 and final netlists agree on all their 6,172 registers (``equiv``).
+
+7. New checks seen to fail
+==========================
+
+Each check added for release 1.1 was run once on a bad input and failed,
+as listed below.
+
+====================================  ===========================================  ==============================================
+Check                                 Bad input                                    Result
+====================================  ===========================================  ==============================================
+Floorplan check, spare cells          b3's placed database, whose spare flops      ``1 floorplan checks missed``, each flop
+                                      had no clock                                 ``.../CLK driven from {}``
+Floorplan check, spare cells          a test copy whose flop clocks were traced    18 faults ``CLK on {core_clk_g}``, the check
+                                      by net name                                  then traced through the buffers instead
+``make views``, plain SDC             a written func SDC with one APB output       35 ``VIEWS FAIL`` lines, for example
+                                      budget moved by 10 ps                        ``apb_prdata[8] max slack 4976.60 ps against
+                                                                                   4986.60 ps``
+``make views``, plain SDC             one reference pin for every corner in        ``VIEWS FAIL`` at SS and FF, 1.7 ps apart
+                                      shift (before the files per corner)
+``make views-top``                    the unadjusted models                        718 ``TOP FAIL`` lines, for example
+                                                                                   ``rd_ready SS hold: model 102.00 ps, flat
+                                                                                   57.09 ps, better by 44.91 ps``
+Capture simulation                    one APB register clocked from core_clk's     ``CAPTURE FAIL`` in 7, 7 and 5 of 16
+                                      tree                                         captures of the three seeds
+Capture simulation                    scan_clk left running                        46 APB registers changed in the first
+                                                                                   capture
+``make worst-paths``                  a missing stage                              ``WORST FAIL`` for all six sessions
+``scripts/drc_markers.py``            an empty folder, a truncated report          ``DRC FAIL: no .lyrdb report``,
+                                                                                   ``DRC FAIL: ... no element found``
+====================================  ===========================================  ==============================================
+
+On c3's final database the floorplan check counts 288 spare gates and 18
+spare flops, finds every spare input on a dont_touch tie cell and every
+spare flop's clock on the core controller's tree, and passes.
+
+8. Not done
+===========
+
+* Hold stays 1.8 ps short of its 10 ps aim after one attempt (section 4).
+* The ECO still reroutes the whole block after any change; in c3 it did so
+  for six cells, about 65 minutes.
+* The DRC markers that the sign-off command leaves out of its list were not
+  located on c3.
+* b3's routed result was lost (section 1), so the loss of hold between the
+  global and the extracted routes was measured on c3 alone.

@@ -35,13 +35,20 @@ b9e2b7a, fresh clone
 make signoff c2,       7_eco        +25.1       0        +6.0      0           0      5,681
 a784848, fresh clone
 (c2r, rel1)
+trial b3, a5694b2      5_1_grt      -70.6       -144.7   +16.0     0           not    not
+                                                                               run    recorded
+make signoff c3,       7_eco        +47.7       0        +8.2      0           0      6,064
+cfd6f02, fresh clone
+(rel2)
 =====================  ===========  ==========  =======  ========  ==========  =====  ==========
 
 From the routed trials on, WNS and hold are the flow's final report
 (extracted, flow SDC), except for final6 and eco7, whose figures are the
 sign-off command's over all modes and corners (hold at FF), and so are
-those of c1 and c2. c2r and rel1 are the sign-off command run again on c2's
-database, with the same layout figures. DRC is the router's count
+those of c1, c2 and c3. c2r and rel1 are the sign-off command run again on
+c2's database, and rel2 on c3's, with the same layout figures. b3's figures
+are the flow's at global route after hold repair, whose setup estimate
+reads much worse than the extracted result on the frame banks' read paths. DRC is the router's count
 of violations left.
 
 Records:
@@ -60,3 +67,7 @@ Records:
   slew, hold and skew before and after, the ECO's routing, the shift
   constraints and pulse gates, scan enable into capture, and the release
   run.
+* ``2026-12-25_release_1_1.rst``: release 1.1, the trial b3 and the clean
+  run c3, skew and hold at their cause, spare cells, the worst paths of each
+  mode, the DRC markers by rule, the LVS limits and the unproven compare
+  points.
