@@ -552,9 +552,9 @@ Worst setup at TT and FF        +165.2 ps and +198.8 ps,     sign-off run c3
 Macro clock pins against the    7.1 ps ahead at SS (297.0    clock-tree check, c3
 register mean, core_clk         against 304.1 ps)
 core_clk skew at SS             52.5 ps, between two frame   clock-tree check, c3
-                                banks (``u_frame_bank_3``
-                                earliest, ``u_frame_bank_5``
-                                latest)
+                                banks (earliest
+                                ``u_frame_bank_3``, latest
+                                ``u_frame_bank_5``)
 Macro power at SS               53.0 mW of 68.5 mW, with     sign-off run c3
                                 22.0 mW of it added by
                                 the specification
