@@ -444,6 +444,17 @@ Chains               Domain    Flops   Inverted   Flops in all
 The longest chain sets a load at 227 shift cycles, 2.27 us at the 10 ns
 period of scan_clk.
 
+From release 1.2 the flop of STATUS.ABORTED (``spare_u_allocator_00_dffhqn``,
+section 13) is a spare flop, which has no scan twin and is on no chain, so
+the chains are those of 1.1. It is clocked by the core controller's clock,
+so it takes every shift and capture edge and its state is not defined by a
+scan load. The cost is one flop that scan can neither control nor observe.
+Its four next-state gates (OA211, OR3, NAND2 and AND2) are observed only
+through it, so scan does not test them, and the flag input of the read AO21
+carries an unknown value in every pattern. The rest of the read path to
+``u_regs_core.ack_rdata[5]`` stays testable. The flag is cleared by
+``core_rst_n`` after test, like every other core register.
+
 9.3 Capture protocol
 --------------------
 

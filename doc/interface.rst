@@ -94,7 +94,8 @@ not written.
 =======  ==========  ======  ======  ===================================================
 Offset   Name        Access  Domain  Fields
 =======  ==========  ======  ======  ===================================================
-0x000    ID          RO      apb     31:0 0x4653_4301
+0x000    ID          RO      apb     31:0 0x4653_4302 (0x4653_4301 in release 1.1),
+                                     7:0 revision
 0x004    PARAM       RO      apb     3:0 LANES, 11:4 frame slots (64), 23:12 ring words
                                      (2048)
 0x010    CTRL        RW      core    0 RATE_EN (reset 0), shadowed
@@ -104,7 +105,8 @@ Offset   Name        Access  Domain  Fields
 0x01C    POST        RW      core    5:0 frames after the trigger frame (reset 32)
 0x020    CMD         WO      core    0 READOUT, 1 RELEASE; reads 0
 0x024    STATUS      RO/W1C  core    0 FROZEN, 1 TRIG_PENDING, 2 RO_BUSY, 3 RO_DONE,
-                                     4 CMD_ERROR (write 1 to clear), 14:8 frames held
+                                     4 CMD_ERROR (write 1 to clear), 5 ABORTED (write 1
+                                     to clear, release 1.2 and later), 14:8 frames held
 0x028    TRIGGER     RO      core    15:0 trigger frame number, 16 TRIG_VALID
 0x02C    FRAMES      RO      core    15:0 frames appended, 31:16 frames aborted, both
                                      since core reset and wrapping
@@ -116,6 +118,13 @@ load applies from the following frame. Writes to read-only registers complete
 without error and have no effect. RO_DONE stays set until the next readout
 starts or the core is reset. FRAMES counts frames appended and frames aborted
 while the ring is not frozen.
+
+ABORTED is set by the event that counts an aborted frame in FRAMES 31:16, and
+the count and the flag change on the same core_clk edge, so one read of STATUS
+tells whether a frame was lost since the flag was last cleared. It stays set
+until STATUS is written with bit 5 at 1 or ``core_rst_n`` is asserted. Bits
+4 and 5 of a STATUS write clear CMD_ERROR and ABORTED each on its own. In
+release 1.1 bit 5 reads 0 and ID reads 0x4653_4301.
 
 4.3 Handshake
 -------------
@@ -166,6 +175,19 @@ Frame aborted (start mark inside a frame, or   write address returns to the fram
 ``pix_rst_n``)                                 start; frames removed meanwhile stay
                                                removed
 Frames coded while frozen                      discarded, the table is unchanged
+Frame aborted while the ring is not frozen     counted in FRAMES 31:16 and sets ABORTED
+                                               on the same core_clk edge
+Frame aborted while frozen                     discarded and not counted, ABORTED
+                                               unchanged
+Abort counted in the cycle in which a write    ABORTED stays set, so no abort is lost
+of 1 to STATUS bit 5 takes effect
+CMD.RELEASE while ABORTED is set               ABORTED unchanged
+``core_rst_n`` alone                           clears ABORTED
+``apb_rst_n`` alone                            ABORTED unchanged
+``pix_rst_n`` alone                            the frame in progress, if any, is aborted
+                                               and, unless the ring is frozen, counted,
+                                               which sets ABORTED; otherwise ABORTED is
+                                               unchanged
 ``core_rst_n`` during a readout                ``rd_valid`` falls at the next core_clk
                                                edge, the table is emptied
 ``pix_rst_n`` during a readout                 no effect on the readout

@@ -182,6 +182,10 @@ synchronizer and acknowledge toggle. An access to a core register that was in
 flight may or may not have taken effect in the core. Core registers keep
 their values.
 
+From release 1.2, STATUS.ABORTED is a core register. ``core_rst_n`` clears
+it, ``apb_rst_n`` alone leaves it as it is, and ``pix_rst_n`` alone sets it
+only through the abort of a frame in progress while the ring is not frozen.
+
 While either end of a crossing is in reset, the pixel port drops words and
 flags them on ``pix_overflow``, the readout port holds ``rd_valid`` low, and an
 APB access to a core register completes with ``apb_pslverr``. While
@@ -592,6 +596,16 @@ every conflicting request are specified in the interface document. Values
 that the coder reads (``CTRL``, ``BUDGET``, ``QINIT``) are shadowed and take
 effect at the next frame header. ``POST`` is sampled when a trigger is
 accepted.
+
+Release 1.2 adds STATUS bit 5, ABORTED, and raises the revision in ID to
+0x02. The flag sits in the core register block beside CMD_ERROR. It is set by
+the allocator's event that counts an aborted frame (the registered abort that
+advances FRAMES 31:16, one core cycle after the abort, and only while the
+ring is not frozen), cleared by a STATUS write with bit 5 at 1, and a set in
+the cycle of the clear wins. Release 1.2 is a metal-only change of 1.1, so
+the flag is a spare flop (section 15.7). That flop has no reset and is on no
+scan chain, so the core's synchronized reset clears it through its data
+input, at the first core_clk edge of ``core_rst_n``'s copy.
 
 15. Floorplan and clocking
 ==========================

@@ -16,6 +16,7 @@ OWN_CHECKS_DIR     ?= $(BUILD_DIR)/checks
 OWN_CHECKS_CHAINS  ?= $(wildcard $(BUILD_DIR)/reports/scan_chains.tcl)
 OWN_CHECKS_SDC_DIR ?= constraints
 OWN_CHECKS_THREADS ?= 3
+OWN_RESET_DESIGN   ?= design.json
 
 # The simulations' seeds are fixed, so that a run repeats exactly. With
 # OWN_SEEDS=random each script draws its own and prints them.
@@ -52,7 +53,7 @@ own-checks:
 	  --work $(OWN_CHECKS_DIR)/capture)
 	$(call own_check,reset_xcheck,python3 scripts/reset_xcheck.py --netlist $(OWN_CHECKS_BASE).v $(OWN_RESET_SEEDS) \
 	  --work $(OWN_CHECKS_DIR)/reset_xcheck)
-	$(call own_check,reset_xcheck_rtl,python3 scripts/reset_xcheck.py $(OWN_RESET_SEEDS) \
+	$(call own_check,reset_xcheck_rtl,python3 scripts/reset_xcheck.py --design $(OWN_RESET_DESIGN) $(OWN_RESET_SEEDS) \
 	  --work $(OWN_CHECKS_DIR)/reset_xcheck_rtl)
 	$(call own_check,design_figures,env FIGURES_DB=$(OWN_CHECKS_BASE).odb \
 	  openroad -exit -no_init -threads 1 scripts/design_figures.tcl)
