@@ -17,3 +17,21 @@ strahan_fsc,synth_cells,36596
 strahan_fsc,tile_cycles_at_4_lanes,1026
 strahan_fsc,timed_endpoints,44721
 strahan_fsc,wire_length_um,551197
+strahan_fsc_eco1,bench_frames_held,48
+strahan_fsc_eco1,bench_lanes,4
+strahan_fsc_eco1,bench_tile_cycles,1026
+strahan_fsc_eco1,bench_worst_tile_cycles,1026
+strahan_fsc_eco1,cell_area_um2,6063.75
+strahan_fsc_eco1,core_area_um2,52717.5
+strahan_fsc_eco1,die_area_um2,54761
+strahan_fsc_eco1,excepted_endpoints,562
+strahan_fsc_eco1,exceptions,29
+strahan_fsc_eco1,hold_slack_ns,0.00818
+strahan_fsc_eco1,max_delays_ns,1
+strahan_fsc_eco1,period_ns,1
+strahan_fsc_eco1,power_mw,68.4936
+strahan_fsc_eco1,setup_slack_ns,0.047728
+strahan_fsc_eco1,synth_cells,36619
+strahan_fsc_eco1,tile_cycles_at_4_lanes,1026
+strahan_fsc_eco1,timed_endpoints,44724
+strahan_fsc_eco1,wire_length_um,551344
