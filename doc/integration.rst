@@ -655,3 +655,39 @@ u_regs_apb      1       111 to 114      6
 
 The coordinates are those of the spare cells' origins in the final layout
 of run c3, at commit cfd6f02. The flops lie in the even-numbered groups.
+
+13. Release 1.2
+===============
+
+Release 1.2 changes the metal of release 1.1 and nothing else. The die
+sees the same outline, pins, pin order, supplies and clock ports, and the
+abstract and pin table of 1.2 equal those of 1.1. ID reads 0x4653_4302, and
+STATUS bit 5 is the sticky abort flag ABORTED (interface document, section
+4.2). The timing models, netlist, SPEF and GDS of 1.2 replace those of 1.1.
+
+The change uses eight spare cells, listed below with their places and the
+distance to the cells that their outputs drive.
+
+============================  ============  ============  ================  =========================
+Spare                         Cell          Role          Centre (um)       Drives (distance)
+============================  ============  ============  ================  =========================
+spare_u_allocator_00_dffhqn   DFFHQNx1      flag          114.48, 41.45     INV, OR3 (3.3, 2.1 um)
+spare_u_allocator_00_oa211    OA211x2       clear         113.72, 41.72     OR3 (1.1 um)
+spare_u_allocator_00_or3      OR3x1         hold          112.64, 41.72     NAND2 (1.5 um)
+spare_u_allocator_00_nand2    NAND2x1       set or hold   111.40, 41.45     AND2 (1.2 um)
+spare_u_allocator_00_and2     AND2x2        reset         112.32, 41.72     flag D (2.4 um)
+spare_u_allocator_00_inv      INVx1         flag out      111.48, 41.17     AO21 (1.8 um)
+spare_u_allocator_00_ao21     AO21x1        STATUS read   112.97, 41.45     ``ack_rdata[5]`` (43.4 um)
+spare_u_regs_apb_34_or3       OR3x1         ID bit 1      112.59, 6.62      ``apb_prdata[1]`` (10.1 um)
+============================  ============  ============  ================  =========================
+
+The other 280 gates and 17 flops remain spare. The flop of the flag is on
+no scan chain (section 9.2).
+
+The figures of this note hold for 1.2 as measured by run e1 (``make
+signoff-eco1`` at commit 3568c05 on the 1.1 database): the clock ports'
+insertion and skew, the capture pulses, the pulse gates, scan_en's fall
+into capture, the supplies and the IR drop are those of c3, and setup and
+hold keep +47.7 and +8.2 ps at the same endpoints. The new paths through
+the spares keep at least 351 ps of setup slack and 24 ps of hold slack in
+every mode at SS and FF (run record of release 1.2, section 5).

@@ -605,7 +605,7 @@ ring is not frozen), cleared by a STATUS write with bit 5 at 1, and a set in
 the cycle of the clear wins. Release 1.2 is a metal-only change of 1.1, so
 the flag is a spare flop (section 15.7). That flop has no reset and is on no
 scan chain, so the core's synchronized reset clears it through its data
-input, at the first core_clk edge of ``core_rst_n``'s copy.
+input, at the first core_clk edge while the core domain is in reset.
 
 15. Floorplan and clocking
 ==========================
@@ -725,3 +725,6 @@ Every gate input is tied low through a tie cell of its own, and gates and
 ties are dont_touch. The flops take their clock from the core clock
 controller and their data from a tie cell, and are not dont_touch, so that
 the tree builder can buffer their clock. They are not on a scan chain.
+Release 1.2 takes seven gates and one flop of allocator group 00 for
+STATUS.ABORTED and one OR3 of the APB group for the ID (integration note,
+section 13).

@@ -176,3 +176,78 @@ and what the models' adjustment means.
   RTL comparison, ``u_regs_apb.req_addr[11:6]``, rest on random cycles.
 * The lane's redundant correction and three unreachable mutant survivors
   are kept (review table, P3, P4, P5).
+
+3. Release 1.2
+==============
+
+Release 1.2 is a metal-only revision of release 1.1. It adds the sticky
+abort flag STATUS.ABORTED and raises the revision in ID to 0x4653_4302.
+Every cell, fill cell, clock tree cell and pin stays where 1.1 placed it.
+The flow inputs of 1.1 are unchanged, so ``make`` still builds the 1.1
+database, and the change is an ECO on that database. It is taken at commit
+3568c05, whose flow inputs built it.
+
+3.1 Changes since 1.1
+---------------------
+
+* STATUS bit 5, ABORTED (RO/W1C). It is set on the event that counts an
+  aborted frame in FRAMES 31:16, kept until a write of 1 to bit 5 or a core
+  reset, and a set in the cycle of the clear wins (interface document,
+  sections 4.2 and 5; specification, sections 3.2 and 14).
+* ID reads 0x4653_4302. Bits 7:0 give the revision.
+* The RTL, model and testbench changes are the patch
+  ``eco/strahan_fsc_eco1.patch``, which make applies to a copy of the 1.1
+  sources in ``build/strahan_fsc_eco1/src``.
+
+3.2 Masks
+---------
+
+The change uses eight spare cells of 1.1 (seven gates and one flop) and
+rewires 24 nets: 16 of 1.1 and 8 new. Only those nets were routed again, on
+M2 to M4 with their vias, and every other wire of 1.1 was held. The masks
+that change are M1 (via landings), V1, M2, V2, M3, V3 and M4. V4 to V8 and
+M5 to M9 are those of 1.1, as are every base layer.
+
+3.3 Sign-off
+------------
+
+Release 1.2 was built by ``make signoff-eco1 THREADS=8
+SIGNOFF_ARGS=--record`` in a fresh clone of commit 3568c05, on the 1.1
+database of run c3 (run ``e1``), which ended in ``SIGNOFF PASS
+strahan_fsc_eco1`` with 28 checks passed, every own check passing and the
+views written with their checks passing. The frozen check found no cell
+added, removed, moved or resized and 24 nets rerouted, the ceiling that the
+configuration sets, with V4 to V8, M5 to M9 and the base layers unchanged.
+At commit 26493ab, which adds e1's record, the release runs::
+
+   signoff run signoff/strahan_fsc_eco1.toml --release
+   signoff run signoff/strahan_fsc.toml --release
+
+on e1's build gave ``SIGNOFF PASS`` with 30 and 29 checks passed and
+nothing open, the locked limits and the records compared (runs
+``rel3_eco1`` and ``rel3``). A fresh clone of the last 1.1 commit rebuilt
+the 1.1 database byte for byte from an empty build folder (run ``c4``).
+The figures are in the README and the run record
+``runs/2026-12-25_release_1_2.rst``.
+
+3.4 Views
+---------
+
+``make views-eco1`` writes the 1.2 hand-off set into
+``build/strahan_fsc_eco1/views``, with the same files as 1.1 (section 2.3).
+The abstract and the pin table equal those of 1.1, which the target
+checks. The netlist, SPEF, GDS and timing models are new.
+
+3.5 Known limitations
+---------------------
+
+* The flag's flop is a spare with no scan twin, so scan can neither control
+  nor observe it, and its four next-state gates are not tested by scan
+  (integration note, section 9.2).
+* The limitations of release 1.1 (section 2.4) stand. Hold at FF is still
+  +8.2 ps, at the same pixel-port registers. The 1.1 ECO stage still
+  reroutes the whole block after a change, while the 1.2 ECO routes only
+  the nets whose pins changed.
+* ``make signoff`` was not run in one invocation from an empty build
+  folder at commit 3568c05. Its 1.1 half is run c4 (at the last 1.1 commit,
+  with the same flow inputs) and its 1.2 half is run e1.

@@ -2,7 +2,7 @@
 # eco1.mk : release 1.2, metal-only ECO on the 1.1 database
 # =============================================================================
 
-.PHONY: eco1-source eco1-synth eco1 signoff-eco1 views-eco1 picture-eco1 ci-eco1
+.PHONY: eco1-source eco1-synth eco1 signoff-eco1 views-eco1 views-eco1-compare picture-eco1 ci-eco1
 
 # =============================================================================
 # Inputs
@@ -96,10 +96,13 @@ eco1: $(ECO1_BUILD)/8_eco1.gds
 # Views and sign-off
 # =============================================================================
 # The 1.2 hand-off set. Its abstract and pin order must equal 1.1's.
-ECO1_VIEWS := $(ECO1_BUILD)/views
+ECO1_VIEWS ?= $(ECO1_BUILD)/views
 
 views-eco1:
 	$(MAKE) views VIEWS_STAGE=8_eco1 VIEWS_BASE=$(ECO1_BUILD)/8_eco1 VIEWS_DIR=$(ECO1_VIEWS)
+	$(MAKE) views-eco1-compare
+
+views-eco1-compare:
 	@for file in $(DESIGN).lef $(DESIGN)_pins.csv; do \
 	  cmp -s $(BUILD_DIR)/views/$$file $(ECO1_VIEWS)/$$file || \
 	    { echo "VIEWS FAIL: $$file of 8_eco1 differs from 1.1's ($(BUILD_DIR)/views)"; exit 1; }; \

@@ -40,13 +40,22 @@ trial b3, a5694b2      5_1_grt      -70.6       -144.7   +16.0     0           n
 make signoff c3,       7_eco        +47.7       0        +8.2      0           0      6,064
 cfd6f02, fresh clone
 (rel2)
+make signoff c4,       7_eco        +47.7       0        +8.2      0           0      6,064
+b9853d9, fresh clone
+(stopped after 7_eco,
+equal to c3)
+make signoff-eco1 e1,  8_eco1       +47.7       0        +8.2      0           0      6,064
+3568c05 on c3's 1.1
+database (rel3_eco1)
 =====================  ===========  ==========  =======  ========  ==========  =====  ==========
 
 From the routed trials on, WNS and hold are the flow's final report
 (extracted, flow SDC), except for final6 and eco7, whose figures are the
 sign-off command's over all modes and corners (hold at FF), and so are
-those of c1, c2 and c3. c2r and rel1 are the sign-off command run again on
-c2's database, and rel2 on c3's, with the same layout figures. b3's figures
+those of c1, c2, c3 and e1. c2r and rel1 are the sign-off command run again on
+c2's database, and rel2 on c3's, with the same layout figures. c4's figures
+are c3's, since its 1.1 database is byte for byte c3's, and e1 is release
+1.2, the metal-only ECO on that database. b3's figures
 are the flow's at global route after hold repair, whose setup estimate
 reads much worse than the extracted result on the frame banks' read paths. DRC is the router's count
 of violations left.
@@ -71,3 +80,7 @@ Records:
   run c3, skew and hold at their cause, spare cells, the worst paths of each
   mode, the DRC markers by rule, the LVS limits and the unproven compare
   points.
+* ``2026-12-25_release_1_2.rst``: release 1.2, the metal-only ECO on spare
+  cells (run e1 and trials b1 to b5), the routing of the changed nets with
+  every other wire held, the masks that change, the paths through the
+  spares, the 1.1 rebuild c4 and the release runs.
