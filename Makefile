@@ -113,7 +113,7 @@ clean-flow:
 # with its gates, and the early sign-off run on that database.
 .PHONY: ci ci-model ci-signoff ci-early picture picture-routed picture-floorplan
 
-ci: ci-model ci-signoff ci-flow ci-early ci-eco1
+ci: ci-model ci-signoff ci-flow ci-early
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py
@@ -147,4 +147,3 @@ include flow/back_end.mk
 include flow/checks.mk
 include flow/views.mk
 include flow/report.mk
-include eco/eco1.mk

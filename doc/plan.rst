@@ -602,10 +602,16 @@ Release 1.2 adds STATUS bit 5, ABORTED, and raises the revision in ID to
 the allocator's event that counts an aborted frame (the registered abort that
 advances FRAMES 31:16, one core cycle after the abort, and only while the
 ring is not frozen), cleared by a STATUS write with bit 5 at 1, and a set in
-the cycle of the clear wins. Release 1.2 is a metal-only change of 1.1, so
-the flag is a spare flop (section 15.7). That flop has no reset and is on no
-scan chain, so the core's synchronized reset clears it through its data
-input, at the first core_clk edge while the core domain is in reset.
+the cycle of the clear wins. In release 1.2, a metal-only change of 1.1,
+the flag was a spare flop with no reset and on no scan chain (section 15.7).
+From release 1.3 it is ordinary RTL in the core register unit: a register
+with the synchronous core reset like every other core register, on a scan
+chain like every other functional flop.
+
+ID keeps 0x4653_4302 in release 1.3. Its low byte names the revision of the
+register-visible function, and 1.3 changes the layout, the clocking and the
+power but no register, field or reset value, so the function read through
+the registers is that of 1.2.
 
 15. Floorplan and clocking
 ==========================

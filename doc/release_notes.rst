@@ -251,3 +251,23 @@ checks. The netlist, SPEF, GDS and timing models are new.
 * ``make signoff`` was not run in one invocation from an empty build
   folder at commit 3568c05. Its 1.1 half is run c4 (at the last 1.1 commit,
   with the same flow inputs) and its 1.2 half is run e1.
+
+3.6 Rebuilding releases 1.1 and 1.2
+-----------------------------------
+
+From release 1.3 on, main holds the 1.2 function as ordinary RTL and no
+longer carries the ECO of 1.2 (its patch, edit script, make file and
+configuration). Both earlier releases are rebuilt from their own commits,
+in a fresh clone with an empty build folder:
+
+==========  ========  ===================================================
+Release     Commit    Command
+==========  ========  ===================================================
+1.1         cfd6f02   ``make signoff THREADS=8`` (run c4 rebuilt it at
+                      b9853d9, the last 1.1 commit, with the same flow
+                      inputs)
+1.2         3568c05   ``make signoff THREADS=8``, which builds 1.1 and then
+                      runs ``make signoff-eco1`` on its database; on a
+                      build folder that already holds the 1.1 database,
+                      ``make signoff-eco1 THREADS=8`` alone (run e1)
+==========  ========  ===================================================

@@ -71,8 +71,6 @@ count-hold-buffers: $(BUILD_DIR)/4_cts.odb
 # The whole block from a clean checkout: every stage to the ECO's GDS, the
 # sign-off command on it, the block's own checks, the hand-off views with
 # the pin order compared against the committed table, and the worst paths.
-# Release 1.2 follows on the same build: the metal-only ECO and its own
-# sign-off, checks, views and worst paths.
 .PHONY: signoff
 SIGNOFF_OUT  ?= build/signoff/$(DESIGN)
 SIGNOFF_ARGS ?=
@@ -86,5 +84,4 @@ signoff: $(BUILD_DIR)/7_eco.gds
 	$(MAKE) own-checks CHECK_STAGE=7_eco || status=$$?; \
 	$(MAKE) views || status=$$?; \
 	$(MAKE) worst-paths || status=$$?; \
-	$(MAKE) signoff-eco1 || status=$$?; \
 	exit $${status:-0}

@@ -36,6 +36,17 @@ WORD_MASK     = (1 << WORD_W) - 1
 BEAT_MASK     = (1 << BEAT_W) - 1
 LANE_CHOICES  = (2, 4)
 
+# -----------------------------------------------------------------------------
+# Registers
+# -----------------------------------------------------------------------------
+ID_VALUE      = 0x4653_4302
+REVISION      = ID_VALUE & 0xFF
+ST_FROZEN     = 1 << 0
+ST_PENDING    = 1 << 1
+ST_CMD_ERROR  = 1 << 4
+ST_ABORTED    = 1 << 5
+ST_HELD_SHIFT = 8
+
 
 # =============================================================================
 # Image generator
@@ -529,6 +540,7 @@ class Allocator:
         self.appended = 0
         self.aborted = 0
         self.command_error = False
+        self.aborted_flag = False
 
     # frame start, carrying the trigger mark
     def begin(self, info):
@@ -568,11 +580,36 @@ class Allocator:
         if self.trigger_pending and since_trigger >= self.post_count:
             self.frozen = True
 
-    def abort(self):
+    # clear is a write of 1 to STATUS bit 5 that takes effect in the counting cycle
+    def abort(self, clear=False):
         if self.frozen:
+            if clear:
+                self.aborted_flag = False
             return
         self.write_address = self.frame_start
         self.aborted += 1
+        self.aborted_flag = True
+
+    # core_rst_n alone returns the table, counts, flags and POST to reset
+    def core_reset(self):
+        self.__init__(POST_RESET)
+
+    # STATUS and FRAMES, with the readout taken as instantaneous
+    def status(self):
+        return (int(self.frozen) * ST_FROZEN
+                | int(self.trigger_pending and not self.frozen) * ST_PENDING
+                | int(self.command_error) * ST_CMD_ERROR
+                | int(self.aborted_flag) * ST_ABORTED
+                | len(self.table) << ST_HELD_SHIFT)
+
+    def write_status(self, value):
+        if value & ST_CMD_ERROR:
+            self.command_error = False
+        if value & ST_ABORTED:
+            self.aborted_flag = False
+
+    def frames(self):
+        return (self.aborted & FRAME_NO_MASK) << 16 | (self.appended & FRAME_NO_MASK)
 
     # commands, with the readout taken as instantaneous
     def release(self):

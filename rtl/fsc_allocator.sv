@@ -44,7 +44,8 @@ module fsc_allocator
   output logic [SLOT_W:0]                      held_count,
   output logic [SLOT_W-1:0]                    oldest_slot,
   output logic [FRAME_NO_W-1:0]                frames_done,
-  output logic [FRAME_NO_W-1:0]                frames_aborted
+  output logic [FRAME_NO_W-1:0]                frames_aborted,
+  output logic                                 frame_aborted   // the event that counts an aborted frame
 );
 
   localparam int WING_BANKS = BANKS / 2;
@@ -375,5 +376,6 @@ module fsc_allocator
   assign oldest_slot    = head_q;
   assign frames_done    = done_count_q;
   assign frames_aborted = abort_count_q;
+  assign frame_aborted  = aborted_q;
 
 endmodule

@@ -80,7 +80,7 @@ package fsc_pkg;
   localparam logic [REG_ADDR_W-1:0] REG_FRAMES  = 12'h02C;
 
   // values
-  localparam logic [REG_DATA_W-1:0] ID_VALUE     = 32'h4653_4301;
+  localparam logic [REG_DATA_W-1:0] ID_VALUE     = 32'h4653_4302;   // low byte: revision of the register function (0x02 since release 1.2)
   localparam logic [BUDGET_W-1:0]   BUDGET_RESET = 20'd10240;
   localparam logic [SLOT_W-1:0]     POST_RESET   = 6'd32;
 

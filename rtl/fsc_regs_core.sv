@@ -37,6 +37,7 @@ module fsc_regs_core
   input  logic [SLOT_W:0]       held_count,
   input  logic [FRAME_NO_W-1:0] frames_done,
   input  logic [FRAME_NO_W-1:0] frames_aborted,
+  input  logic                  frame_aborted,
   input  logic                  ro_busy,
   input  logic                  ro_done
 );
@@ -179,6 +180,23 @@ module fsc_regs_core
     end
   end
 
+  // STATUS.ABORTED. Set by the event that counts an aborted frame in
+  // FRAMES 31:16, so aborts while frozen leave it as it is; cleared by a
+  // write of 1 to STATUS bit 5 or by the core reset. A set in the cycle in
+  // which the clear takes effect wins, so no abort is lost (specification,
+  // register map).
+  logic aborted_flag_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aborted_flag_q <= 1'b0;
+    end else if (frame_aborted) begin
+      aborted_flag_q <= 1'b1;
+    end else if (write_status && req_wdata[5]) begin
+      aborted_flag_q <= 1'b0;
+    end
+  end
+
   assign cmd_readout = readout_q;
   assign cmd_release = release_q;
 
@@ -209,6 +227,7 @@ module fsc_regs_core
         rdata[2]             = ro_busy;
         rdata[3]             = ro_done;
         rdata[4]             = cmd_error_q;
+        rdata[5]             = aborted_flag_q;
         rdata[8 +: SLOT_W+1] = held_count;
       end
       REG_TRIGGER[REG_ADDR_W-1:2]: begin

@@ -233,6 +233,7 @@ module strahan_fsc
   logic                   st_trig_valid;
   logic [FRAME_NO_W-1:0]  st_frames_done;
   logic [FRAME_NO_W-1:0]  st_frames_aborted;
+  logic                   st_frame_aborted;
   logic                   st_ro_busy;
   logic                   st_ro_done;
 
@@ -312,7 +313,8 @@ module strahan_fsc
     .held_count       (st_held_count),
     .oldest_slot      (st_oldest_slot),
     .frames_done      (st_frames_done),
-    .frames_aborted   (st_frames_aborted)
+    .frames_aborted   (st_frames_aborted),
+    .frame_aborted    (st_frame_aborted)
   );
 
   // west wing: banks 0 to 3, east wing: banks 4 to 7
@@ -424,6 +426,7 @@ module strahan_fsc
     .held_count       (st_held_count),
     .frames_done      (st_frames_done),
     .frames_aborted   (st_frames_aborted),
+    .frame_aborted    (st_frame_aborted),
     .ro_busy          (st_ro_busy),
     .ro_done          (st_ro_done)
   );

@@ -471,6 +471,74 @@ def test_readout_beats():
 
 
 # =============================================================================
+# Registers
+# =============================================================================
+def test_revision():
+    assert model.ID_VALUE == 0x4653_4302
+    assert model.REVISION == 2
+    assert (model.ID_VALUE >> 8).to_bytes(3, "big") == b"FSC"
+
+
+def test_aborted_flag_set_and_clear():
+    allocator = model.Allocator()
+    store(allocator, 0, 20)
+    assert not allocator.aborted_flag and allocator.status() == 1 << 8
+    store(allocator, 1, 20, abort_after=5)
+    assert allocator.aborted_flag and allocator.aborted == 1
+    assert allocator.status() == model.ST_ABORTED | 1 << 8
+    assert allocator.frames() == 1 << 16 | 1
+
+    # write 1 to clear, each bit alone
+    allocator.write_status(0)
+    allocator.write_status(~model.ST_ABORTED & 0xFFFF_FFFF)
+    assert allocator.aborted_flag
+    assert allocator.readout() == [] and allocator.command_error
+    allocator.write_status(model.ST_CMD_ERROR)
+    assert allocator.aborted_flag and not allocator.command_error
+    allocator.readout()
+    allocator.write_status(model.ST_ABORTED)
+    assert not allocator.aborted_flag and allocator.command_error
+    assert allocator.status() == model.ST_CMD_ERROR | 1 << 8
+
+    # a clear in the counting cycle loses no abort, cleared or set before
+    allocator.begin(model.FrameInfo(2))
+    allocator.abort(clear=True)
+    assert allocator.aborted_flag and allocator.aborted == 2
+    allocator.begin(model.FrameInfo(3))
+    allocator.abort(clear=True)
+    assert allocator.aborted_flag and allocator.aborted == 3
+
+
+def test_aborted_flag_frozen_and_reset():
+    allocator = model.Allocator(post=0)
+    store(allocator, 0, 20, abort_after=3)
+    store(allocator, 1, 20, trigger=True)
+    assert allocator.frozen and allocator.aborted_flag
+    assert allocator.status() & 0x3F == model.ST_FROZEN | model.ST_ABORTED
+
+    # aborts while frozen are not counted and leave the flag
+    store(allocator, 2, 20, abort_after=3)
+    assert allocator.aborted_flag and allocator.aborted == 1
+    allocator.write_status(model.ST_ABORTED)
+    store(allocator, 3, 20, abort_after=3)
+    assert not allocator.aborted_flag and allocator.aborted == 1
+    allocator.begin(model.FrameInfo(4))
+    allocator.abort(clear=True)
+    assert not allocator.aborted_flag and allocator.aborted == 1
+
+    # CMD.RELEASE leaves it, core reset clears it with the counts
+    store(allocator, 5, 20, abort_after=3)
+    allocator.release()
+    assert not allocator.aborted_flag
+    store(allocator, 6, 20, abort_after=3)
+    allocator.release()
+    assert allocator.aborted_flag and allocator.aborted == 2
+    allocator.core_reset()
+    assert not allocator.aborted_flag and allocator.frames() == 0 and allocator.status() == 0
+    assert allocator.post == model.POST_RESET
+
+
+# =============================================================================
 # Cases
 # =============================================================================
 def test_exact_sequence_freeze():

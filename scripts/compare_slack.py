@@ -2,7 +2,7 @@
 # compare_slack.py : endpoint slack of two sign-off runs, side by side
 # =============================================================================
 #
-# python3 eco/compare_slack.py BEFORE_OUT AFTER_OUT [--changed FILE] [--top N]
+# python3 scripts/compare_slack.py BEFORE_OUT AFTER_OUT [--changed FILE] [--top N]
 #
 # Reads the per-endpoint slack lines that the sign-off timing sessions leave
 # in OUT/timing/MODE/CORNER/sta.tsv, and lists for each mode and corner the

@@ -2,7 +2,7 @@
 # route_nets.py : route the changed nets with every other wire held
 # =============================================================================
 #
-# openroad -python -exit eco/route_nets.py EDIT.def EDIT.odb NETS.txt OUT.odb
+# openroad -python -exit scripts/route_nets.py EDIT.def EDIT.odb NETS.txt OUT.odb
 #
 # The router moves neighbouring wires and clock trunks when it routes a few
 # nets on a routed database, and marking them FIXED or dont_touch does not
