@@ -144,6 +144,7 @@ module strahan_fsc
   );
 
   fsc_strip_buffer u_strip_buffer_0 (
+    .scan_en (scan_en),
     .wclk  (pix_clk_g),
     .wen   (buf_wen),
     .waddr (buf_waddr),
@@ -155,6 +156,7 @@ module strahan_fsc
   );
 
   fsc_strip_buffer u_strip_buffer_1 (
+    .scan_en (scan_en),
     .wclk  (pix_clk_g),
     .wen   (buf_wen),
     .waddr (buf_waddr),
@@ -319,35 +321,35 @@ module strahan_fsc
 
   // west wing: banks 0 to 3, east wing: banks 4 to 7
   fsc_frame_bank u_frame_bank_0 (
-    .clk (core_clk_g), .ce (bank_ce[0]), .we (bank_we[0]), .addr (bank_addr[0]),
+    .clk (core_clk_g), .scan_en (scan_en), .ce (bank_ce[0]), .we (bank_we[0]), .addr (bank_addr[0]),
     .wdata (bank_wdata_west), .rdata (bank_rdata[0])
   );
   fsc_frame_bank u_frame_bank_1 (
-    .clk (core_clk_g), .ce (bank_ce[1]), .we (bank_we[1]), .addr (bank_addr[1]),
+    .clk (core_clk_g), .scan_en (scan_en), .ce (bank_ce[1]), .we (bank_we[1]), .addr (bank_addr[1]),
     .wdata (bank_wdata_west), .rdata (bank_rdata[1])
   );
   fsc_frame_bank u_frame_bank_2 (
-    .clk (core_clk_g), .ce (bank_ce[2]), .we (bank_we[2]), .addr (bank_addr[2]),
+    .clk (core_clk_g), .scan_en (scan_en), .ce (bank_ce[2]), .we (bank_we[2]), .addr (bank_addr[2]),
     .wdata (bank_wdata_west), .rdata (bank_rdata[2])
   );
   fsc_frame_bank u_frame_bank_3 (
-    .clk (core_clk_g), .ce (bank_ce[3]), .we (bank_we[3]), .addr (bank_addr[3]),
+    .clk (core_clk_g), .scan_en (scan_en), .ce (bank_ce[3]), .we (bank_we[3]), .addr (bank_addr[3]),
     .wdata (bank_wdata_west), .rdata (bank_rdata[3])
   );
   fsc_frame_bank u_frame_bank_4 (
-    .clk (core_clk_g), .ce (bank_ce[4]), .we (bank_we[4]), .addr (bank_addr[4]),
+    .clk (core_clk_g), .scan_en (scan_en), .ce (bank_ce[4]), .we (bank_we[4]), .addr (bank_addr[4]),
     .wdata (bank_wdata_east), .rdata (bank_rdata[4])
   );
   fsc_frame_bank u_frame_bank_5 (
-    .clk (core_clk_g), .ce (bank_ce[5]), .we (bank_we[5]), .addr (bank_addr[5]),
+    .clk (core_clk_g), .scan_en (scan_en), .ce (bank_ce[5]), .we (bank_we[5]), .addr (bank_addr[5]),
     .wdata (bank_wdata_east), .rdata (bank_rdata[5])
   );
   fsc_frame_bank u_frame_bank_6 (
-    .clk (core_clk_g), .ce (bank_ce[6]), .we (bank_we[6]), .addr (bank_addr[6]),
+    .clk (core_clk_g), .scan_en (scan_en), .ce (bank_ce[6]), .we (bank_we[6]), .addr (bank_addr[6]),
     .wdata (bank_wdata_east), .rdata (bank_rdata[6])
   );
   fsc_frame_bank u_frame_bank_7 (
-    .clk (core_clk_g), .ce (bank_ce[7]), .we (bank_we[7]), .addr (bank_addr[7]),
+    .clk (core_clk_g), .scan_en (scan_en), .ce (bank_ce[7]), .we (bank_we[7]), .addr (bank_addr[7]),
     .wdata (bank_wdata_east), .rdata (bank_rdata[7])
   );
 
