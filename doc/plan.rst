@@ -734,3 +734,150 @@ the tree builder can buffer their clock. They are not on a scan chain.
 Release 1.2 takes seven gates and one flop of allocator group 00 for
 STATUS.ABORTED and one OR3 of the APB group for the ID (integration note,
 section 13).
+
+16. Clock gating
+================
+
+From release 1.3 the eight frame banks, the two strip-buffer read ports and
+the enable-loaded register groups of the core and APB domains are clocked
+through clock gates. Release 1.3 is a new layout from synthesis to GDS on
+the outline, pin shapes and pin order of release 1.2, with the register
+function of 1.2, so section 15.6 applies to it from its own release commit.
+
+16.1 Gate cell and test enable
+------------------------------
+
+Every gate is an instance of ``fsc_clock_gate``, which holds one kit ICG
+(ICGx2, SLVT, grown by the flow where its load needs it). Its test enable is
+``scan_en``, so every gate is open in shift and every flop behind a gate
+shifts on ``scan_clk``. In capture ``scan_en`` is 0, and the functional
+enables decide which of the two pulses each gate passes, as they would in
+func. Synthesis infers no gate of its own.
+
+The gate latches its enable while its clock is low and passes the next
+rising edge when the latched value is 1. A gated clock therefore rises in
+exactly the cycles in which the enable, as set by the previous edge, is 1.
+
+16.2 Macro gates
+----------------
+
+Each frame bank and each strip-buffer read port has one gate, enabled by
+the memory's own enable. The gate changes no data, because the memory
+ignores an edge with its enable low, and serves only to stop the clock
+energy of the idle memory. The table lists the gates.
+
+============================================  =========  ================
+Gate                                          Clock      Enable
+============================================  =========  ================
+``u_frame_bank_0..7.u_clock_gate``            core_clk   ``bank_ce[n]``
+``u_strip_buffer_0..1.u_read_clock_gate``     core_clk   ``buf_ren``
+============================================  =========  ================
+
+The strip buffers' write ports and the pixel port's input registers are not
+gated. They load in every pix_clk cycle of a burst, and their tree sets the
+pixel port's hold. The clock controllers, the reset synchronizers and the
+synchronizers are not gated either.
+
+A macro gate held open or shut would change no data that a test sees, so
+each wrapper asserts, in simulation and outside shift, that its gated clock
+rises in exactly the cycles in which the memory's enable is set. Every
+bench run evaluates the assertions, and a mutant that holds one bank's gate
+open must fail them.
+
+16.3 Register gates
+-------------------
+
+A register group gets a gate when at least 8 flops of the core or APB
+domain load on one common enable and the enable is high in less than half
+of the core cycles of the workload run. The gate sits in the unit that owns
+the registers and replaces their feedback multiplexers. Where the group has
+a synchronous reset, the gate's enable is the load enable OR the reset, so
+that a reset reaches registers whose load is idle. Groups without a reset
+are enabled by their load alone. The pix_clk domain has no register gates.
+
+16.4 Placement in the clock tree
+--------------------------------
+
+A gate that serves a register group is placed with that group, and the tree
+below it is built and balanced with the rest of its domain. A bank gate
+takes the place of the first repeater of its bank's branch, or the branch
+taps the tree one stage earlier, so that the gate adds no stage. The bank
+clock pins are placed 50 ps ahead of the register mean (section 15.3).
+
+The gate costs about one buffer stage (20 to 40 ps at SS). Release 1.2 had
+322.1 ps of core_clk insertion against the 350 ps limit, with the banks as
+the latest sinks, so the clock stage fails if any macro clock pin, or the
+clock pin of a macro's gate, arrives later than 330 ps at SS. That leaves
+20 ps for routing and extraction. Skew within 80 ps and insertion under
+350 ps hold over every register and macro clock pin, gated or not, in
+func, shift and capture, and capture stays within 20 ps of func.
+
+16.5 Enable timing
+------------------
+
+A gate's enable is launched by flops of its own domain and must be set up
+at the gate's clock pin, which is earlier in the tree than the registers
+that launch it. The enable therefore has one period less the difference of
+the two arrivals (at most about 150 ps) and the latch's setup. Hold at the
+gate gains that difference. Sign-off times every gate's enable against its
+clock pin as setup and hold in every mode and corner.
+
+OpenSTA passes no rising edge through the kit's gate while its ENA or SE
+input is held at 1, because the gate's clock arc carries that condition.
+The controllers' gates have ENA held at 1 in func, and every functional gate
+has SE held at 1 in shift, so a plain session with the kit's Liberty leaves
+every register behind them untimed in that mode. The block's own timing
+sessions therefore read a run-time copy of the kit's sequential Liberty
+whose clock arc has the condition removed, which covers every ICG of the
+block.
+
+16.6 Resets and mode changes
+----------------------------
+
+A gate's latch and AND hold no state that outlives a clock cycle, so a reset
+needs no action on a gate. While the core reset is asserted, the reset
+term opens every gate whose group has a synchronous reset, and the
+registers are cleared on the next edges as before. The frame banks' enables
+come from allocator flops that reset to 0, so the bank gates stay closed
+during a reset and no bank sees a stray access.
+
+On entry to shift, ``scan_en`` rises while the functional clocks are held
+by the controllers, and every gate opens for ``scan_clk``. On the fall of
+``scan_en`` the gates follow their functional enables as loaded by the
+last shift, so capture tests the gates' enable logic. ``scan_en`` must
+reach every SE pin, the gates' included, before its domain's first capture
+pulse, as for the scan flops (section 15.5).
+
+16.7 Targets
+------------
+
+Release 1.3 recovers power and area with every locked limit still met. The
+project's own goals, beside the locked limits, are given below. Power is
+the sign-off figure at SS on the workload run, whose macro part rests on
+the typical-only macro model, which charges every clock edge.
+
+==============================================  ===========  ===========
+Goal                                            Release 1.2  Release 1.3
+==============================================  ===========  ===========
+Power, workload at SS                           68.5 mW      55.0 mW
+Power less the macros' part                     15.5 mW      13.2 mW
+Standard-cell area                              6,063.75 um2 5,750 um2
+Routed cells                                    45,907       42,000
+Hold buffers                                    5,043        2,000
+Hold at FF                                      +8.2 ps      +8 ps
+Setup at SS                                     +47.7 ps     +20 ps
+==============================================  ===========  ===========
+
+16.8 Other changes of release 1.3
+---------------------------------
+
+The lane's correction of the prediction by the low bits of the step is
+removed. Every reconstruction is rounded to the step and each block starts
+from 512, so every prediction within a strip is a multiple of ``2^q`` and
+the correction never applied. A formal proof of that invariant on the lane
+stands in its place.
+
+The register request from the APB side to the core side carries address
+bits 5:2 only. The APB side sends a request only for the core registers
+(0x010 to 0x02C), so bits 11:6 are 0 in every request and bits 1:0 are
+ignored.
