@@ -323,3 +323,150 @@ Bench runs are named by their ``+test`` argument (testbench test plan).
        ``worst_codes`` checks on frames that end exactly on a word.
      - ``worst_codes`` (word_boundary case); mutant survivor in
        ``fsc_packer``
+
+Release 1.3 review
+==================
+
+The clock gating of release 1.3 (specification, section 16) was reviewed
+in the same way before its RTL. The rows below give the findings on the
+plan and on the specification's section, each with its covering test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Each macro keeps its own enable, so a frame-bank or strip-buffer
+       gate held open (a mutant or a decode slip) changes no data. The
+       bench, equivalence and scan capture all pass, and only power moves:
+       three banks held open (2.0 mW each) still meet the 55.0 mW goal.
+     - medium
+     - Each macro wrapper asserts that its gated clock rises in exactly
+       the cycles in which the memory's enable is set, which every bench
+       and mutant run evaluates, and an own check counts each macro's
+       clock edges against its accesses in the workload.
+     - The wrappers' assertions in every bench run; the held-open bank
+       mutant (``make gate-mutant``); the gate activity check
+   * - G2
+     - The banks were the latest core_clk sinks in release 1.2 (269.6 to
+       322.1 ps against a register mean of about 304 ps) and the latest
+       bank's branch held only repeaters. A gate added as a new stage
+       (16 to 40 ps) takes insertion to about 362 ps and skew to about
+       92 ps in every mode.
+     - medium
+     - The bank gate takes the place of the first repeater of its branch,
+       or the branch taps the tree one stage earlier, the bank pins move
+       toward 50 ps ahead of the registers, and the clock stage fails if a
+       macro clock pin is later than 330 ps at SS.
+     - The clock stage's own bound; the clock-tree check in every mode
+   * - G3
+     - Release 1.2 had 5,043 hold buffers. Removing the expected 3,000
+       leaves about 2,043 against a goal of 2,000. The 1.2 losses between
+       global route and extraction already contain the estimate error
+       that the correlation removes, so taking them as margins with
+       corrected RC counts it twice, and a margin equal to the loss aims
+       at 0 ps, below the +8 ps goal.
+     - medium
+     - Each class's loss is measured on a 1.3 trial with the corrected
+       estimates, hold is repaired on extracted parasitics in the ECO
+       stage to +10 ps at FF, and buffers are counted after the ECO.
+     - Hold buffers by class after the ECO (run record); sign-off hold at
+       FF
+   * - G4
+     - Row P3's invariant is false. With ``q = 1``, ``P = 512`` and
+       ``x = 1023``, ``r = 256`` and ``R = clamp(1024, 0, 1023) = 1023``,
+       so the next prediction is odd and the lane's correction by the low
+       bits of ``P`` does apply on saturated pixels. Removing it would
+       change the bitstream.
+     - high
+     - The correction stays and no proof is claimed (specification,
+       section 16.8). The survivor of P3 is a missing saturated-pixel
+       case in the bench, which is locked, so it stays a listed miss.
+     - The counterexample above; pending list
+   * - G5
+     - Section 16.4 placed the bank pins 50 ps ahead of the register mean,
+       against section 15.3's 50 ps before the latest register. With a
+       symmetric register spread of 70 ps that gives 85 ps of skew, and
+       the hold at the bank inputs depends on the lead over the write-bus
+       copies that launch them, not over the mean.
+     - high
+     - Section 16.4 keeps section 15.3's target, no bank pin earlier than
+       the earliest register, and states that bank input hold follows the
+       lead over the launching copies.
+     - The clock-tree check in every mode; hold buffers by class
+   * - G6
+     - A bound of 330 ps on macro and gate pins alone passes a tree whose
+       banks sit at 300 ps and whose registers reach 380 ps, which only the
+       full sign-off run would reject hours later.
+     - medium
+     - The clock stage's bound covers every clock sink, registers
+       included.
+     - The clock stage's own bound
+   * - G7
+     - The reset term of a register gate named only the core reset. A
+       group cleared by a copy of the pix or APB reset (for example the
+       strip reader's release pointer) keeps its old value when that reset
+       acts alone with the load idle, and the pointers then disagree.
+     - medium
+     - The enable is the load OR every reset that clears the group, the
+       copies included, and the data path uses the same reset term
+       (section 16.3).
+     - ``resets_alone``, ``resets_min`` and ``apb_reset`` bench runs;
+       the four-state reset check on the netlist
+   * - G8
+     - "Every gate" with ``scan_en`` as test enable would include the
+       clock controllers' gates, which would then pass a third, short
+       pulse when ``scan_en`` falls while the functional clock is high.
+     - medium
+     - Section 16.1 excludes the controllers' gates, whose test enable is
+       tied low as before.
+     - Capture netlist simulation (two pulses a capture)
+   * - G9
+     - The kit's Liberty has no condition on the gate's rising arc, so a
+       run-time copy with the fall arc's condition removed would differ
+       from the kit's view without need.
+     - medium
+     - None. OpenSTA propagates no clock through the kit's gate while ENA
+       or SE is held at 1 (seen in the block's sessions, and the reason
+       the sign-off command times such gates itself), so the copy stays
+       and section 16.5 gives the reason.
+     - Sign-off's slack check, which times the gated registers
+   * - G10
+     - Moving an enable from a multiplexer select to a gate that is
+       clocked up to 150 ps earlier costs about 130 ps of setup, and an
+       enable with less slack in release 1.2 fails. A launching flop
+       earlier than the gate can also make the gate's hold tight.
+     - medium
+     - Section 16.5 keeps a group ungated where its enable cannot meet the
+       budget after placement, and states that hold at the gate is timed,
+       not assumed.
+     - Sign-off's setup and hold in every mode and corner
+   * - G11
+     - The enable duty of an APB group was to be counted in core cycles,
+       ten times its own clock's, so every APB group would pass the rule.
+     - low
+     - The duty is counted in the cycles of the group's own clock.
+     - The gate activity check's table
+   * - G12
+     - ``scan_en`` must reach every SE pin, the gates' included, before the
+       first capture pulse, and section 16 gave no budget for it.
+     - low
+     - Section 16.6 gives the budget and the tester's rule. The own check
+       of ``scan_en`` against the first capture pulse already covers every
+       SE pin, the gates' included.
+     - Own check ``scan_enable`` at SS, TT and FF
+   * - G13
+     - The plan for release 1.3 takes no functional register as clock
+       gated in release 1.2, but synthesis inferred 173 gates over 2,668
+       of the 6,170 flops (groups of 10 to 257 flops). The register lever
+       therefore acts on fewer flops than the plan assumed, and its share
+       of the 13.2 mW goal is smaller.
+     - medium
+     - Synthesis infers no gate any more. Every register gate is written
+       in the RTL by the rule of section 16.3, and the power goal stands.
+     - Synthesized cell report (no gate outside the RTL's); sign-off power

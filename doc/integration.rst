@@ -70,9 +70,10 @@ the port names mapped to the instance's pins.
 
 OpenSTA passes no rising edge through the kit's clock gate while its ENA or
 SE input is held at 1, because the gate's arc carries that condition. The
-controllers' gates have ENA held at 1 in func, and the inferred gates have
-SE held at 1 in shift, so a plain session with the kit's Liberty leaves most
-registers untimed in those modes. The block's own sessions and sign-off read
+controllers' gates have ENA held at 1 in func, and every macro and register
+gate has SE held at 1 in shift (specification, section 16.5), so a plain
+session with the kit's Liberty leaves most registers untimed in those
+modes. The block's own sessions and sign-off read
 a run-time copy of the kit's sequential Liberty with the condition removed
 from that arc, and the die must do the same, or time the block with another
 timer that passes the edge.

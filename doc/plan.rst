@@ -747,12 +747,15 @@ function of 1.2, so section 15.6 applies to it from its own release commit.
 16.1 Gate cell and test enable
 ------------------------------
 
-Every gate is an instance of ``fsc_clock_gate``, which holds one kit ICG
-(ICGx2, SLVT, grown by the flow where its load needs it). Its test enable is
-``scan_en``, so every gate is open in shift and every flop behind a gate
-shifts on ``scan_clk``. In capture ``scan_en`` is 0, and the functional
-enables decide which of the two pulses each gate passes, as they would in
-func. Synthesis infers no gate of its own.
+Every macro and register gate is an instance of ``fsc_clock_gate``, which
+holds one kit ICG (ICGx2, SLVT, grown by the flow where its load needs it).
+Its test enable is ``scan_en``, so every such gate is open in shift and every
+flop behind it shifts on ``scan_clk``. In capture ``scan_en`` is 0, and the
+functional enables decide which of the two pulses each gate passes, as they
+would in func. Synthesis infers no gate of its own. The clock controllers'
+gates are the exception: their test enable is tied low (section 2.3),
+because a gate opened by ``scan_en`` would pass a third, short pulse when
+``scan_en`` falls while the functional clock is high.
 
 The gate latches its enable while its clock is low and passes the next
 rising edge when the latched value is 1. A gated clock therefore rises in
@@ -789,11 +792,15 @@ open must fail them.
 
 A register group gets a gate when at least 8 flops of the core or APB
 domain load on one common enable and the enable is high in less than half
-of the core cycles of the workload run. The gate sits in the unit that owns
-the registers and replaces their feedback multiplexers. Where the group has
-a synchronous reset, the gate's enable is the load enable OR the reset, so
-that a reset reaches registers whose load is idle. Groups without a reset
-are enabled by their load alone. The pix_clk domain has no register gates.
+of the cycles of the group's own clock in the workload run. The gate sits in
+the unit that owns the registers and replaces their feedback multiplexers.
+The gate's enable is the load enable OR every reset that clears the group,
+the copies of other domains' resets included (section 3.1), so that each
+reset alone reaches registers whose load is idle. The reset term in the
+enable and in the registers' data path is the same signal, so an open gate
+with the load idle loads only the reset value. A group whose registers take
+no reset is enabled by its load alone. The pix_clk domain has no register
+gates.
 
 16.4 Placement in the clock tree
 --------------------------------
@@ -802,13 +809,18 @@ A gate that serves a register group is placed with that group, and the tree
 below it is built and balanced with the rest of its domain. A bank gate
 takes the place of the first repeater of its bank's branch, or the branch
 taps the tree one stage earlier, so that the gate adds no stage. The bank
-clock pins are placed 50 ps ahead of the register mean (section 15.3).
+clock pins keep the target of section 15.3, 50 ps before the latest
+register, and no bank pin is earlier than the earliest register, so that
+the registers alone set the skew. The hold at a bank's inputs is set by
+the bank's lead over the registers that launch them (the write bus copies
+at each wing's channel mouth), not over the register mean.
 
 The gate costs about one buffer stage (20 to 40 ps at SS). Release 1.2 had
-322.1 ps of core_clk insertion against the 350 ps limit, with the banks as
-the latest sinks, so the clock stage fails if any macro clock pin, or the
-clock pin of a macro's gate, arrives later than 330 ps at SS. That leaves
-20 ps for routing and extraction. Skew within 80 ps and insertion under
+322.1 ps of core_clk insertion against the 350 ps limit, with some banks
+later than the target of section 15.3 (269.6 to 322.1 ps against a
+register mean of about 304 ps), so the clock stage fails if any clock
+sink, register, macro or gate, arrives later than 330 ps at SS. That
+leaves 20 ps for routing and extraction. Skew within 80 ps and insertion under
 350 ps hold over every register and macro clock pin, gated or not, in
 func, shift and capture, and capture stays within 20 ps of func.
 
@@ -816,14 +828,20 @@ func, shift and capture, and capture stays within 20 ps of func.
 ------------------
 
 A gate's enable is launched by flops of its own domain and must be set up
-at the gate's clock pin, which is earlier in the tree than the registers
+at the gate's clock pin, which is earlier in the tree than most registers
 that launch it. The enable therefore has one period less the difference of
-the two arrivals (at most about 150 ps) and the latch's setup. Hold at the
-gate gains that difference. Sign-off times every gate's enable against its
-clock pin as setup and hold in every mode and corner.
+the two arrivals (up to about 150 ps) and the latch's setup, where a
+feedback multiplexer's select had the full period less the flop's setup.
+A group whose enable cannot meet that budget after placement stays
+ungated. Hold at the gate is not assumed: a launching flop that is earlier
+than the gate can make it tight. Sign-off times every gate's enable against
+its clock pin as setup and hold in every mode and corner.
 
 OpenSTA passes no rising edge through the kit's gate while its ENA or SE
-input is held at 1, because the gate's clock arc carries that condition.
+input is held at 1, because one of the gate's clock arcs carries that
+condition and the timer then propagates no clock through the cell (seen in
+OpenSTA on this kit, and the reason the sign-off command times such gates
+itself).
 The controllers' gates have ENA held at 1 in func, and every functional gate
 has SE held at 1 in shift, so a plain session with the kit's Liberty leaves
 every register behind them untimed in that mode. The block's own timing
@@ -846,7 +864,10 @@ by the controllers, and every gate opens for ``scan_clk``. On the fall of
 ``scan_en`` the gates follow their functional enables as loaded by the
 last shift, so capture tests the gates' enable logic. ``scan_en`` must
 reach every SE pin, the gates' included, before its domain's first capture
-pulse, as for the scan flops (section 15.5).
+pulse, which follows its fall by the controller's two synchronizer stages
+and one more cycle, about 2.9 ns at SS for core_clk. The tester changes
+``scan_en`` only while ``scan_clk`` is low. An own check on the final layout
+measures the arrival at every SE pin against that budget at each corner.
 
 16.7 Targets
 ------------
@@ -871,11 +892,11 @@ Setup at SS                                     +47.7 ps     +20 ps
 16.8 Other changes of release 1.3
 ---------------------------------
 
-The lane's correction of the prediction by the low bits of the step is
-removed. Every reconstruction is rounded to the step and each block starts
-from 512, so every prediction within a strip is a multiple of ``2^q`` and
-the correction never applied. A formal proof of that invariant on the lane
-stands in its place.
+The lane keeps its correction of the prediction by the low bits of the
+step. Its removal was planned on the claim that every prediction within a
+strip is a multiple of ``2^q``, but a reconstruction that saturates is not:
+with ``q = 1``, ``P = 512`` and ``x = 1023``, ``R = clamp(1024, 0, 1023) =
+1023``, and the next pixel's prediction is odd (design review, G4).
 
 The register request from the APB side to the core side carries address
 bits 5:2 only. The APB side sends a request only for the core registers

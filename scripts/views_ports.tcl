@@ -28,10 +28,12 @@ if {[info commands ::ord::get_db] ne ""} {
   }
 }
 # OpenSTA passes no rising edge through a clock gate whose ENA or SE is held
-# at 1, which leaves the registers behind the controllers' gates in func and
-# behind the inferred gates in shift untimed. Sign-off times them, so each
-# sequential library is read from a run-time copy whose gate arc has no
-# condition, and the mean clock arrival counts the same registers as there.
+# at 1. The controllers' gates have ENA held at 1 in func, and every macro
+# and register gate has SE held at 1 in shift, so the registers and macros
+# behind them would go untimed. Sign-off times them, so each sequential
+# library is read from a run-time copy whose gate arc has no condition, which
+# covers every ICG master, and the mean clock arrival counts the same
+# registers as there.
 file mkdir $::env(VIEWS_LIB_DIR)
 foreach lib [concat [platform_libs $corner] $::macro_libs] {
   if {[string match *_SEQ_* [file tail $lib]]} {

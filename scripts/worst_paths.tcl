@@ -38,10 +38,11 @@ foreach lib $libs {
   }
 }
 
-# OpenSTA passes no rising edge through an ICG whose ENA is held at 1, as the
-# controllers' gates are in func, and so leaves every register behind them
-# untimed. The gates' falling CLK to GCLK arc therefore loses its condition,
-# in a run-time copy of each sequential library.
+# OpenSTA passes no rising edge through an ICG whose ENA or SE is held at 1,
+# as the controllers' gates have ENA in func and every macro and register
+# gate has SE in shift, and so leaves every register and macro behind them
+# untimed. The falling CLK to GCLK arc of every ICG master therefore loses
+# its condition, in a run-time copy of each sequential library.
 file mkdir $::env(WORST_WORK)
 set timed_libs {}
 foreach lib $libs {

@@ -125,3 +125,33 @@ names  = ["apb_paddr[0]", "apb_paddr[1]",
           "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
           "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "address bits 1:0 are ignored and write data above bit 19 has no register field"
+
+# =============================================================================
+# Goals of release 1.3
+# =============================================================================
+# Power and area recovery by clock gating (specification, section 16.7).
+# The workload at SS, with the macros' part on their typical-only model.
+[[goal]]
+figure = "power_mw"
+max    = 55.0
+
+[[goal]]
+figure = "cell_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 13.2
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 5750
+
+[[goal]]
+figure = "placed_cells"
+max    = 42000
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.008
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.020
