@@ -113,13 +113,18 @@ clean-flow:
 # with its gates, and the early sign-off run on that database.
 .PHONY: ci ci-model ci-signoff ci-early picture picture-routed picture-floorplan
 
-ci: ci-model ci-signoff ci-flow ci-early
+ci: ci-model ci-signoff ci-gates ci-flow ci-early
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py
 
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_function
+
+# The macro gates' activity on the workload and the held-open bank mutant,
+# with the kit cell models of the bench build above
+ci-gates: ci-signoff
+	$(MAKE) gate-activity gate-mutant GATE_MODELS=build/signoff/ci_function/bench/models.sv
 
 # =============================================================================
 # Layout picture

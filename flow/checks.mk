@@ -97,11 +97,29 @@ own-checks:
 	done > $(OWN_CHECKS_DIR)/scan_enable.log; \
 	echo $$failed > $(OWN_CHECKS_DIR)/scan_enable.status
 	@grep -h "^ENABLE \(PASS\|FAIL\)" $(OWN_CHECKS_DIR)/scan_enable.log
+	$(call own_check,gate_activity,python3 scripts/gate_activity.py --models $(GATE_MODELS) \
+	  --work $(OWN_CHECKS_DIR)/gate_activity)
 	@# verdict
 	@failed=""; \
-	for check in scan_shift capture reset_xcheck reset_xcheck_rtl design_figures clock_tree pulse_gates scan_enable; do \
+	for check in scan_shift capture reset_xcheck reset_xcheck_rtl design_figures clock_tree pulse_gates scan_enable \
+	  gate_activity; do \
 	  status=$$(cat $(OWN_CHECKS_DIR)/$$check.status 2>/dev/null || echo missing); \
 	  [ "$$status" = 0 ] || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "CHECKS FAIL:$$failed"; exit 1; fi; \
 	echo "CHECKS PASS: every own check of $(OWN_CHECKS_BASE)"
+
+# =============================================================================
+# Clock gate activity
+# =============================================================================
+# Both build the testbench with the kit cell models that the sign-off run
+# wrote beside its own bench build.
+GATE_MODELS ?= $(or $(wildcard build/signoff/$(DESIGN)/bench/models.sv),build/signoff/ci_function/bench/models.sv)
+
+.PHONY: gate-activity gate-mutant
+
+gate-activity:
+	python3 scripts/gate_activity.py --models $(GATE_MODELS) --work $(BUILD_DIR)/gate_activity
+
+gate-mutant:
+	bash scripts/gate_mutant.sh $(BUILD_DIR)/gate_mutant $(GATE_MODELS)

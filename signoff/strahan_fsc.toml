@@ -5,10 +5,16 @@
 include = ["signoff/strahan_fsc.limits.toml", "signoff/strahan_fsc.sources.toml"]
 design  = "design.json"
 
+# A trial is judged from its own build folder and stage, for example
+# -D build=build/t1 -D stage=4_cts with --only power at placement.
+[vars]
+build = "build/strahan_fsc"
+stage = "7_eco"
+
 [files]
-synth = "build/strahan_fsc/1_synth.v"
-odb   = "build/strahan_fsc/7_eco.odb"
-gds   = "build/strahan_fsc/7_eco.gds"
+synth = "$build/1_synth.v"
+odb   = "$build/$stage.odb"
+gds   = "$build/$stage.gds"
 
 # =============================================================================
 # Modes
