@@ -7,6 +7,7 @@ module fsc_allocator
 (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 scan_en,
 
   // packer
   input  logic                                 wr_valid,
@@ -161,27 +162,58 @@ module fsc_allocator
   // ===========================================================================
   // Write address and frame in progress
   // ===========================================================================
-  always_ff @(posedge clk) begin
+  // Register groups that load on an enable are clocked through a gate of
+  // their own. A group with a synchronous reset takes the reset into its
+  // gate's enable, so that the reset reaches it while the load is idle.
+  logic wr_addr_en;
+  logic wr_addr_clk;
+  logic frame_start_en;
+  logic frame_start_clk;
+
+  assign wr_addr_en     = ~rst_n | rewind | do_write;
+  assign frame_start_en = ~rst_n | start_frame;
+
+  fsc_clock_gate u_clock_gate_wr_addr (
+    .clk         (clk),
+    .enable      (wr_addr_en),
+    .test_enable (scan_en),
+    .gclk        (wr_addr_clk)
+  );
+
+  fsc_clock_gate u_clock_gate_frame_start (
+    .clk         (clk),
+    .enable      (frame_start_en),
+    .test_enable (scan_en),
+    .gclk        (frame_start_clk)
+  );
+
+  always_ff @(posedge wr_addr_clk) begin
     if (!rst_n) begin
       wr_addr_q <= '0;
     end else if (rewind) begin
       wr_addr_q <= frame_start_q;
-    end else if (do_write) begin
+    end else begin
       wr_addr_q <= wr_addr_q + RING_ADDR_W'(1);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      writing_q     <= 1'b0;
+      writing_q <= 1'b0;
+    end else if (start_frame) begin
+      writing_q <= 1'b1;
+    end else if (do_end || rewind) begin
+      writing_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge frame_start_clk) begin
+    if (!rst_n) begin
       frame_start_q <= '0;
       frame_no_q    <= '0;
-    end else if (start_frame) begin
-      writing_q     <= 1'b1;
+    end else begin
       frame_start_q <= wr_addr_q;
       frame_no_q    <= wr_info.frame_no;
-    end else if (do_end || rewind) begin
-      writing_q     <= 1'b0;
     end
   end
 
@@ -229,31 +261,62 @@ module fsc_allocator
     end
   end
 
-  // entries hold no reset: only the count_q entries from head_q are used
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < FRAME_SLOTS; i++) begin
-      if (do_end && (tail_q == SLOT_W'(i))) begin
-        table_start_q[i] <= frame_start_q;
-      end
+  // Entries hold no reset: only the count_q entries from head_q are used.
+  // Each entry is clocked through its own gate, open in the cycle in which
+  // a frame end appends at that entry.
+  for (genvar i = 0; i < FRAME_SLOTS; i++) begin : g_entry
+    logic                   entry_en;
+    logic                   entry_clk;
+    logic [RING_ADDR_W-1:0] start_q;
+
+    assign entry_en = do_end & (tail_q == SLOT_W'(i));
+
+    fsc_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (entry_en),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      start_q <= frame_start_q;
     end
+
+    assign table_start_q[i] = start_q;
   end
 
   // ===========================================================================
   // Trigger and freeze
   // ===========================================================================
+  logic trigger_en;
+  logic trigger_clk;
+
+  assign trigger_en = ~rst_n | take_trigger;
+
+  fsc_clock_gate u_clock_gate_trigger (
+    .clk         (clk),
+    .enable      (trigger_en),
+    .test_enable (scan_en),
+    .gclk        (trigger_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       trig_valid_q <= 1'b0;
       frozen_q     <= 1'b0;
-      trig_no_q    <= '0;
-      post_q       <= '0;
     end else begin
       trig_valid_q <= trig_now | take_trigger;
       frozen_q     <= frozen_now | freeze;
-      if (take_trigger) begin
-        trig_no_q <= wr_info.frame_no - FRAME_NO_W'(wr_info.trig_age);
-        post_q    <= post_frames;
-      end
+    end
+  end
+
+  always_ff @(posedge trigger_clk) begin
+    if (!rst_n) begin
+      trig_no_q <= '0;
+      post_q    <= '0;
+    end else begin
+      trig_no_q <= wr_info.frame_no - FRAME_NO_W'(wr_info.trig_age);
+      post_q    <= post_frames;
     end
   end
 
@@ -274,18 +337,40 @@ module fsc_allocator
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic done_count_en;
+  logic done_count_clk;
+  logic abort_count_en;
+  logic abort_count_clk;
+
+  assign done_count_en  = ~rst_n | ended_q;
+  assign abort_count_en = ~rst_n | aborted_q;
+
+  fsc_clock_gate u_clock_gate_done_count (
+    .clk         (clk),
+    .enable      (done_count_en),
+    .test_enable (scan_en),
+    .gclk        (done_count_clk)
+  );
+
+  fsc_clock_gate u_clock_gate_abort_count (
+    .clk         (clk),
+    .enable      (abort_count_en),
+    .test_enable (scan_en),
+    .gclk        (abort_count_clk)
+  );
+
+  always_ff @(posedge done_count_clk) begin
     if (!rst_n) begin
       done_count_q <= '0;
-    end else if (ended_q) begin
+    end else begin
       done_count_q <= done_count_q + FRAME_NO_W'(1);
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge abort_count_clk) begin
     if (!rst_n) begin
       abort_count_q <= '0;
-    end else if (aborted_q) begin
+    end else begin
       abort_count_q <= abort_count_q + FRAME_NO_W'(1);
     end
   end

@@ -7,6 +7,7 @@ module fsc_lane
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  pix_ctl_t         ctl_in,
   input  logic [PIX_W-1:0] pixel_in,
   output pix_ctl_t         ctl_out,
@@ -24,9 +25,9 @@ module fsc_lane
   // in upleft_q when the pixel reads its upper neighbor, before that slot is
   // overwritten. Nothing is cleared at a strip start, because the first row
   // and column of a block never read stale neighbors.
-  logic [PIX_W-1:0]          above_q [BPL][8];
-  logic [BPL-1:0][PIX_W-1:0] left_q;
-  logic [BPL-1:0][PIX_W-1:0] upleft_q;
+  logic [PIX_W-1:0] above_q [BPL][8];
+  logic [PIX_W-1:0] left_q [BPL];
+  logic [PIX_W-1:0] upleft_q [BPL];
 
   // The neighbors of the next pixel in the schedule are selected one cycle
   // early: its block from a local register, and its upper neighbor read from
@@ -165,10 +166,27 @@ module fsc_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pixel_op) begin
-      upleft_q[ctl_in.blk] <= up;
+  // Each block's upper-left neighbor is clocked through its own gate, open
+  // in the cycles in which a pixel of that block reads its upper neighbor.
+  for (genvar b = 0; b < BPL; b++) begin : g_upleft
+    logic             upleft_en;
+    logic             upleft_clk;
+    logic [PIX_W-1:0] upleft_b_q;
+
+    assign upleft_en = pixel_op & (ctl_in.blk == BLK_W'(b));
+
+    fsc_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (upleft_en),
+      .test_enable (scan_en),
+      .gclk        (upleft_clk)
+    );
+
+    always_ff @(posedge upleft_clk) begin
+      upleft_b_q <= up;
     end
+
+    assign upleft_q[b] = upleft_b_q;
   end
 
   // ---------------------------------------------------------------------------
@@ -200,10 +218,48 @@ module fsc_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pixel_op1) begin
-      left_q[ctl1_q.blk]            <= reconstruct;
-      above_q[ctl1_q.blk][ctl1_q.x] <= reconstruct;
+  // Each block's left neighbor, and each slot of its row store, is clocked
+  // through its own gate, open in the cycles in which a pixel of that block
+  // (and column) is reconstructed.
+  for (genvar b = 0; b < BPL; b++) begin : g_block
+    logic             left_en;
+    logic             left_clk;
+    logic [PIX_W-1:0] left_b_q;
+
+    assign left_en = pixel_op1 & (ctl1_q.blk == BLK_W'(b));
+
+    fsc_clock_gate u_clock_gate_left (
+      .clk         (clk),
+      .enable      (left_en),
+      .test_enable (scan_en),
+      .gclk        (left_clk)
+    );
+
+    always_ff @(posedge left_clk) begin
+      left_b_q <= reconstruct;
+    end
+
+    assign left_q[b] = left_b_q;
+
+    for (genvar x = 0; x < 8; x++) begin : g_column
+      logic             above_en;
+      logic             above_clk;
+      logic [PIX_W-1:0] above_b_q;
+
+      assign above_en = left_en & (ctl1_q.x == 3'(x));
+
+      fsc_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (above_en),
+        .test_enable (scan_en),
+        .gclk        (above_clk)
+      );
+
+      always_ff @(posedge above_clk) begin
+        above_b_q <= reconstruct;
+      end
+
+      assign above_q[b][x] = above_b_q;
     end
   end
 

@@ -7,6 +7,7 @@ module fsc_packer
 (
   input  logic                                           clk,
   input  logic                                           rst_n,
+  input  logic                                           scan_en,
   // verilator lint_off UNUSEDSIGNAL
   input  pix_ctl_t                                       ctl_in,
   // verilator lint_on UNUSEDSIGNAL
@@ -88,11 +89,24 @@ module fsc_packer
     end
   end
 
-  // frame information for the first word
-  always_ff @(posedge clk) begin
+  // Frame information for the first word, clocked through a gate that
+  // opens at the frame header and with the reset.
+  logic info_en;
+  logic info_clk;
+
+  assign info_en = ~rst_n | (ctl_in.op == OP_HDR);
+
+  fsc_clock_gate u_clock_gate_info (
+    .clk         (clk),
+    .enable      (info_en),
+    .test_enable (scan_en),
+    .gclk        (info_clk)
+  );
+
+  always_ff @(posedge info_clk) begin
     if (!rst_n) begin
       info_q <= '0;
-    end else if (ctl_in.op == OP_HDR) begin
+    end else begin
       info_q <= ctl_in.info;
     end
   end

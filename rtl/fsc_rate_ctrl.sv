@@ -7,6 +7,7 @@ module fsc_rate_ctrl
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
   // verilator lint_off UNUSEDSIGNAL
   input  pix_ctl_t                    ctl_in,
   // verilator lint_on UNUSEDSIGNAL
@@ -77,23 +78,51 @@ module fsc_rate_ctrl
 
   assign share = budget[BUDGET_W-1:3];
 
+  // Register groups that load on an enable are clocked through a gate of
+  // their own. A group with a synchronous reset takes the reset into its
+  // gate's enable, so that the reset reaches it while the load is idle.
+  logic target_en;
+  logic target_clk;
+  logic spent_clk;
+
+  assign target_en = ~rst_n | clear1_q | strip1_q;
+
+  fsc_clock_gate u_clock_gate_target (
+    .clk         (clk),
+    .enable      (target_en),
+    .test_enable (scan_en),
+    .gclk        (target_clk)
+  );
+
+  fsc_clock_gate u_clock_gate_spent (
+    .clk         (clk),
+    .enable      (strip1_q),
+    .test_enable (scan_en),
+    .gclk        (spent_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n || clear1_q) begin
-      bits_q   <= '0;
-      target_q <= '0;
+      bits_q <= '0;
     end else begin
       bits_q <= bits_q + BITS_W'(cycle_bits1_q);
-      if (strip1_q) begin
-        target_q <= target_q + TARGET_W'(share);
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (strip1_q) begin
-      spent2_q <= bits_q;
-      step2_q  <= step1_q;
+  always_ff @(posedge target_clk) begin
+    if (!rst_n || clear1_q) begin
+      target_q <= '0;
+    end else begin
+      target_q <= target_q + TARGET_W'(share);
     end
+  end
+
+  always_ff @(posedge spent_clk) begin
+    spent2_q <= bits_q;
+    step2_q  <= step1_q;
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       eval2_q <= 1'b0;
     end else begin
@@ -108,11 +137,21 @@ module fsc_rate_ctrl
   logic [Q_W-1:0]      step3_q;
   logic                eval3_q;
 
+  logic excess_clk;
+
+  fsc_clock_gate u_clock_gate_excess (
+    .clk         (clk),
+    .enable      (eval2_q),
+    .test_enable (scan_en),
+    .gclk        (excess_clk)
+  );
+
+  always_ff @(posedge excess_clk) begin
+    excess3_q <= EXCESS_W'(spent2_q) - EXCESS_W'(target_q);
+    step3_q   <= step2_q;
+  end
+
   always_ff @(posedge clk) begin
-    if (eval2_q) begin
-      excess3_q <= EXCESS_W'(spent2_q) - EXCESS_W'(target_q);
-      step3_q   <= step2_q;
-    end
     if (!rst_n) begin
       eval3_q <= 1'b0;
     end else begin

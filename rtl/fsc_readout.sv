@@ -7,6 +7,7 @@ module fsc_readout
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            scan_en,
   input  logic                            cmd_readout,
   input  logic                            frozen,
   input  logic [SLOT_W:0]                 held_count,
@@ -64,29 +65,64 @@ module fsc_readout
   assign last_word = (words_left_q == RING_ADDR_W'(1));
   assign issue     = busy_q & ~load_q & ~entry_q & (words_left_q != '0) & (~pend_q | move);
 
+  // Register groups that load on an enable are clocked through a gate of
+  // their own. A group with a synchronous reset takes the reset into its
+  // gate's enable, so that the reset reaches it while the load is idle.
+  logic words_left_en;
+  logic words_left_clk;
+  logic addr_en;
+  logic addr_clk;
+
+  assign words_left_en = ~rst_n | start | (~load_q & entry_q) | issue;
+  assign addr_en       = entry_q | issue;
+
+  fsc_clock_gate u_clock_gate_words_left (
+    .clk         (clk),
+    .enable      (words_left_en),
+    .test_enable (scan_en),
+    .gclk        (words_left_clk)
+  );
+
+  fsc_clock_gate u_clock_gate_addr (
+    .clk         (clk),
+    .enable      (addr_en),
+    .test_enable (scan_en),
+    .gclk        (addr_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frames_left_q <= '0;
       load_q        <= 1'b0;
       entry_q       <= 1'b0;
-      words_left_q  <= '0;
     end else if (start) begin
       frames_left_q <= held_count;
       load_q        <= (held_count != '0);
       entry_q       <= 1'b0;
-      words_left_q  <= '0;
     end else if (load_q) begin
       load_q        <= 1'b0;
       entry_q       <= 1'b1;
     end else if (entry_q) begin
       entry_q       <= 1'b0;
-      words_left_q  <= ro_len;
     end else if (issue) begin
-      words_left_q  <= words_left_q - RING_ADDR_W'(1);
       if (last_word) begin
         frames_left_q <= frames_left_q - (SLOT_W+1)'(1);
         load_q        <= (frames_left_q != (SLOT_W+1)'(1));
       end
+    end
+  end
+
+  // words left of the frame: cleared at the start, loaded from the entry,
+  // counted down at each read
+  always_ff @(posedge words_left_clk) begin
+    if (!rst_n) begin
+      words_left_q <= '0;
+    end else if (start) begin
+      words_left_q <= '0;
+    end else if (entry_q) begin
+      words_left_q <= ro_len;
+    end else begin
+      words_left_q <= words_left_q - RING_ADDR_W'(1);
     end
   end
 
@@ -99,10 +135,10 @@ module fsc_readout
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge addr_clk) begin
     if (entry_q) begin
       addr_q <= ro_start;
-    end else if (issue) begin
+    end else begin
       addr_q <= addr_q + RING_ADDR_W'(1);
     end
   end
@@ -121,10 +157,17 @@ module fsc_readout
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      rd_addr_q <= addr_q;
-    end
+  logic rd_addr_clk;
+
+  fsc_clock_gate u_clock_gate_rd_addr (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gclk        (rd_addr_clk)
+  );
+
+  always_ff @(posedge rd_addr_clk) begin
+    rd_addr_q <= addr_q;
   end
 
   assign ro_rd_en   = rd_en_q;
@@ -203,11 +246,18 @@ module fsc_readout
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (move) begin
-      word_q      <= bank_word;
-      word_last_q <= pend_last_q;
-    end
+  logic word_clk;
+
+  fsc_clock_gate u_clock_gate_word (
+    .clk         (clk),
+    .enable      (move),
+    .test_enable (scan_en),
+    .gclk        (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word_q      <= bank_word;
+    word_last_q <= pend_last_q;
   end
 
   // ===========================================================================

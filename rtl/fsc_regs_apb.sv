@@ -8,6 +8,7 @@ module fsc_regs_apb
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  core_rst_n,
+  input  logic                  scan_en,
 
   // APB
   input  logic                  apb_psel,
@@ -19,9 +20,10 @@ module fsc_regs_apb
   output logic                  apb_pready,
   output logic                  apb_pslverr,
 
-  // handshake
+  // handshake: the core registers lie at 0x010 to 0x02C, so address bits
+  // 5:2 name them and the request carries only those
   output logic                  req_toggle,
-  output logic [REG_ADDR_W-1:0] req_addr,
+  output logic [5:2]            req_addr,
   output logic [REG_DATA_W-1:0] req_wdata,
   output logic                  req_write,
   input  logic                  ack_toggle,
@@ -104,7 +106,7 @@ module fsc_regs_apb
 
   logic                  waiting_q;
   logic                  req_toggle_q;
-  logic [REG_ADDR_W-1:0] req_addr_q;
+  logic [5:2]            req_addr_q;
   logic [REG_DATA_W-1:0] req_wdata_q;
   logic                  req_write_q;
   logic                  send;
@@ -121,13 +123,21 @@ module fsc_regs_apb
     end
   end
 
-  // held until the acknowledge has arrived
-  always_ff @(posedge clk) begin
-    if (send) begin
-      req_addr_q  <= paddr_q;
-      req_wdata_q <= pwdata_q;
-      req_write_q <= pwrite_q;
-    end
+  // Held until the acknowledge has arrived, and clocked through a gate
+  // that opens only when a request is sent.
+  logic request_clk;
+
+  fsc_clock_gate u_clock_gate_request (
+    .clk         (clk),
+    .enable      (send),
+    .test_enable (scan_en),
+    .gclk        (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    req_addr_q  <= paddr_q[5:2];
+    req_wdata_q <= pwdata_q;
+    req_write_q <= pwrite_q;
   end
 
   assign req_toggle = req_toggle_q;
@@ -163,12 +173,25 @@ module fsc_regs_apb
     end
   end
 
-  always_ff @(posedge clk) begin
+  // read data, clocked through a gate that opens with each reply
+  logic prdata_en;
+  logic prdata_clk;
+
+  assign prdata_en = reply_local | reply_error | reply_ack;
+
+  fsc_clock_gate u_clock_gate_prdata (
+    .clk         (clk),
+    .enable      (prdata_en),
+    .test_enable (scan_en),
+    .gclk        (prdata_clk)
+  );
+
+  always_ff @(posedge prdata_clk) begin
     if (reply_local) begin
       prdata_q <= local_rdata;
     end else if (reply_error) begin
       prdata_q <= '0;
-    end else if (reply_ack) begin
+    end else begin
       prdata_q <= ack_rdata;
     end
   end

@@ -8,12 +8,13 @@ module fsc_regs_core
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  apb_rst_n,
+  input  logic                  scan_en,
 
-  // handshake
+  // handshake: word address bits 5:2 of a core register (0x010 to 0x02C)
   input  logic                  req_toggle,
-  // byte lanes and upper data bits unused
+  input  logic [5:2]            req_addr,
+  // upper data bits unused
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [REG_ADDR_W-1:0] req_addr,
   input  logic [REG_DATA_W-1:0] req_wdata,
   // verilator lint_on UNUSEDSIGNAL
   input  logic                  req_write,
@@ -78,7 +79,7 @@ module fsc_regs_core
   // ===========================================================================
   // Decode
   // ===========================================================================
-  logic [REG_ADDR_W-3:0] word;
+  logic [5:2]            word;
   logic                  write;
   logic                  write_ctrl;
   logic                  write_budget;
@@ -87,14 +88,14 @@ module fsc_regs_core
   logic                  write_cmd;
   logic                  write_status;
 
-  assign word         = req_addr[REG_ADDR_W-1:2];
+  assign word         = req_addr;
   assign write        = access & req_write;
-  assign write_ctrl   = write & (word == REG_CTRL[REG_ADDR_W-1:2]);
-  assign write_budget = write & (word == REG_BUDGET[REG_ADDR_W-1:2]);
-  assign write_qinit  = write & (word == REG_QINIT[REG_ADDR_W-1:2]);
-  assign write_post   = write & (word == REG_POST[REG_ADDR_W-1:2]);
-  assign write_cmd    = write & (word == REG_CMD[REG_ADDR_W-1:2]);
-  assign write_status = write & (word == REG_STATUS[REG_ADDR_W-1:2]);
+  assign write_ctrl   = write & (word == REG_CTRL[5:2]);
+  assign write_budget = write & (word == REG_BUDGET[5:2]);
+  assign write_qinit  = write & (word == REG_QINIT[5:2]);
+  assign write_post   = write & (word == REG_POST[5:2]);
+  assign write_cmd    = write & (word == REG_CMD[5:2]);
+  assign write_status = write & (word == REG_STATUS[5:2]);
 
   // ===========================================================================
   // Configuration
@@ -109,18 +110,39 @@ module fsc_regs_core
   logic [BUDGET_W-1:0] budget_active_q;
   logic [Q_W-1:0]      q_init_active_q;
 
+  // Register groups that load on an enable are clocked through a gate of
+  // their own. A group with a synchronous reset takes the reset into its
+  // gate's enable, so that the reset reaches it while the load is idle.
+  logic budget_en;
+  logic budget_clk;
+  logic active_en;
+  logic active_clk;
+
+  assign budget_en = ~rst_n | write_budget;
+  assign active_en = ~rst_n | frame_begin;
+
+  fsc_clock_gate u_clock_gate_budget (
+    .clk         (clk),
+    .enable      (budget_en),
+    .test_enable (scan_en),
+    .gclk        (budget_clk)
+  );
+
+  fsc_clock_gate u_clock_gate_active (
+    .clk         (clk),
+    .enable      (active_en),
+    .test_enable (scan_en),
+    .gclk        (active_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rate_en_q <= 1'b0;
-      budget_q  <= BUDGET_RESET;
       q_init_q  <= '0;
       post_q    <= POST_RESET;
     end else begin
       if (write_ctrl) begin
         rate_en_q <= req_wdata[0];
-      end
-      if (write_budget) begin
-        budget_q  <= req_wdata[BUDGET_W-1:0];
       end
       if (write_qinit) begin
         q_init_q  <= req_wdata[Q_W-1:0];
@@ -131,12 +153,20 @@ module fsc_regs_core
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge budget_clk) begin
+    if (!rst_n) begin
+      budget_q <= BUDGET_RESET;
+    end else begin
+      budget_q <= req_wdata[BUDGET_W-1:0];
+    end
+  end
+
+  always_ff @(posedge active_clk) begin
     if (!rst_n) begin
       rate_en_active_q <= 1'b0;
       budget_active_q  <= BUDGET_RESET;
       q_init_active_q  <= '0;
-    end else if (frame_begin) begin
+    end else begin
       rate_en_active_q <= rate_en_q;
       budget_active_q  <= budget_q;
       q_init_active_q  <= q_init_q;
@@ -209,19 +239,19 @@ module fsc_regs_core
   always_comb begin
     rdata = '0;
     case (word)
-      REG_CTRL[REG_ADDR_W-1:2]: begin
+      REG_CTRL[5:2]: begin
         rdata[0] = rate_en_q;
       end
-      REG_BUDGET[REG_ADDR_W-1:2]: begin
+      REG_BUDGET[5:2]: begin
         rdata[BUDGET_W-1:0] = budget_q;
       end
-      REG_QINIT[REG_ADDR_W-1:2]: begin
+      REG_QINIT[5:2]: begin
         rdata[Q_W-1:0] = q_init_q;
       end
-      REG_POST[REG_ADDR_W-1:2]: begin
+      REG_POST[5:2]: begin
         rdata[SLOT_W-1:0] = post_q;
       end
-      REG_STATUS[REG_ADDR_W-1:2]: begin
+      REG_STATUS[5:2]: begin
         rdata[0]             = frozen;
         rdata[1]             = trig_pending;
         rdata[2]             = ro_busy;
@@ -230,11 +260,11 @@ module fsc_regs_core
         rdata[5]             = aborted_flag_q;
         rdata[8 +: SLOT_W+1] = held_count;
       end
-      REG_TRIGGER[REG_ADDR_W-1:2]: begin
+      REG_TRIGGER[5:2]: begin
         rdata[FRAME_NO_W-1:0] = trig_frame_no;
         rdata[FRAME_NO_W]     = trig_valid;
       end
-      REG_FRAMES[REG_ADDR_W-1:2]: begin
+      REG_FRAMES[5:2]: begin
         rdata[FRAME_NO_W-1:0]           = frames_done;
         rdata[FRAME_NO_W +: FRAME_NO_W] = frames_aborted;
       end
@@ -245,10 +275,17 @@ module fsc_regs_core
   end
 
   // held for the APB side until the next access
-  always_ff @(posedge clk) begin
-    if (access) begin
-      ack_rdata_q <= rdata;
-    end
+  logic ack_rdata_clk;
+
+  fsc_clock_gate u_clock_gate_ack_rdata (
+    .clk         (clk),
+    .enable      (access),
+    .test_enable (scan_en),
+    .gclk        (ack_rdata_clk)
+  );
+
+  always_ff @(posedge ack_rdata_clk) begin
+    ack_rdata_q <= rdata;
   end
 
   assign ack_rdata = ack_rdata_q;

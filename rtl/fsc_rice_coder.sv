@@ -7,6 +7,7 @@ module fsc_rice_coder
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
   input  pix_ctl_t                            ctl_in,
   input  logic [RES_W-1:0]                    residual_in,
   output pix_ctl_t                            ctl_out,
@@ -76,11 +77,24 @@ module fsc_rice_coder
     end
   end
 
-  // start parameter of each block, held for the strip
-  always_ff @(posedge clk) begin
+  // Start parameter of each block, held for the strip and clocked through
+  // a gate that opens at the strip's first pixel and with the reset.
+  logic hdr_k_en;
+  logic hdr_k_clk;
+
+  assign hdr_k_en = ~rst_n | (pixel_op & ctl_in.strip_start);
+
+  fsc_clock_gate u_clock_gate_hdr_k (
+    .clk         (clk),
+    .enable      (hdr_k_en),
+    .test_enable (scan_en),
+    .gclk        (hdr_k_clk)
+  );
+
+  always_ff @(posedge hdr_k_clk) begin
     if (!rst_n) begin
       hdr_k <= {BPL{K_W'(K_INIT)}};
-    end else if (pixel_op && ctl_in.strip_start) begin
+    end else begin
       for (int j = 0; j < BPL; j++) begin
         hdr_k[j] <= (ctl_in.strip == 3'd0) ? K_W'(K_INIT) : k_q[j];
       end

@@ -8,6 +8,7 @@ module fsc_strip_reader
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        chan_rst_n,
+  input  logic                        scan_en,
   input  logic [ROW_PTR_W-1:0]        wptr_gray,
   output logic [ROW_PTR_W-1:0]        rptr_gray,
   output logic                        buf_ren,
@@ -185,10 +186,23 @@ module fsc_strip_reader
   // ---------------------------------------------------------------------------
   // Fetch registers
   // ---------------------------------------------------------------------------
+  // Register groups that load on an enable are clocked through a gate of
+  // their own. A group with a synchronous reset takes the reset into its
+  // gate's enable, so that the reset reaches it while the load is idle.
+  logic read_row_en;
+  logic read_row_clk;
+
+  assign read_row_en = ~sync_rst_n | fetch_last;
+
+  fsc_clock_gate u_clock_gate_read_row (
+    .clk         (clk),
+    .enable      (read_row_en),
+    .test_enable (scan_en),
+    .gclk        (read_row_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n || !chan_rst_n) begin
-      read_row_q    <= '0;
-      rptr_gray_q   <= '0;
       fetch_count_q <= 5'(READS);
       staged_q      <= 1'b0;
     end else begin
@@ -201,11 +215,17 @@ module fsc_strip_reader
       if (row_start || discard) begin
         staged_q <= 1'b0;
       end
-      // release the row at its last read
-      if (fetch_last) begin
-        read_row_q  <= next_row;
-        rptr_gray_q <= next_gray;
-      end
+    end
+  end
+
+  // release the row at its last read
+  always_ff @(posedge read_row_clk) begin
+    if (!sync_rst_n) begin
+      read_row_q  <= '0;
+      rptr_gray_q <= '0;
+    end else begin
+      read_row_q  <= next_row;
+      rptr_gray_q <= next_gray;
     end
   end
 
@@ -223,31 +243,67 @@ module fsc_strip_reader
     load_index_q <= fetch_count_q[3:0];
   end
 
-  always_ff @(posedge clk) begin
-    if (load_valid_q) begin
-      if (load_index_q[3]) begin
-        row_half_q[load_index_q[2:0]][1] <= buf_rdata1[HALF_W-1:0];
-      end else begin
-        row_half_q[load_index_q[2:0]][0] <= buf_rdata0[HALF_W-1:0];
+  // Each half of each block is clocked through its own gate, open in the
+  // cycle in which its read data arrive.
+  logic [1:0][HALF_W-1:0] read_half;
+
+  assign read_half[0] = buf_rdata0[HALF_W-1:0];
+  assign read_half[1] = buf_rdata1[HALF_W-1:0];
+
+  for (genvar b = 0; b < BLOCKS; b++) begin : g_block
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      logic              half_en;
+      logic              half_clk;
+      logic [HALF_W-1:0] half_q;
+
+      assign half_en = load_valid_q & (load_index_q == 4'(8 * h + b));
+
+      fsc_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (half_en),
+        .test_enable (scan_en),
+        .gclk        (half_clk)
+      );
+
+      always_ff @(posedge half_clk) begin
+        half_q <= read_half[h];
       end
+
+      assign row_half_q[b][h] = half_q;
     end
   end
 
   // start mark and frame information from block 0 of the row
+  logic info_en;
+  logic info_clk;
+
+  assign info_en = ~rst_n | (load_valid_q & (load_index_q == 4'd0) & buf_rdata0[SB0_SOF]);
+
+  fsc_clock_gate u_clock_gate_info (
+    .clk         (clk),
+    .enable      (info_en),
+    .test_enable (scan_en),
+    .gclk        (info_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mark_q <= 1'b0;
-      info_q <= '0;
     end else if (load_valid_q && load_index_q == 4'd0) begin
       mark_q <= buf_rdata0[SB0_SOF];
-      if (buf_rdata0[SB0_SOF]) begin
-        info_q.frame_no <= buf_rdata1[SB1_FNO_LSB +: FRAME_NO_W];
-        info_q.trig     <= buf_rdata0[SB0_TRIG];
-        info_q.trig_age <= buf_rdata0[SB0_AGE_LSB +: TRIG_AGE_W];
-        info_q.drop     <= buf_rdata0[SB0_DROP];
-      end
     end else if (header_issue) begin
       mark_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge info_clk) begin
+    if (!rst_n) begin
+      info_q <= '0;
+    end else begin
+      info_q.frame_no <= buf_rdata1[SB1_FNO_LSB +: FRAME_NO_W];
+      info_q.trig     <= buf_rdata0[SB0_TRIG];
+      info_q.trig_age <= buf_rdata0[SB0_AGE_LSB +: TRIG_AGE_W];
+      info_q.drop     <= buf_rdata0[SB0_DROP];
     end
   end
 

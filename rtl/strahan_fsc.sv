@@ -188,6 +188,7 @@ module strahan_fsc
     .clk         (core_clk_g),
     .rst_n       (core_rst_n_core),
     .chan_rst_n  (pix_rst_n_core),
+    .scan_en     (scan_en),
     .wptr_gray   (wptr_gray),
     .rptr_gray   (rptr_gray),
     .buf_ren     (buf_ren),
@@ -206,6 +207,7 @@ module strahan_fsc
     fsc_lane u_lane (
       .clk          (core_clk_g),
       .rst_n        (core_rst_n_core),
+      .scan_en      (scan_en),
       .ctl_in       (lane_ctl),
       .pixel_in     (lane_pixel[l]),
       .ctl_out      (lane_ctl_out[l]),
@@ -215,6 +217,7 @@ module strahan_fsc
     fsc_rice_coder u_rice_coder (
       .clk         (core_clk_g),
       .rst_n       (core_rst_n_core),
+      .scan_en     (scan_en),
       .ctl_in      (lane_ctl_out[l]),
       .residual_in (lane_residual[l]),
       .ctl_out     (coder_ctl[l]),
@@ -242,6 +245,7 @@ module strahan_fsc
   fsc_rate_ctrl u_rate_ctrl (
     .clk     (core_clk_g),
     .rst_n   (core_rst_n_core),
+    .scan_en (scan_en),
     .ctl_in  (coder_ctl[0]),
     .len_in  (coder_len),
     .budget  (cfg_budget),
@@ -258,6 +262,7 @@ module strahan_fsc
   fsc_packer u_packer (
     .clk         (core_clk_g),
     .rst_n       (core_rst_n_core),
+    .scan_en     (scan_en),
     .ctl_in      (coder_ctl[0]),
     .code        (coder_code),
     .len         (coder_len),
@@ -289,6 +294,7 @@ module strahan_fsc
   fsc_allocator u_allocator (
     .clk              (core_clk_g),
     .rst_n            (core_rst_n_core),
+    .scan_en          (scan_en),
     .wr_valid         (pk_wr_valid),
     .wr_data          (pk_wr_data),
     .wr_first         (pk_wr_first),
@@ -356,6 +362,7 @@ module strahan_fsc
   fsc_readout u_readout (
     .clk          (core_clk_g),
     .rst_n        (core_rst_n_core),
+    .scan_en      (scan_en),
     .cmd_readout  (cmd_readout),
     .frozen       (st_frozen),
     .held_count   (st_held_count),
@@ -378,7 +385,7 @@ module strahan_fsc
   // Registers
   // ===========================================================================
   logic                   req_toggle;
-  logic [11:0]            req_addr;
+  logic [5:2]             req_addr;
   logic [31:0]            req_wdata;
   logic                   req_write;
   logic                   ack_toggle;
@@ -388,6 +395,7 @@ module strahan_fsc
     .clk         (apb_clk_m),
     .rst_n       (apb_rst_n_apb),
     .core_rst_n  (core_rst_n_apb),
+    .scan_en     (scan_en),
     .apb_psel    (apb_psel),
     .apb_penable (apb_penable),
     .apb_pwrite  (apb_pwrite),
@@ -408,6 +416,7 @@ module strahan_fsc
     .clk              (core_clk_g),
     .rst_n            (core_rst_n_core),
     .apb_rst_n        (apb_rst_n_core),
+    .scan_en          (scan_en),
     .req_toggle       (req_toggle),
     .req_addr         (req_addr),
     .req_wdata        (req_wdata),

@@ -47,8 +47,6 @@ if {[info exists ::env(FLOW_SDC)] && $::env(FLOW_SDC) ne ""} {
 # Synthesis
 # -----------------------------------------------------------------------------
 set ::synth_period_ps      1000
-set ::clock_gate_cell      ICGx1_ASAP7_75t_R
-set ::clock_gate_min_regs  8
 
 # -----------------------------------------------------------------------------
 # Floorplan

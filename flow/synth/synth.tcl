@@ -50,9 +50,8 @@ opt -purge
 # -----------------------------------------------------------------------------
 # Clock gates
 # -----------------------------------------------------------------------------
-# SE is left tied low here. The scan step connects it to scan_en.
-clockgate -pos $::clock_gate_cell ENA:CLK:GCLK -tie_lo SE \
-  -min_net_size $::clock_gate_min_regs
+# Synthesis inserts none. Every clock gate is an fsc_clock_gate instance in
+# the RTL, with scan_en as its test enable (specification, section 16).
 
 # -----------------------------------------------------------------------------
 # Flops
