@@ -11,7 +11,7 @@ CTS_INPUTS    := $(OPENROAD_INPUTS) flow/lib/cts.tcl flow/$(DESIGN)/clock.tcl
 ROUTE_INPUTS  := $(OPENROAD_INPUTS) flow/lib/route.tcl flow/$(DESIGN)/clock.tcl \
                  flow/$(DESIGN)/route.tcl
 FINISH_INPUTS := $(OPENROAD_INPUTS) flow/lib/finish.tcl
-ECO_INPUTS    := $(OPENROAD_INPUTS) flow/lib/eco.tcl flow/lib/finish.tcl \
+ECO_INPUTS    := $(OPENROAD_INPUTS) flow/lib/eco.tcl flow/lib/finish.tcl scripts/route_nets.py \
                  flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/route.tcl
 
 $(STAMPS_DIR)/cts.md5: FORCE
@@ -60,9 +60,9 @@ check-clock-tree: $(BUILD_DIR)/$(CLOCK_STAGE).gds
 	  openroad -exit -no_init -threads 1 scripts/check_clock_tree.tcl,check_clock_tree)
 	@grep "^CLOCK\|^clock \|^core_clk\|^pix_clk" $(LOGS_DIR)/check_clock_tree.log
 
-# Hold buffers by kind once the tree is built
-count-hold-buffers: $(BUILD_DIR)/4_cts.odb
-	$(call run,CHECK_DB=$(BUILD_DIR)/4_cts.odb $(OPENROAD) scripts/count_hold_buffers.tcl,count_hold_buffers)
+# Hold buffers by endpoint class on the ECO's database
+count-hold-buffers: $(BUILD_DIR)/7_eco.gds
+	$(call run,CHECK_DB=$(BUILD_DIR)/7_eco.odb $(OPENROAD) scripts/count_hold_buffers.tcl,count_hold_buffers)
 	@grep -v "^\[\|^OpenROAD\|^Features\|^This program\|^Components" $(LOGS_DIR)/count_hold_buffers.log
 
 # =============================================================================

@@ -3,8 +3,9 @@
 # =============================================================================
 
 # Reads CHECK_DB, a database after the clock tree. The resizer names each
-# hold buffer hold<N>. A buffer is put in the class of the endpoints that
-# it reaches, by majority.
+# hold buffer hold<N>. A buffer is put in the kind of the endpoints that it
+# reaches, and of the startpoints that reach it, by majority. The endpoint
+# classes of the route stage's hold margins follow from the two.
 
 source flow/lib/common.tcl
 
@@ -89,7 +90,89 @@ proc hold_endpoints {inst} {
   return $endpoints
 }
 
+# Startpoints that reach the buffer through the chain of hold buffers and
+# the logic ahead of it, up to eight cells deep
+proc hold_startpoints {inst} {
+  set startpoints {}
+  set queue [list [list $inst 0]]
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue entry]
+    lassign $entry current depth
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          lappend startpoints port
+        }
+      }
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} {
+          continue
+        }
+        set driver_inst [$driver getInst]
+        set master [$driver_inst getMaster]
+        if {[$master isBlock]} {
+          lappend startpoints macro
+        } elseif {[is_register [$master getName]]} {
+          lappend startpoints register
+        } elseif {[string match TIE* [$master getName]]} {
+          lappend startpoints tie
+        } elseif {$depth < 8} {
+          lappend queue [list $driver_inst [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return $startpoints
+}
+
+proc majority {kinds} {
+  set tally [dict create]
+  foreach kind $kinds {
+    dict incr tally $kind
+  }
+  set best none
+  set best_count 0
+  dict for {kind count} $tally {
+    if {$count > $best_count} {
+      set best $kind
+      set best_count $count
+    }
+  }
+  return $best
+}
+
+# The route stage's classes: a port start wins, then a macro end.
+proc endpoint_group {start end} {
+  if {$start eq "port"} {
+    return port_input
+  }
+  if {$end in {frame_bank strip_buffer}} {
+    return flop_to_macro
+  }
+  if {$end in {register_data scan_in scan_enable register_other}} {
+    return flop_to_flop
+  }
+  if {$end eq "output_port"} {
+    return port_output
+  }
+  return unknown
+}
+
 set classes {frame_bank strip_buffer register_data scan_in scan_enable register_other output_port none}
+set groups {flop_to_macro port_input flop_to_flop port_output unknown}
+set by_group [dict create]
+foreach group $groups {
+  dict set by_group $group 0
+}
 set by_class [dict create]
 set by_cell [dict create]
 foreach class $classes {
@@ -113,19 +196,9 @@ foreach inst [$block getInsts] {
   }
   incr hold_count
   dict incr by_cell $master_name
-  set tally [dict create]
-  foreach class [hold_endpoints $inst] {
-    dict incr tally $class
-  }
-  set best none
-  set best_count 0
-  dict for {class count} $tally {
-    if {$count > $best_count} {
-      set best $class
-      set best_count $count
-    }
-  }
-  dict incr by_class $best
+  set end [majority [hold_endpoints $inst]]
+  dict incr by_class $end
+  dict incr by_group [endpoint_group [majority [hold_startpoints $inst]] $end]
 }
 
 if {$clock_buffers == 0} {
@@ -142,11 +215,21 @@ foreach class $classes {
 puts [format "%-16s %8d %7.1f%% of %d cells" total $hold_count \
   [expr {100.0 * $hold_count / $cell_count}] $cell_count]
 puts ""
+puts "Hold buffers by endpoint class"
+puts [format "%-16s %8s %8s" class buffers share]
+foreach group $groups {
+  set count [dict get $by_group $group]
+  puts [format "%-16s %8d %7.1f%%" $group $count [expr {$hold_count ? 100.0 * $count / $hold_count : 0.0}]]
+}
+puts ""
 puts "Hold buffers by cell"
 foreach {cell count} [lsort -stride 2 -index 0 [dict get $by_cell]] {
   puts [format "%-26s %8d" $cell $count]
 }
 foreach class $classes {
   puts "HOLD $class [dict get $by_class $class]"
+}
+foreach group $groups {
+  puts "HOLD class $group [dict get $by_group $group]"
 }
 puts "HOLD total $hold_count"

@@ -4,6 +4,8 @@
 #
 # openroad -python -exit scripts/route_nets.py EDIT.def EDIT.odb NETS.txt OUT.odb
 #
+# ECO_CELLS may name a file that lists the new and moved cells.
+#
 # The router moves neighbouring wires and clock trunks when it routes a few
 # nets on a routed database, and marking them FIXED or dont_touch does not
 # stop it. So the changed nets are routed in a scratch database read from
@@ -37,6 +39,21 @@ def fail(message):
 
 
 changed = [line.strip() for line in open(nets_file) if line.strip()]
+
+# Held nets that a new or moved cell's pins or an earlier round's markers
+# block are cleared and routed again with the changed nets, so a later
+# round reads them from a file of its own.
+ripped_file = os.path.splitext(out_odb)[0] + "_ripped.txt"
+if round_number == 1 and os.path.exists(ripped_file):
+    os.remove(ripped_file)
+ripped = set()
+if os.path.exists(ripped_file):
+    ripped = {line.strip() for line in open(ripped_file) if line.strip()}
+changed += sorted(ripped - set(changed))
+changed_set = set(changed)
+new_cells = set()
+if os.environ.get("ECO_CELLS"):
+    new_cells = {line.strip().replace("\\", "") for line in open(os.environ["ECO_CELLS"]) if line.strip()}
 
 def short_name(name):
     return name.replace("\\", "")
@@ -163,7 +180,10 @@ grown = 0
 for statement in split_statements(nets_match.group(2)):
     name = statement_name(statement)
     wiring = net_wiring(statement)
-    if name in changed or wiring is None:
+    if name in ripped and wiring is not None:
+        statement = statement[:statement.find("+ ROUTED")].rstrip() + " ;"
+        wiring = None
+    if name in changed_set or wiring is None:
         kept.append(statement)
         continue
     rule = re.search(r"\+ NONDEFAULTRULE (\S+)", statement)
@@ -243,7 +263,7 @@ with open(scratch_path, "w") as handle:
     handle.write(scratch_def)
 print(f"ROUTE_NETS: round {round_number}: {len(held)} nets held as special wiring ({rect_count} patches,"
       f" {grown} shapes grown at earlier markers),"
-      f" {len(changed)} nets to route on {bottom_layer}-{top_layer}", flush=True)
+      f" {len(changed)} nets to route on {bottom_layer}-{top_layer} ({len(ripped)} of them held before)", flush=True)
 
 # =============================================================================
 # Routing in the scratch database
@@ -276,9 +296,11 @@ def read_markers(path):
     markers = []
     for kind, sources, box in re.findall(r"violation type: (.*?)\n\s*srcs: (.*?)\n\s*bbox = (.*?)\n", text):
         names = [short_name(source.split(":", 1)[1]) for source in sources.split() if source.startswith("net:")]
+        cells = [short_name(source.split(":", 1)[1]) for source in sources.split() if source.startswith("inst:")]
         numbers = [float(value) for value in re.findall(r"-?[\d.]+", box.split(" on Layer ")[0])]
         layer = box.split(" on Layer ")[1].strip()
-        markers.append((kind, names, numbers, layer, any(name in changed_plain for name in names)))
+        mine = any(name in changed_plain for name in names) or any(cell in new_cells for cell in cells)
+        markers.append((kind, names, numbers, layer, mine))
     if text.count("violation type") != len(markers):
         fail(f"unread marker in {path}")
     return markers
@@ -304,7 +326,7 @@ def route(round_number):
     print(f"ROUTE_NETS: round {round_number}: {len(markers)} violations left by the router,"
           f" {len(own)} on changed nets", flush=True)
     if own:
-        fail(f"{len(own)} routing violations on changed nets, see {drc_report}")
+        next_round(own, drc_report)
 
     routed_path = os.path.join(work, f"{stem}_scratch_routed.def")
     design.evalTclString(f"write_def {routed_path}")
@@ -313,7 +335,7 @@ def route(round_number):
     wiring = {}
     for statement in split_statements(routed_nets):
         name = statement_name(statement)
-        if name in changed:
+        if name in changed_set:
             wiring[name] = net_wiring(statement)
     return wiring
 
@@ -331,6 +353,8 @@ def transfer(wiring):
         net = target_block.findNet(name)
         if net is None:
             fail(f"changed net {name} is not in {edit_odb}")
+        if net.getWire() is not None and name in ripped:
+            odb.dbWire.destroy(net.getWire())
         if net.getWire() is not None:
             fail(f"changed net {name} still has wiring in {edit_odb}")
         pins = len(net.getITerms()) + len(net.getBTerms())
@@ -360,6 +384,11 @@ def transfer(wiring):
                     layers.add(item[1])
         encoder.end()
 
+    unrouted = [net.getName() for net in target_block.getNets()
+                if not net.isSpecial() and net.getWire() is None
+                and len(net.getITerms()) + len(net.getBTerms()) > 1]
+    if unrouted:
+        fail(f"{len(unrouted)} nets of {edit_odb} have pins and no wiring, such as {unrouted[0]}")
     odb.write_db(target, out_odb)
     check_path = os.path.join(work, f"{stem}.def")
     odb.write_def(target_block, check_path)
@@ -377,30 +406,88 @@ def transfer(wiring):
 # The router's own check runs on the written result, where every net is
 # regular, over the changed nets' area. The held shapes at its markers grow
 # (see above), and the script runs again from the DEF, up to four rounds.
-box = [None] * 4
+# Each changed net gives the box of its cells, 5 um wider, and boxes that
+# overlap are merged, so that nets spread over the block are checked in
+# their own areas and not over the whole core.
+margin = 5 * units_per_um
+boxes = []
 for name in changed:
     net = block.findNet(name)
-    for iterm in net.getITerms():
-        bounds = iterm.getInst().getBBox()
-        box = [min(v for v in (box[0], bounds.xMin()) if v is not None),
-               min(v for v in (box[1], bounds.yMin()) if v is not None),
-               max(v for v in (box[2], bounds.xMax()) if v is not None),
-               max(v for v in (box[3], bounds.yMax()) if v is not None)]
-margin = 5 * units_per_um
-check_box = [box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin]
+    shapes = [iterm.getInst().getBBox() for iterm in net.getITerms()]
+    shapes += [pin.getBBox() for bterm in net.getBTerms() for pin in bterm.getBPins()]
+    if not shapes:
+        continue
+    boxes.append([min(shape.xMin() for shape in shapes) - margin, min(shape.yMin() for shape in shapes) - margin,
+                  max(shape.xMax() for shape in shapes) + margin, max(shape.yMax() for shape in shapes) + margin])
+merged = True
+while merged:
+    merged = False
+    for first in range(len(boxes)):
+        for second in range(first + 1, len(boxes)):
+            a, b = boxes[first], boxes[second]
+            if a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]:
+                boxes[first] = [min(a[0], b[0]), min(a[1], b[1]), max(a[2], b[2]), max(a[3], b[3])]
+                del boxes[second]
+                merged = True
+                break
+        if merged:
+            break
 marker_margin = 20
+
+
+def next_round(own, report):
+    """Grow held shapes at corner-spacing markers, clear held nets that block
+    a changed net in any other way, and run the script again."""
+    if round_number == 4:
+        fail(f"markers on changed nets remain after four rounds, see {report}")
+    blocking = set()
+    with open(markers_file, "a") as handle:
+        for kind, names, bounds, layer, mine in own:
+            held = [net for net in names if net not in changed_plain]
+            if kind == "Corner Spacing":
+                x1, y1, x2, y2 = (round(value * units_per_um) for value in bounds)
+                for net in held:
+                    handle.write(f"{net} {layer} {x1 - marker_margin} {y1 - marker_margin}"
+                                 f" {x2 + marker_margin} {y2 + marker_margin}\n")
+            elif held:
+                blocking.update(held)
+            else:
+                fail(f"marker {kind} on {layer} at {bounds} lies among changed nets and cells alone")
+    if blocking:
+        full_names = {short_name(statement_name(statement)): statement_name(statement)
+                      for statement in split_statements(nets_match.group(2))}
+        with open(ripped_file, "a") as handle:
+            for net in sorted(blocking):
+                handle.write(full_names.get(net, net) + "\n")
+        print(f"ROUTE_NETS: round {round_number}: {len(blocking)} held nets cleared for the next round:"
+              f" {' '.join(sorted(blocking)[:10])}", flush=True)
+    if os.path.exists(out_odb):
+        os.remove(out_odb)
+    environment = dict(os.environ, ECO_ROUND=str(round_number + 1))
+    sys.exit(subprocess.run(["openroad", "-python", "-exit", *sys.argv], env=environment).returncode)
+
 
 wiring = route(round_number)
 layers = transfer(wiring)
 script = os.path.join(work, f"{stem}_check.tcl")
 markers_path = os.path.join(work, f"{stem}_check{round_number}.rpt")
 with open(script, "w") as handle:
-    handle.write(f"read_db {out_odb}\nset_thread_count {threads}\n"
-                 f"drt::check_drc -box {{{' '.join(str(v) for v in check_box)}}} -output_file {markers_path}\n")
+    handle.write(f"read_db {out_odb}\nset_thread_count {threads}\n")
+    for index, check_box in enumerate(boxes):
+        handle.write(f"drt::check_drc -box {{{' '.join(str(v) for v in check_box)}}}"
+                     f" -output_file {markers_path}.{index}\n")
 result = subprocess.run(["openroad", "-exit", "-no_init", script], capture_output=True, text=True)
-if result.returncode != 0 or not os.path.exists(markers_path):
+parts = [f"{markers_path}.{index}" for index in range(len(boxes))]
+if result.returncode != 0 or not all(os.path.exists(part) for part in parts):
     fail(f"the router's check did not run: {result.stdout[-500:]}{result.stderr[-500:]}")
+with open(markers_path, "w") as handle:
+    for part in parts:
+        handle.write(open(part).read())
+        os.remove(part)
 markers = read_markers(markers_path)
+# a marker in two overlapping boxes' edges is counted once
+markers = list({(kind, tuple(names), tuple(bounds), layer): (kind, names, bounds, layer, mine)
+                for kind, names, bounds, layer, mine in markers}.values())
 own = [marker for marker in markers if marker[4]]
 for kind, names, bounds, layer, mine in markers:
     print(f"ROUTE_NETS: round {round_number} check marker {kind} on {layer}"
@@ -409,19 +496,7 @@ print(f"ROUTE_NETS: round {round_number}: the router's check finds {len(markers)
       f" {len(own)} on changed nets", flush=True)
 
 if own:
-    if round_number == 4:
-        fail("markers on changed nets remain after four rounds")
-    with open(markers_file, "a") as handle:
-        for kind, names, bounds, layer, mine in own:
-            if kind != "Corner Spacing":
-                fail(f"marker {kind} on a changed net has no correction")
-            x1, y1, x2, y2 = (round(value * units_per_um) for value in bounds)
-            for net in names:
-                if net not in changed_plain:
-                    handle.write(f"{net} {layer} {x1 - marker_margin} {y1 - marker_margin} {x2 + marker_margin} {y2 + marker_margin}\n")
-    os.remove(out_odb)
-    environment = dict(os.environ, ECO_ROUND=str(round_number + 1))
-    sys.exit(subprocess.run(["openroad", "-python", "-exit", *sys.argv], env=environment).returncode)
+    next_round(own, markers_path)
 
 print(f"ROUTE_NETS: {sum(1 for text in wiring.values() if text)} nets routed in round {round_number},"
       f" wiring on {' '.join(sorted(layers))}", flush=True)

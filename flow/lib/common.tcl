@@ -50,12 +50,44 @@ proc flow_read_sdc {} {
   return [llength $warnings]
 }
 
+# The platform's wire values come from other designs' correlation. Fitted
+# to the extraction of the routed block (run c3, 31,000 signal nets), its
+# resistance reads high on M2 (46 against 30 ohm/um) and M3 (36 against
+# 31), while its capacitance is within 2% in total. The global-route
+# estimate takes the fitted values, which halved its pessimism on the
+# worst bank read paths at SS (236 to 108 ps). The estimates give vias no
+# capacitance, so the layers' values hold that of the vias and pin access.
+# Vias and M1 keep the platform's resistance, which the fit matched within
+# 5%. The placement estimate keeps the platform's single value: it already
+# read register paths 68 ps optimistic, from Steiner lengths shorter than
+# the routes, and the fitted mean made that 88.
+# layer  kohm/um  fF/um
+set ::flow_layer_rc {
+  M2     0.02971  0.1591
+  M3     0.03129  0.1643
+  M4     0.01802  0.1852
+  M5     0.01899  0.1667
+  M6     0.01187  0.1513
+  M7     0.01250  0.1856
+}
+
 proc flow_set_rc {} {
   source $::platform_rc
+  foreach {layer resistance capacitance} $::flow_layer_rc {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  }
 }
+
+# The platform bars every scan flop, so that synthesis maps to plain flops
+# for the scan stage to swap. That also kept repair from sizing them: the
+# worst setup path of run c3 started at an SDFHx1 with 13 loads and 230 ps
+# of slew. Repair may size them once they are in, since only flops of the
+# same pins and function take their place.
+set ::flow_sized_scan_cells {SDFHx*}
 
 proc flow_set_dont_use {} {
   set_dont_use $::dont_use_cells
+  unset_dont_use $::flow_sized_scan_cells
 }
 
 proc flow_read_stage {odb} {

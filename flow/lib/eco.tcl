@@ -22,19 +22,42 @@ flow_report_timing eco_start
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
-# Every cell that is there now is noted with its master and place, so that
-# only new and resized cells move.
+# Every cell that is there now is noted with its master and place, and
+# every net with its pins, so that only new and resized cells move and
+# only nets whose pins changed are routed again.
 proc eco_cell_state {} {
   set state [dict create]
   foreach inst [[flow_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^(FILLER|DECAP)} $master]} {
-      dict set state [$inst getName] [list $master {*}[$inst getLocation]]
+      dict set state [$inst getName] [list $master {*}[$inst getLocation] [$inst getOrient]]
     }
   }
   return $state
 }
-set before [eco_cell_state]
+
+proc eco_net_state {cells} {
+  set state [dict create]
+  foreach net [[flow_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getInst] getName]
+      set cell [expr {[dict exists $cells $name] ? [dict get $cells $name] : {}}]
+      lappend pins [list $name [[$iterm getMTerm] getName] $cell]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set state [$net getName] [lsort $pins]
+  }
+  return $state
+}
+
+set cells_before [eco_cell_state]
+set nets_before [eco_net_state $cells_before]
 
 # The parasitics here are extracted, as sign-off's are. Electrical repair
 # keeps a little margin, and hold is repaired to a few ps, so that a later
@@ -48,7 +71,8 @@ repair_timing -hold -hold_margin $::eco_hold_margin_ps -setup_margin 0
 set locked {}
 foreach inst [[flow_block] getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+  if {[dict exists $cells_before $name]
+      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -58,69 +82,83 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-
-set after [eco_cell_state]
-set changed_cells {}
-dict for {name state} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $state} {
-    lappend changed_cells $name
-  }
-}
-set removed_cells [llength [lmap name [dict keys $before] {
-  if {[dict exists $after $name]} continue
-  set name
-}]]
-puts "ECO: [llength $changed_cells] cells added, resized or moved, $removed_cells removed"
-
 global_route -end_incremental
 
 # -----------------------------------------------------------------------------
-# Fill and detailed routing
+# Changed cells and nets
 # -----------------------------------------------------------------------------
-# Routing only the changed cells' nets stopped the router with DRT-1231 (a
-# pin of an untouched cell without an access point) in both attempts on this
-# block, 20 to 40 minutes in, and again after those nets were cleared. A
-# fresh global route of the whole block instead moved the bank write-bus
-# nets onto longer paths, which broke the slew limit that the repair had
-# just met. So after any change every signal wire is cleared and the
-# detailed router follows the guides that the database keeps, with those of
-# the changed nets from the incremental global route above. Only if that
-# fails is the block routed again globally.
+set cells_after [eco_cell_state]
+set nets_after [eco_net_state $cells_after]
+set changed_cells {}
+dict for {name state} $cells_after {
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+    lappend changed_cells $name
+  }
+}
+set removed_cells [llength [lmap name [dict keys $cells_before] {
+  if {[dict exists $cells_after $name]} continue
+  set name
+}]]
+# The incremental global route drops the wiring of the nets that it
+# reroutes, so a net without wiring counts as changed too.
+set changed_nets {}
+dict for {name pins} $nets_after {
+  set net [[flow_block] findNet $name]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins
+      || ([$net getWire] eq "NULL" && [llength $pins] > 1)} {
+    lappend changed_nets $name
+  }
+}
+puts "ECO: [llength $changed_cells] cells added, resized or moved, $removed_cells removed,\
+  [llength $changed_nets] nets changed"
+
+# -----------------------------------------------------------------------------
+# Fill and routing of the changed nets
+# -----------------------------------------------------------------------------
+# Fill goes in first, since decaps placed after routing can break spacing
+# to the wires.
 filler_placement $::route_fill_cells
 global_connect
 check_placement -verbose
 
-proc eco_detailed_route {} {
-  detailed_route -output_drc $::reports_dir/eco_route_drc.rpt \
-    -droute_end_iter $::route_end_iteration -verbose 1
-}
-
-if {[llength $changed_cells] == 0 && $removed_cells == 0} {
+if {[llength $changed_nets] == 0} {
   puts "ECO: nothing to repair, the routed wiring stands"
-} else {
-  set cleared 0
-  foreach net [[flow_block] getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-  puts "ECO: wires of $cleared nets cleared, detailed routing on the kept guides"
-  if {[catch eco_detailed_route message]} {
-    puts "ECO: detailed routing on the kept guides stopped: $message"
-    foreach net [[flow_block] getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "ECO: global routing of the whole block, then detailed routing"
-    global_route -congestion_report_file $::reports_dir/eco_congestion.rpt
-    eco_detailed_route
-  }
-  puts "ECO: [detailed_route_num_drvs] violations left by the router"
-}
-if {![design_is_routed]} {
-  error "ECO: nets left unrouted"
+  flow_write_stage 7_eco_route
+  exit
 }
 
-flow_write_stage 7_eco_route
+# The detailed router moves neighbouring wires and clock trunks when it
+# routes a few nets on a routed database, and clearing every wire instead
+# took an hour. So the changed nets are cleared here and routed by
+# route_nets.py in a scratch database in which every other net is special
+# wiring, and only their wiring comes back.
+set cleared 0
+foreach name $changed_nets {
+  set net [[flow_block] findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts "ECO: wires of $cleared changed nets cleared, [expr {[llength $changed_nets] - $cleared}] had none"
+
+flow_write_stage 7_eco_edit
+write_def $::build_dir/7_eco_edit.def
+set handle [open $::build_dir/7_eco_nets.txt w]
+puts $handle [join $changed_nets \n]
+close $handle
+set handle [open $::build_dir/7_eco_cells.txt w]
+puts $handle [join $changed_cells \n]
+close $handle
+
+set ::env(ECO_LEFS) [join [concat [list $::tech_lef] $::cell_lefs $::macro_lefs]]
+set ::env(ECO_CELLS) $::build_dir/7_eco_cells.txt
+set ::env(ECO_BOTTOM_LAYER) $::min_routing_layer
+set ::env(ECO_TOP_LAYER) $::max_routing_layer
+set ::env(ECO_ROUND) 1
+exec openroad -python -exit -no_init scripts/route_nets.py $::build_dir/7_eco_edit.def \
+  $::build_dir/7_eco_edit.odb $::build_dir/7_eco_nets.txt $::build_dir/7_eco_route.odb >@ stdout 2>@ stderr
+if {![file exists $::build_dir/7_eco_route.odb]} {
+  error "ECO: route_nets.py wrote no $::build_dir/7_eco_route.odb"
+}
+puts "FLOW: wrote $::build_dir/7_eco_route.odb"

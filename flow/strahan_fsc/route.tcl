@@ -19,13 +19,22 @@ set ::route_layer_adjustment 0.25
 # Repair against the global routes
 # =============================================================================
 # The margins cover the difference between the global routes and the
-# detailed ones. With 12 ps of hold margin here, the strip buffers' write
-# inputs read +11.9 ps at FF on the global routes and +6.0 ps at sign-off
-# (run c2), a loss of 6 ps to detailed routing and extraction. 20 ps keeps
-# 10 ps at sign-off with 4 ps to spare.
+# detailed ones.
 set ::route_slew_margin_pct 20
 set ::route_cap_margin_pct  20
-set ::route_hold_margin_ps  20.0
+
+# Hold is repaired here to the ECO's aim of 10 ps plus what each class of
+# endpoint loses from the global routes to extraction. On run c3, timed
+# with the corrected wire values at FF, 99% of the endpoints within 30 ps
+# of the margin lost at most 12.8 ps into the macros, 7.4 ps from input
+# ports and 3.2 ps between registers. A class's margin goes onto the clock
+# pins of its endpoints, so a register with both port and register inputs
+# takes the port margin on all of them. test_mode and scan_en are held
+# constant in every sign-off mode, so their paths take the register margin.
+set ::route_hold_margin_macro_ps 23.0
+set ::route_hold_margin_port_ps  17.5
+set ::route_hold_margin_flop_ps  13.5
+set ::route_hold_static_ports    {test_mode scan_en}
 
 proc route_setup {} {
   set_routing_layers -signal $::route_signal_layers -clock $::route_clock_layers
@@ -59,5 +68,5 @@ set ::route_end_iteration 24
 set ::eco_slew_margin_pct 5
 set ::eco_cap_margin_pct  5
 # Hold is repaired to the sign-off aim of 10 ps, which the route stage's
-# margin is sized to leave untouched.
+# margins are sized to leave untouched.
 set ::eco_hold_margin_ps  10.0
