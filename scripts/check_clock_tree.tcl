@@ -38,15 +38,16 @@ if {[info exists ::env(CLOCK_SDC_DIR)]} {
 # =============================================================================
 # Clock pins reached from a clock port through buffers, inverters, clock
 # gates and the controller's mux, each with a flag that says whether the
-# path passed the controller's gate.
+# path passed the controller's gate, the clock pin of the last gate that
+# it passed and whether that gate was the first on the path.
 proc clock_sinks {port_name} {
   set sinks {}
   set port_net [[[flow_block] findBTerm $port_name] getNet]
-  set queue [list [list [get_nets [$port_net getName]] 0]]
+  set queue [list [list [get_nets [$port_net getName]] 0 "" 0]]
   set seen [dict create]
   while {[llength $queue] > 0} {
     set queue [lassign $queue entry]
-    lassign $entry net gated
+    lassign $entry net gated gate_pin first
     set net_name [get_full_name $net]
     if {[dict exists $seen $net_name]} {
       continue
@@ -57,26 +58,35 @@ proc clock_sinks {port_name} {
       set master [get_property $cell ref_name]
       set pin_name [get_property $pin lib_pin_name]
       if {[[[ord::get_db] findMaster $master] isBlock]} {
-        lappend sinks [list $pin $gated macro]
+        lappend sinks [list $pin $gated macro $gate_pin $first]
       } elseif {[string match ICG* $master]} {
         if {$pin_name eq "CLK"} {
           foreach out [get_pins -of_objects $cell -filter "direction == output"] {
-            lappend queue [list [get_nets -of_objects $out] 1]
+            lappend queue [list [get_nets -of_objects $out] 1 $pin [expr {!$gated}]]
           }
         }
       } elseif {[get_property $pin is_register_clock]} {
-        lappend sinks [list $pin $gated register]
+        lappend sinks [list $pin $gated register $gate_pin $first]
       } elseif {[llength [get_pins -of_objects $cell -filter "is_register_clock"]] == 0} {
         foreach out [get_pins -of_objects $cell -filter "direction == output"] {
           set out_net [get_nets -quiet -of_objects $out]
           if {$out_net ne ""} {
-            lappend queue [list $out_net $gated]
+            lappend queue [list $out_net $gated $gate_pin $first]
           }
         }
       }
     }
   }
   return $sinks
+}
+
+# arrival as printed, "none" for a pin without a clock
+proc arrival_text {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {[get_property $pin clocks] eq "" || $arrival eq "" || abs($arrival) > 1e6} {
+    return none
+  }
+  return [format %.1f $arrival]
 }
 
 proc measure_mode {mode corner} {
@@ -131,7 +141,8 @@ proc measure_mode {mode corner} {
     set sums   [dict create register 0.0 macro 0.0 controller 0.0]
     set worst_pin ""
     set best_pin ""
-    foreach sink [clock_sinks $clock] {
+    set sinks [clock_sinks $clock]
+    foreach sink $sinks {
       lassign $sink pin gated kind
       if {!$gated} {
         set kind controller
@@ -169,12 +180,51 @@ proc measure_mode {mode corner} {
       lappend means [expr {$n ? [dict get $sums $kind] / $n : 0.0}]
     }
     lassign $means register_mean macro_mean controller_mean
+
+    # Each macro pin with its gate, and each gate's clock pin by class: the
+    # controller's gate, a macro's gate or a register group's gate
+    set gate_class [dict create]
+    set gate_pins [dict create]
+    foreach sink $sinks {
+      lassign $sink pin gated kind gate_pin first
+      if {$gate_pin eq ""} {
+        continue
+      }
+      set gate_name [get_full_name $gate_pin]
+      dict set gate_pins $gate_name $gate_pin
+      if {$first} {
+        dict set gate_class $gate_name controller
+      } elseif {$kind eq "macro"} {
+        dict set gate_class $gate_name macro
+      } elseif {![dict exists $gate_class $gate_name]} {
+        dict set gate_class $gate_name register
+      }
+    }
+    set macro_pins 0
+    foreach sink $sinks {
+      lassign $sink pin gated kind gate_pin
+      if {$kind ne "macro" || ($mode eq "shift" && !$gated)} {
+        continue
+      }
+      incr macro_pins
+      set gate_name -
+      set gate_arrival -
+      if {$gate_pin ne "" && [dict get $gate_class [get_full_name $gate_pin]] eq "macro"} {
+        set gate_name [get_full_name $gate_pin]
+        set gate_arrival [arrival_text $gate_pin]
+      }
+      puts "CLOCK_MACRO $clock $mode $corner [get_full_name $pin] [arrival_text $pin] $gate_name $gate_arrival"
+    }
+    dict for {gate_name class} $gate_class {
+      puts "CLOCK_GATE $clock $mode $corner $class $gate_name [arrival_text [dict get $gate_pins $gate_name]]"
+    }
+
     puts [format "CLOCK_RESULT %s %s %s sinks %d unclocked %d registers %d macros %d controller %d\
       insertion %.1f earliest %.1f skew %.1f register_mean %.1f macro_mean %.1f controller_mean %.1f\
-      latest_pin %s earliest_pin %s" \
+      macro_pins %d gates %d latest_pin %s earliest_pin %s" \
       $clock $mode $corner $expected $unclocked [dict get $counts register] [dict get $counts macro] \
       [dict get $counts controller] $worst $best [expr {$worst - $best}] \
-      $register_mean $macro_mean $controller_mean $worst_pin $best_pin]
+      $register_mean $macro_mean $controller_mean $macro_pins [dict size $gate_class] $worst_pin $best_pin]
   }
 }
 
@@ -229,6 +279,8 @@ for {set first 0} {$first < [llength $jobs]} {incr first $::threads} {
 
 set misses 0
 set rows {}
+set macro_rows {}
+set gate_rows {}
 foreach mode $check_modes {
   foreach corner $check_corners {
     set log [dict get $outputs "$mode $corner"]
@@ -247,6 +299,30 @@ foreach mode $check_modes {
       if {[dict get $figures unclocked] > 0} {
         puts "CLOCK MISS $clock $mode $corner: [dict get $figures unclocked] sinks unclocked"
         incr misses
+      }
+
+      # every macro pin that the result counts must be listed, with its gate
+      set macro_lines [regexp -all -inline -line "^CLOCK_MACRO $clock $mode $corner .*\$" $text]
+      if {[llength $macro_lines] != [dict get $figures macro_pins]} {
+        puts "CLOCK MISS $clock $mode $corner: [llength $macro_lines] macro pins listed of\
+          [dict get $figures macro_pins]"
+        incr misses
+      }
+      foreach line [lsort -dictionary -index 4 $macro_lines] {
+        lappend macro_rows [concat [lrange $line 1 end] [dict get $figures register_mean]]
+      }
+      set gates [dict create]
+      foreach line [regexp -all -inline -line "^CLOCK_GATE $clock $mode $corner .*\$" $text] {
+        lassign $line tag gate_clock gate_mode gate_corner class pin arrival
+        dict lappend gates $class $arrival
+      }
+      if {[dict size $gates] == 0 || [tcl::mathop::+ {*}[lmap {class arrivals} $gates {llength $arrivals}]] \
+          != [dict get $figures gates]} {
+        puts "CLOCK MISS $clock $mode $corner: gate clock pins listed differ from [dict get $figures gates]"
+        incr misses
+      }
+      dict for {class arrivals} $gates {
+        lappend gate_rows [list $clock $mode $corner $class $arrivals]
       }
     }
     if {[regexp -line {^.*(CLOCK_ERROR|\[ERROR).*$} $text line]} {
@@ -279,6 +355,37 @@ foreach row $rows {
   puts "CLOCK $clock $mode $corner latest [dict get $figures latest_pin] earliest [dict get $figures earliest_pin]"
 }
 puts [format "CLOCK limits: insertion under %.0f ps, skew within %.0f ps" $insertion_limit_ps $skew_limit_ps]
+
+# =============================================================================
+# Macro and gate clock pins
+# =============================================================================
+# Listed, not judged on their own: the macro pins count in the skew and
+# insertion above. A pin without a clock is a miss.
+puts ""
+puts [format "%-9s %-8s %-6s %-26s %9s %9s %9s %8s  %s" \
+  clock mode corner macro_pin gate_ps macro_ps reg_mean lead_ps gate]
+foreach row $macro_rows {
+  lassign $row clock mode corner pin arrival gate gate_arrival register_mean
+  if {$arrival eq "none" || $gate_arrival eq "none"} {
+    puts "CLOCK MISS $clock $mode $corner: $pin or its gate without a clock"
+    incr misses
+    continue
+  }
+  puts [format "%-9s %-8s %-6s %-26s %9s %9.1f %9.1f %8.1f  %s" $clock $mode $corner $pin \
+    $gate_arrival $arrival $register_mean [expr {$register_mean - $arrival}] $gate]
+}
+puts ""
+puts [format "%-9s %-8s %-6s %-11s %6s %11s %10s" clock mode corner gate_class gates earliest_ps latest_ps]
+foreach row $gate_rows {
+  lassign $row clock mode corner class arrivals
+  if {"none" in $arrivals} {
+    puts "CLOCK MISS $clock $mode $corner: [llength [lsearch -all $arrivals none]] $class gates without a clock"
+    incr misses
+    continue
+  }
+  puts [format "%-9s %-8s %-6s %-11s %6d %11.1f %10.1f" $clock $mode $corner $class [llength $arrivals] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
 
 # =============================================================================
 # Capture against func

@@ -51,3 +51,10 @@ flow_report cts_clock_skew.rpt {
   report_clock_skew -setup
   report_clock_skew -hold
 }
+flow_report cts_clock_gates.rpt { clock_report_gates }
+
+# -----------------------------------------------------------------------------
+# Macro clock pins
+# -----------------------------------------------------------------------------
+# Last, so that the reports above stand when it fails the stage
+clock_check_macros

@@ -6,6 +6,8 @@
 # Domains
 # =============================================================================
 # clock port, controller, macro clock pins hung early on the register tree
+# A macro pin may sit behind a clock gate of its own. The gate is found by
+# its master and takes the place of the first repeater on the macro's branch.
 set ::clock_domains {
   core_clk u_occ_core {u_frame_bank_*.u_mem/clk u_strip_buffer_*.u_mem/rclk}
   pix_clk  u_occ_pix  {u_strip_buffer_*.u_mem/wclk}
@@ -45,6 +47,10 @@ set ::clock_macro_spread_ps 50.0
 set ::clock_hang_load_ps    10.0
 set ::clock_macro_routed_ps 12.0
 
+# The stage fails when a macro clock pin, or its gate's clock pin, arrives
+# later than this at SS after repair.
+set ::clock_macro_limit_ps  330.0
+
 # A macro's branch starts with the smallest buffer. Ten branches that
 # started with the large one loaded the tree nets they hang on enough to
 # slow every register by 30 ps.
@@ -80,9 +86,12 @@ proc clock_iterm {pin_name} {
   return [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
 }
 
+proc clock_pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
 proc clock_arrival {iterm} {
-  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  return [get_property [sta::find_pin $name] arrival_max_rise]
+  return [get_property [sta::find_pin [clock_pin_name $iterm]] arrival_max_rise]
 }
 
 proc clock_mean {iterms} {
@@ -135,6 +144,27 @@ proc clock_fanout {net through_gates} {
   return [list $nets $registers]
 }
 
+# The clock gate that drives a pin through buffers only, or NULL
+proc clock_driving_gate {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      return $inst
+    }
+    if {![string match BUF* $master_name]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
 proc clock_new_buffer {master_name name x y input_net} {
   set block [flow_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
@@ -154,14 +184,27 @@ proc clock_new_buffer {master_name name x y input_net} {
 # against the registers, so their clock pins come off first. The
 # controllers' registers come off the free-running port net as well, since
 # the builder would balance them against the gated domain by its own guess.
+# A gated macro's gate comes off with it and keeps only its output net.
 proc clock_pre_tree {} {
   set ::clock_held_macros [dict create]
   set ::clock_held_registers [dict create]
+  set ::clock_macro_gates [dict create]
   foreach {clock controller macro_pins} $::clock_domains {
     set macros {}
+    set held {}
     foreach pattern $macro_pins {
       foreach pin [get_pins $pattern] {
-        lappend macros [clock_iterm [get_full_name $pin]]
+        set iterm [clock_iterm [get_full_name $pin]]
+        lappend macros $iterm
+        lappend held $iterm
+        set gate [clock_driving_gate $iterm]
+        if {$gate ne "NULL"} {
+          if {[[$iterm getNet] getFirstOutput] ne [$gate findITerm GCLK]} {
+            error "CLOCK: buffers between [$gate getName] and [clock_pin_name $iterm]"
+          }
+          dict set ::clock_macro_gates [clock_pin_name $iterm] $gate
+          lappend held [$gate findITerm CLK]
+        }
       }
     }
     set registers {}
@@ -171,12 +214,13 @@ proc clock_pre_tree {} {
         lappend registers $iterm
       }
     }
-    foreach iterm [concat $macros $registers] {
+    foreach iterm [concat $held $registers] {
       $iterm disconnect
     }
     dict set ::clock_held_macros $clock $macros
     dict set ::clock_held_registers $clock $registers
-    puts "CLOCK: $clock, [llength $macros] macro and [llength $registers] controller clock pins held off the tree"
+    puts "CLOCK: $clock, [llength $macros] macro and [llength $registers] controller clock pins held off the tree,\
+      [expr {[llength $held] - [llength $macros]}] macro gates with them"
   }
 
   # Each clock port gets its buffer beside the pin, and each controller a
@@ -217,16 +261,25 @@ proc clock_pre_tree {} {
       [clock_inst $controller.u_gate.u_icg]
   }
 
-  # The clock gates that synthesis inferred are RVT, and a few of them clock
-  # up to 257 registers. Each becomes an SLVT gate that drives its registers
+  # Register clock gates, inferred (RVT) or instantiated, may clock up to
+  # 257 registers. Each becomes an SLVT gate that drives its registers
   # without a tree, and a gate with more than clock_gate_direct_sinks of
   # them is cloned, one clone for each group of registers that lie together.
   # Every gated branch is then one gate deep, and the tree above sees the
-  # gates as sinks.
+  # gates as sinks. Macro gates take the same cell, whose clock pin has the
+  # load of the smaller ones.
   set gate_master [[ord::get_db] findMaster $::clock_gate_cell]
+  set macro_gates [lmap gate [dict values $::clock_macro_gates] {$gate getName}]
+  set controllers [lmap {clock controller macro_pins} $::clock_domains {set controller}]
   set gates {}
   foreach inst [[flow_block] getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]] && ![string match u_occ_* [$inst getName]]} {
+    set name [$inst getName]
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[lsearch -exact $macro_gates $name] >= 0} {
+      $inst swapMaster $gate_master
+    } elseif {[lsearch -exact $controllers [lindex [split $name .] 0]] < 0} {
       lappend gates $inst
     }
   }
@@ -240,6 +293,9 @@ proc clock_pre_tree {} {
       if {[$iterm isInputSignal]} {
         lappend loads $iterm
       }
+    }
+    if {[llength $loads] == 0} {
+      error "CLOCK: clock gate [$gate getName] drives nothing"
     }
     set groups [clock_split $loads $::clock_gate_direct_sinks]
     set index 0
@@ -276,8 +332,8 @@ proc clock_pre_tree {} {
     $cell setPlacementStatus FIRM
   }
   set_cts_config -skip_nets $direct
-  puts "CLOCK: [llength $gates] clock gates set to $::clock_gate_cell, $clones clones added,\
-    [llength $direct] gates drive their registers without a tree"
+  puts "CLOCK: [llength $gates] register and [llength $macro_gates] macro clock gates set to\
+    $::clock_gate_cell, $clones clones added, [llength $direct] gates drive their registers without a tree"
 }
 
 proc clock_centre {iterms} {
@@ -463,10 +519,24 @@ proc clock_trim_skew {clock mux_net} {
 }
 
 # Each macro clock pin gets a branch of its own from the free-running tree.
-# It starts at the load pin of a tree net, runs to the macro in buffers at
-# most 40 um apart, the last beside the macro, and is then lengthened one
-# buffer at a time beside the macro until it reaches the target. Arrival rises with every buffer, so
-# the branch comes within one buffer's delay of the target.
+# It starts with a small tap buffer at the load pin of a tree net, runs to
+# the macro in buffers at most 40 um apart, the last beside the macro, and
+# is then lengthened one buffer at a time while it arrives more than half a
+# delay buffer (22 ps at SS) before the target.
+#
+# A macro's own clock gate takes the place of the first repeater after the
+# tap. The gate's clock pin has four times the load of the tap buffer, and
+# gates hung straight on the trunk nets slowed every register by 14 ps. A
+# gated branch has at least three stages, so that the macro's 25 fF clock
+# pin is still driven by a large buffer.
+#
+# The delay buffers go ahead of the last buffer, not at the macro pin, where
+# a small buffer added 50 ps at once.
+proc clock_branch_stages {distance gated} {
+  set stages [expr {1 + int(ceil([flow_um $distance] / 40.0))}]
+  return [expr {$gated ? max(3, $stages) : $stages}]
+}
+
 proc clock_hang_macros {clock mux_net target} {
   lassign [clock_fanout $mux_net 0] nets registers
   set points {}
@@ -482,20 +552,22 @@ proc clock_hang_macros {clock mux_net target} {
       }
     }
   }
-  # The branch's estimate is the point's arrival and 30 ps for each buffer
-  # on the way. The nearest point whose estimate lies 10 ps or more before
-  # the target is taken, or, where none does (pix_clk's tree is shallow),
-  # the point with the earliest estimate.
+  # The branch's estimate is the point's arrival and 30 ps for each stage.
+  # The nearest point whose estimate lies 10 ps or more before the target
+  # is taken, or, where none does (pix_clk's tree is shallow), the point
+  # with the earliest estimate.
   set macros {}
   set index 0
   foreach iterm [dict get $::clock_held_macros $clock] {
+    set pin_name [clock_pin_name $iterm]
+    set gated [dict exists $::clock_macro_gates $pin_name]
     lassign [$iterm getAvgXY] found x y
     set best_distance 1e30
     set best_estimate 1e30
     foreach point $points {
       lassign $point net px py arrival
       set distance [expr {abs($x - $px) + abs($y - $py)}]
-      set estimate [expr {$arrival + 30.0 * (1 + ceil([flow_um $distance] / 40.0))}]
+      set estimate [expr {$arrival + 30.0 * [clock_branch_stages $distance $gated]}]
       if {$estimate <= $target - 10.0} {
         if {$best_estimate > $target - 10.0 || $distance < $best_distance} {
           set best_distance $distance
@@ -508,11 +580,20 @@ proc clock_hang_macros {clock mux_net target} {
         set start $point
       }
     }
+
     lassign $start net px py arrival
-    set stages [expr {1 + int(ceil([flow_um $best_distance] / 40.0))}]
+    set stages [clock_branch_stages $best_distance $gated]
     for {set stage 0} {$stage < $stages} {incr stage} {
       set bx [expr {round($px + ($x - $px) * double($stage) / ($stages - 1))}]
       set by [expr {round($py + ($y - $py) * double($stage) / ($stages - 1))}]
+      if {$stage == 1 && $gated} {
+        set gate [dict get $::clock_macro_gates $pin_name]
+        [$gate findITerm CLK] connect $net
+        $gate setLocation $bx $by
+        $gate setPlacementStatus PLACED
+        set net [[$gate findITerm GCLK] getNet]
+        continue
+      }
       set master [expr {$stage == 0 ? $::clock_macro_tap : $::clock_macro_buffer}]
       set buffer [clock_new_buffer $master clock_macro_${clock}_${index}_$stage $bx $by $net]
       set net [[$buffer findITerm Y] getNet]
@@ -523,19 +604,22 @@ proc clock_hang_macros {clock mux_net target} {
   }
   clock_settle
 
+  set delays [dict create]
   for {set round 0} {$round < 10} {incr round} {
     set added 0
     foreach macro $macros {
       lassign $macro iterm stages index
-      if {[clock_arrival $iterm] >= $target - 8.0} {
+      if {[clock_arrival $iterm] >= $target - 11.0} {
         continue
       }
-      lassign [$iterm getAvgXY] found x y
-      set net [$iterm getNet]
+      set last [[[$iterm getNet] getFirstOutput] getInst]
+      set input [$last findITerm A]
+      lassign [$last getLocation] x y
       set buffer [clock_new_buffer $::clock_macro_delay clock_macro_${clock}_${index}_d$round \
-        $x $y $net]
-      $iterm disconnect
-      $iterm connect [[$buffer findITerm Y] getNet]
+        $x $y [$input getNet]]
+      $input disconnect
+      $input connect [[$buffer findITerm Y] getNet]
+      dict incr delays $index
       incr added
     }
     if {$added == 0} {
@@ -545,9 +629,16 @@ proc clock_hang_macros {clock mux_net target} {
   }
 
   foreach macro $macros {
-    lassign $macro iterm
-    puts [format "CLOCK: %-28s %6.1f ps, target %6.1f" \
-      "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [clock_arrival $iterm] $target]
+    lassign $macro iterm stages index
+    set pin_name [clock_pin_name $iterm]
+    set gate_arrival ""
+    if {[dict exists $::clock_macro_gates $pin_name]} {
+      set gate_arrival [format "gate %6.1f ps, " \
+        [clock_arrival [[dict get $::clock_macro_gates $pin_name] findITerm CLK]]]
+    }
+    set added [expr {[dict exists $delays $index] ? [dict get $delays $index] : 0}]
+    puts [format "CLOCK: %-28s %s%6.1f ps, target %6.1f, %d stages and %d delay buffers" \
+      $pin_name $gate_arrival [clock_arrival $iterm] $target $stages $added]
   }
 }
 
@@ -602,6 +693,144 @@ proc clock_build_controller_branch {clock controller target} {
   }
   puts [format "CLOCK: %s controller registers at %.1f ps after %d buffers of %.1f ps, target %.1f" \
     $clock [lindex $reached end] [llength $chain] $stage_delay $target]
+}
+
+# =============================================================================
+# Stage results
+# =============================================================================
+# Gates by class: the controllers' own, those of macros and those of
+# register groups.
+proc clock_gate_classes {} {
+  set controllers [lmap {clock controller macro_pins} $::clock_domains {set controller}]
+  set macro_gates {}
+  foreach {clock controller macro_pins} $::clock_domains {
+    foreach pattern $macro_pins {
+      foreach pin [get_pins $pattern] {
+        set gate [clock_driving_gate [clock_iterm [get_full_name $pin]]]
+        if {$gate ne "NULL"} {
+          lappend macro_gates [$gate getName]
+        }
+      }
+    }
+  }
+  set classes [dict create controller {} macro {} register {}]
+  foreach inst [[flow_block] getInsts] {
+    set name [$inst getName]
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[lsearch -exact $controllers [lindex [split $name .] 0]] >= 0} {
+      dict lappend classes controller $inst
+    } elseif {[lsearch -exact $macro_gates $name] >= 0} {
+      dict lappend classes macro $inst
+    } else {
+      dict lappend classes register $inst
+    }
+  }
+  return $classes
+}
+
+# Worst setup slack at the gates' enables, by class, and the cells of the
+# clock network below the four clock ports
+proc clock_report_gates {} {
+  puts [format "%-12s %6s %12s  %s" class gates ena_setup_ps worst_pin]
+  dict for {class gates} [clock_gate_classes] {
+    set worst 1e30
+    set worst_pin -
+    foreach gate $gates {
+      set pin_name [$gate getName]/ENA
+      set slack [get_property [sta::find_pin $pin_name] slack_max]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
+        set worst_pin $pin_name
+      }
+    }
+    puts [format "%-12s %6d %12.1f  %s" $class [llength $gates] $worst $worst_pin]
+  }
+
+  set counts [dict create buffers 0 inverters 0 gates 0 muxes 0 other 0]
+  set queue {}
+  foreach clock {core_clk pix_clk apb_clk scan_clk} {
+    lappend queue [[[flow_block] findBTerm $clock] getNet]
+  }
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [clock_is_register [$master getName]] || [dict exists $seen [$inst getName]]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      switch -glob [$master getName] {
+        BUF*    { dict incr counts buffers }
+        INV*    { dict incr counts inverters }
+        ICG*    { dict incr counts gates }
+        *mux* -
+        *MUX* -
+        AO22*   { dict incr counts muxes }
+        default { dict incr counts other }
+      }
+      set output [clock_output $inst]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+  puts "clock network cells: [join [lmap {kind count} $counts {list $kind $count}] {, }]"
+}
+
+# Macro clock pins and their gates' clock pins against the stage's limit.
+# Arrivals are the functional clocks' at the slow corner, on the stage's own
+# parasitic estimate.
+proc clock_check_macros {} {
+  set_case_analysis 0 [get_ports scan_en]
+  set late 0
+  puts [format "%-28s %-8s %9s %9s %9s %9s" macro_pin clock gate_ps macro_ps reg_mean_ps lead_ps]
+  foreach {clock controller macro_pins} $::clock_domains {
+    set mux_net [[clock_output [clock_inst $controller.u_mux.u_mux]] getNet]
+    lassign [clock_fanout $mux_net 1] nets registers
+    set mean [clock_mean $registers]
+    foreach pattern $macro_pins {
+      foreach pin [get_pins $pattern] {
+        set iterm [clock_iterm [get_full_name $pin]]
+        set gate [clock_driving_gate $iterm]
+        set pins [list $iterm]
+        if {$gate ne "NULL"} {
+          set pins [list [$gate findITerm CLK] $iterm]
+        }
+        # an unclocked pin counts as late
+        set texts {}
+        foreach clock_pin $pins {
+          set arrival [clock_arrival $clock_pin]
+          if {$arrival eq "" || abs($arrival) > 1e6} {
+            set arrival 1e6
+            lappend texts unclocked
+          } else {
+            lappend texts [format %.1f $arrival]
+          }
+          if {$arrival > $::clock_macro_limit_ps} {
+            incr late
+          }
+        }
+        if {$gate eq "NULL"} {
+          set texts [linsert $texts 0 -]
+        }
+        lassign $texts gate_text macro_text
+        puts [format "%-28s %-8s %9s %9s %9.1f %9.1f" [clock_pin_name $iterm] $clock $gate_text \
+          $macro_text $mean [expr {$mean - $arrival}]]
+      }
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  if {$late > 0} {
+    error "CLOCK: $late macro or gate clock pins later than $::clock_macro_limit_ps ps at SS"
+  }
+  puts "CLOCK: every macro clock pin and gate within $::clock_macro_limit_ps ps at SS"
 }
 
 # =============================================================================
