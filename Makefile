@@ -152,3 +152,4 @@ include flow/back_end.mk
 include flow/checks.mk
 include flow/views.mk
 include flow/report.mk
+include formal/formal.mk

@@ -387,7 +387,10 @@ plan and on the specification's section, each with its covering test.
      - The correction stays and no proof is claimed (specification,
        section 16.8). The survivor of P3 is a missing saturated-pixel
        case in the bench, which is locked, so it stays a listed miss.
-     - The counterexample above; pending list
+     - ``make formal-lane``: the invariant is proved by abc pdr only
+       while no pixel lies within half a step of full scale, and the
+       bounded check without that assumption finds the saturated case;
+       pending list
    * - G5
      - Section 16.4 placed the bank pins 50 ps ahead of the register mean,
        against section 15.3's 50 ps before the latest register. With a
