@@ -60,6 +60,17 @@ TRUNK_LAYERS = ("M5", "M6", "M7")
 TREE_BUFFER = re.compile(r"clkbuf_|CTS_|clock_(port|trunk|macro)_")
 DRIVER_PINS = {"Y", "GCLK", "Q", "QN"}
 
+# Every clock gate is a kit ICG. Macro and controller gates are known by
+# their instance names, and all others (with clones) gate register groups.
+GATE_MASTER = re.compile(r"ICGx\w*_ASAP7_75t_")
+GATE_KINDS = [
+    ("bank gates",       "#ff0000", "diamond",  r"u_frame_bank_(\d+)\.u_clock_gate\.", "bank {}"),
+    ("strip read gates", "#ffff00", "diamond",  r"u_strip_buffer_(\d+)\.u_read_clock_gate\.",
+     "SB{} read"),
+    ("controller gates", "#00e0ff", "triangle", r"u_occ_(core|pix)\.", "OCC {}"),
+]
+REGISTER_GATES = ("register gates", "#ffffff", "square")
+
 # Nets with more pins than this are resets, enables and scan controls, which
 # say nothing about where a gate belongs.
 VOTE_FANOUT_LIMIT = 40
@@ -308,6 +319,22 @@ def trace_trees(design, blocks):
     return tree_of, trunk
 
 
+def find_gates(design):
+    patterns = [(kind, re.compile(pattern), label) for kind, _, _, pattern, label in GATE_KINDS]
+    gates = []
+    for name, (master, _, _, _) in sorted(design.cells.items()):
+        if not GATE_MASTER.match(master):
+            continue
+        for kind, pattern, label in patterns:
+            match = pattern.match(name)
+            if match:
+                gates.append((kind, label.format(match.group(1)), name))
+                break
+        else:
+            gates.append((REGISTER_GATES[0], "", name))
+    return gates
+
+
 # =============================================================================
 # Drawing
 # =============================================================================
@@ -331,9 +358,24 @@ class Canvas:
         points = [db.Point(x1, y1), db.Point(x2, y2)]
         self.top.shapes(layer).insert(db.Path(points, width, width // 2, width // 2))
 
-    def text(self, layer, string, x, y, height, anchor="left"):
+    def marker(self, layer, shape, x, y, size):
+        half = size // 2
+        if shape == "diamond":
+            points = [(x - half, y), (x, y - half), (x + half, y), (x, y + half)]
+        elif shape == "triangle":
+            points = [(x - half, y - half), (x + half, y - half), (x, y + half)]
+        else:
+            points = [(x - half, y - half), (x + half, y - half), (x + half, y + half),
+                      (x - half, y + half)]
+        self.top.shapes(layer).insert(db.Polygon([db.Point(*point) for point in points]))
+        return db.Box(x - half, y - half, x + half, y + half)
+
+    def glyphs(self, string, height):
         # KLayout's default font has capitals 0.7 um tall at unit magnification.
-        shapes = self.font.text(string, self.layout.dbu, height * self.layout.dbu / 0.7)
+        return self.font.text(string, self.layout.dbu, height * self.layout.dbu / 0.7)
+
+    def text(self, layer, string, x, y, height, anchor="left"):
+        shapes = self.glyphs(string, height)
         box = shapes.bbox()
         if anchor == "centre":
             x -= box.width() // 2
@@ -342,6 +384,7 @@ class Canvas:
             x -= box.width()
         shapes.move(x - box.left, y - box.bottom)
         self.top.shapes(layer).insert(shapes)
+        return shapes.bbox()
 
     def save(self, png, width, window):
         view = lay.LayoutView()
@@ -390,7 +433,29 @@ def cell_box(design, sizes, name):
     return x, y, x + width, y + height
 
 
-def draw(design, sizes, blocks, groups, tree_of, trunk, png, width):
+def place_label(size, marker, taken, bounds, gap):
+    width, height = size
+    left = marker.left - gap - width
+    right = marker.right + gap
+    below = marker.bottom - gap - height
+    above = marker.top + gap
+    middle = marker.center().y - height // 2
+    centre = marker.center().x - width // 2
+    candidates = [(right, middle), (left, middle), (centre, above), (centre, below),
+                  (right, above), (left, above), (right, below), (left, below)]
+    for step in (1, 2, 3):
+        shift = step * (height + gap)
+        candidates += [(right, middle + shift), (left, middle + shift),
+                       (right, middle - shift), (left, middle - shift)]
+    for x, y in candidates:
+        box = db.Box(x, y, x + width, y + height)
+        inside = bounds.contains(box.p1) and bounds.contains(box.p2)
+        if inside and not any(box.overlaps(other) for other in taken):
+            return box
+    return db.Box(right, middle, right + width, middle + height)
+
+
+def draw(design, sizes, blocks, groups, tree_of, trunk, gates, png, width):
     um = design.units
     canvas = Canvas(um)
     die_x1, die_y1, die_x2, die_y2 = design.die
@@ -401,6 +466,12 @@ def draw(design, sizes, blocks, groups, tree_of, trunk, png, width):
         cell_layers[group] = canvas.layer(group, colour)
     macro_layer = canvas.layer("macros", "#f4f1e8", "#404040", 2)
     tree_layers = {tree: canvas.layer(tree, colour) for tree, colour, _ in TREES}
+    gate_layers = {kind: canvas.layer(kind, colour, "#000000", 2)
+                   for kind, colour, _, _, _ in GATE_KINDS}
+    gate_layers[REGISTER_GATES[0]] = canvas.layer(REGISTER_GATES[0], REGISTER_GATES[1], "#000000")
+    gate_shapes = {kind: shape for kind, _, shape, _, _ in GATE_KINDS}
+    gate_shapes[REGISTER_GATES[0]] = REGISTER_GATES[2]
+    label_back_layer = canvas.layer("gate label backing", "#ffffff", "#000000")
     die_layer = canvas.layer("die", "#000000", "#000000", 1, 1)
     text_layer = canvas.layer("text", "#000000")
 
@@ -411,6 +482,7 @@ def draw(design, sizes, blocks, groups, tree_of, trunk, png, width):
         counts[group] += 1
 
     # Macros
+    labels_taken = []
     macros = sorted(name for name, cell in design.cells.items() if cell[0] in blocks)
     counts["macros"] = len(macros)
     for name in macros:
@@ -420,8 +492,10 @@ def draw(design, sizes, blocks, groups, tree_of, trunk, png, width):
         centre_x = (x1 + x2) // 2
         centre_y = (y1 + y2) // 2
         if x2 - x1 > 20 * um:
-            canvas.text(text_layer, kind, centre_x, centre_y + 4 * um, 3.2 * um, "centre")
-            canvas.text(text_layer, number, centre_x, centre_y - 3 * um, 5 * um, "centre")
+            labels_taken.append(canvas.text(text_layer, kind, centre_x, centre_y + 4 * um,
+                                            3.2 * um, "centre"))
+            labels_taken.append(canvas.text(text_layer, number, centre_x, centre_y - 3 * um,
+                                            5 * um, "centre"))
         else:
             # Strip buffers are too narrow for a label, which goes beside
             # them on the side away from the centre of the die.
@@ -429,7 +503,8 @@ def draw(design, sizes, blocks, groups, tree_of, trunk, png, width):
                 x, anchor = x1 - 1500, "right"
             else:
                 x, anchor = x2 + 1500, "left"
-            canvas.text(text_layer, f"{kind} {number}", x, y2 - 3 * um, 3 * um, anchor)
+            labels_taken.append(canvas.text(text_layer, f"{kind} {number}", x, y2 - 3 * um,
+                                            3 * um, anchor))
 
     # Clock trunk
     wire_width = round(0.7 * um)
@@ -442,6 +517,34 @@ def draw(design, sizes, blocks, groups, tree_of, trunk, png, width):
     if not macros or not counts["trunk wires"]:
         fail(f"{len(macros)} macros and {counts['trunk wires']} trunk wires to draw")
 
+    # Clock gates
+    marker_sizes = {kind: 7 * um for kind, _, _, _, _ in GATE_KINDS}
+    marker_sizes[REGISTER_GATES[0]] = 2 * um
+    labelled = []
+    for kind in gate_layers:
+        counts[kind] = 0
+    for kind, label, name in gates:
+        x1, y1, x2, y2 = cell_box(design, sizes, name)
+        marker = canvas.marker(gate_layers[kind], gate_shapes[kind], (x1 + x2) // 2,
+                               (y1 + y2) // 2, marker_sizes[kind])
+        counts[kind] += 1
+        if label:
+            labelled.append((label, marker))
+            labels_taken.append(marker)
+
+    # Gate labels sit on a white backing beside their markers, clear of each
+    # other and of the macro names.
+    die_box = db.Box(die_x1, die_y1, die_x2, die_y2)
+    label_height = round(2.8 * um)
+    pad = round(0.6 * um)
+    for label, marker in labelled:
+        glyph_box = canvas.glyphs(label, label_height).bbox()
+        size = (glyph_box.width() + 2 * pad, glyph_box.height() + 2 * pad)
+        box = place_label(size, marker, labels_taken, die_box, um)
+        labels_taken.append(box)
+        canvas.box(label_back_layer, box.left, box.bottom, box.right, box.top)
+        canvas.text(text_layer, label, box.left + pad, box.bottom + pad, label_height)
+
     canvas.box(die_layer, die_x1, die_y1, die_x2, die_y2)
 
     # Legend
@@ -449,18 +552,31 @@ def draw(design, sizes, blocks, groups, tree_of, trunk, png, width):
                if counts[group]]
     entries += [tree for tree, _, _ in TREES if any(tree_of[net] == tree for net in trunk)]
     columns = 4
+    gate_entries = [kind for kind in gate_layers if counts[kind]]
+    if gate_entries:
+        entries += [None] * (-len(entries) % columns) + gate_entries
     column_width = (die_x2 - die_x1) // columns
-    row_height = 6 * um
+    rows = (len(entries) + columns - 1) // columns
+
+    # Past five rows the legend closes up, so the picture keeps its height.
+    row_height = min(6 * um, 30 * um // rows)
     top = die_y1 - 4 * um
     for position, label in enumerate(entries):
+        if label is None:
+            continue
         x = die_x1 + (position % columns) * column_width
         y = top - (position // columns + 1) * row_height
+        text = label
         if label in cell_layers:
             canvas.box(cell_layers[label], x, y, x + 4 * um, y + 4 * um)
+        elif label in gate_layers:
+            size = min(marker_sizes[label], 4 * um)
+            canvas.marker(gate_layers[label], gate_shapes[label], x + 2 * um, y + 2 * um, size)
+            text = f"{label} ({counts[label]})"
         else:
             canvas.path(tree_layers[label], x, y + 2 * um, x + 4 * um, y + 2 * um, wire_width)
-        canvas.text(text_layer, label, x + 6 * um, y + round(0.25 * um), 3.5 * um)
-    bottom = top - ((len(entries) + columns - 1) // columns + 1) * row_height
+        canvas.text(text_layer, text, x + 6 * um, y + round(0.25 * um), 3.5 * um)
+    bottom = top - rows * row_height - 6 * um
     width_um = (die_x2 - die_x1) / um
     height_um = (die_y2 - die_y1) / um
     canvas.text(text_layer, f"die {width_um:.2f} x {height_um:.2f} um, clock trunk on "
@@ -484,6 +600,8 @@ def main():
                         "/opt/orfs/flow/platforms/asap7"))
     args = parser.parse_args()
 
+    if not os.path.isfile(args.def_path):
+        fail(f"no DEF {args.def_path}")
     sizes, blocks = read_lef_sizes(args.platform)
     design = read_def(args.def_path)
     missing = sorted({cell[0] for cell in design.cells.values()} - set(sizes))
@@ -491,11 +609,14 @@ def main():
         fail(f"no LEF size for {', '.join(missing[:5])}")
     groups = classify(design, blocks, args.buffers_by_unit)
     tree_of, trunk = trace_trees(design, blocks)
+    gates = find_gates(design)
+    if not gates:
+        print(f"floorplan_picture: note, no ICG cell in {args.def_path}, no gates marked")
 
     # An image left from an earlier run would hide a failed save.
     if os.path.exists(args.png_path):
         os.remove(args.png_path)
-    (width, height), counts = draw(design, sizes, blocks, groups, tree_of, trunk,
+    (width, height), counts = draw(design, sizes, blocks, groups, tree_of, trunk, gates,
                                    args.png_path, args.width)
     if not os.path.exists(args.png_path):
         fail(f"no image written to {args.png_path}")
@@ -504,6 +625,8 @@ def main():
     for group, count in sorted(counts.items(), key=lambda item: -item[1]):
         print(f"  {group:24s} {count:6d}")
     print(f"  {'trunk clock nets':24s} {len(trunk):6d}")
+    for label in sorted(label for _, label, _ in gates if label):
+        print(f"  gate {label}")
 
 
 if __name__ == "__main__":
