@@ -25,8 +25,9 @@ clock_post_tree
 # Port budgets and repair
 # -----------------------------------------------------------------------------
 # The SDC is read again with the tree built, so that clocks are propagated
-# and the port delays count from the registers' mean clock arrival. Both
-# corners are loaded, so setup is repaired at the slow one and hold at both.
+# and the port delays count from the registers' mean clock arrival. Setup
+# is repaired at the slow corner. Hold waits for the global routes, where
+# each endpoint class has its own margin.
 set ::clock_tree_built 1
 flow_read_sdc
 estimate_parasitics -placement
@@ -36,7 +37,6 @@ flow_report_timing cts_pre_repair
 
 repair_design -slew_margin $::slew_margin_pct -cap_margin $::cap_margin_pct
 repair_timing -setup -setup_margin $::setup_slack_margin -repair_tns 100
-repair_timing -hold -hold_margin $::clock_hold_margin_ps -setup_margin $::setup_slack_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -59,9 +59,6 @@ set ::clock_macro_buffer    BUFx12f_ASAP7_75t_SL
 set ::clock_macro_delay     BUFx4_ASAP7_75t_SL
 set ::clock_delay_buffer    BUFx2_ASAP7_75t_SL
 
-# Hold is repaired to this margin at both corners, since hold at sign-off,
-# from extracted parasitics, has read a few ps worse than the flow's.
-set ::clock_hold_margin_ps 10.0
 
 proc clock_tree_args {} {
   return [list -buf_list $::clock_buffers -root_buf $::clock_root_buffer \
@@ -387,6 +384,7 @@ proc clock_post_tree {} {
 
   foreach {clock controller macro_pins} $::clock_domains {
     set mux_net [[clock_output [clock_inst $controller.u_mux.u_mux]] getNet]
+    clock_lift_gates $clock $mux_net
     clock_trim_skew $clock $mux_net
     lassign [clock_fanout $mux_net 1] nets registers
     set mean [clock_mean $registers]
@@ -467,6 +465,70 @@ proc clock_split_by_span {iterms limit} {
     lappend groups {*}[clock_split_by_span $half $limit]
   }
   return $groups
+}
+
+# A register gate's clock-to-output stage (the gate driving up to
+# clock_gate_direct_sinks registers directly) is slower than a leaf buffer,
+# so the builder, which sees the gate's clock pin as one more sink, leaves
+# the gated registers the latest of the domain. Each gate whose registers
+# arrive more than clock_gate_lift_ps after the ungated registers' median
+# is moved to the input of the leaf buffer that drives it, one stage up the
+# tree, for up to two rounds. A leaf buffer left without loads is removed.
+set ::clock_gate_lift_ps 10.0
+
+proc clock_lift_gates {clock mux_net} {
+  set macro_gates [lmap gate [dict values $::clock_macro_gates] {$gate getName}]
+  set lifted 0
+  for {set round 0} {$round < 2} {incr round} {
+    lassign [clock_fanout $mux_net 1] nets registers
+    set free {}
+    set by_gate [dict create]
+    foreach iterm $registers {
+      set gate [clock_driving_gate $iterm]
+      if {$gate eq "NULL"} {
+        lappend free [clock_arrival $iterm]
+      } else {
+        dict lappend by_gate [$gate getName] $iterm
+      }
+    }
+    set free [lsort -real $free]
+    set median [lindex $free [expr {[llength $free] / 2}]]
+    set count 0
+    dict for {name iterms} $by_gate {
+      if {[lsearch -exact $macro_gates $name] >= 0 || [clock_mean $iterms] <= $median + $::clock_gate_lift_ps} {
+        continue
+      }
+      set gate [clock_inst $name]
+      set clock_pin [$gate findITerm CLK]
+      set leaf_net [$clock_pin getNet]
+      set driver [$leaf_net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set buffer [$driver getInst]
+      set upper_net [[$buffer findITerm A] getNet]
+      $clock_pin disconnect
+      $clock_pin connect $upper_net
+      set loads 0
+      foreach iterm [$leaf_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads == 0} {
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $leaf_net
+      }
+      incr count
+    }
+    puts [format "CLOCK: %s gate lift round %d, free registers' median %.1f ps, %d gates lifted" \
+      $clock $round $median $count]
+    incr lifted $count
+    if {$count == 0} {
+      break
+    }
+    clock_settle
+  }
 }
 
 # The builder balances the gated branches against the free ones only
