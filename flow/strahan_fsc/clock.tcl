@@ -59,7 +59,6 @@ set ::clock_macro_buffer    BUFx12f_ASAP7_75t_SL
 set ::clock_macro_delay     BUFx4_ASAP7_75t_SL
 set ::clock_delay_buffer    BUFx2_ASAP7_75t_SL
 
-
 proc clock_tree_args {} {
   return [list -buf_list $::clock_buffers -root_buf $::clock_root_buffer \
     -sink_clustering_enable -macro_clustering_size 16 -macro_clustering_max_diameter 40 \
