@@ -51,10 +51,11 @@ set ::clock_macro_routed_ps 12.0
 # later than this at SS after repair.
 set ::clock_macro_limit_ps  330.0
 
-# A macro's branch starts with the smallest buffer. Ten branches that
-# started with the large one loaded the tree nets they hang on enough to
-# slow every register by 30 ps.
-set ::clock_macro_tap       BUFx2_ASAP7_75t_SL
+# A macro's branch starts with a buffer of the smallest input load. Ten
+# branches that started with the large one loaded the tree nets they hang on
+# enough to slow every register by 30 ps. BUFx4 has the load of BUFx2, and
+# a BUFx2 tap left 51 ps of slew at TT on the clock pin of a macro's gate.
+set ::clock_macro_tap       BUFx4_ASAP7_75t_SL
 set ::clock_macro_buffer    BUFx12f_ASAP7_75t_SL
 set ::clock_macro_delay     BUFx4_ASAP7_75t_SL
 set ::clock_delay_buffer    BUFx2_ASAP7_75t_SL
