@@ -317,17 +317,19 @@ proc clock_pre_tree {} {
       lassign [clock_centre $group] x y
       $clone setLocation $x $y
       $clone setPlacementStatus PLACED
-      lappend direct [$clone_net getName]
+      lappend direct [sta::find_net [$clone_net getName]]
       incr index
     }
   }
   # scan_clk's port buffer drives the three muxes beside it without a tree.
-  lappend direct [[[[clock_inst clock_port_scan_clk] findITerm Y] getNet] getName]
+  lappend direct [sta::find_net [[[[clock_inst clock_port_scan_clk] findITerm Y] getNet] getName]]
 
   detailed_placement
   foreach cell $fixed {
     $cell setPlacementStatus FIRM
   }
+  # The nets go by object: by name, get_nets reads the escaped brackets of
+  # the RTL gates' nets (g_entry\[0\]) as a pattern and skips none of them.
   set_cts_config -skip_nets $direct
   puts "CLOCK: [llength $gates] register and [llength $macro_gates] macro clock gates set to\
     $::clock_gate_cell, $clones clones added, [llength $direct] gates drive their registers without a tree"
