@@ -15,7 +15,7 @@ OWN_CHECKS_BASE    ?= $(BUILD_DIR)/$(CHECK_STAGE)
 OWN_CHECKS_DIR     ?= $(BUILD_DIR)/checks
 OWN_CHECKS_CHAINS  ?= $(wildcard $(BUILD_DIR)/reports/scan_chains.tcl)
 OWN_CHECKS_SDC_DIR ?= constraints
-OWN_CHECKS_THREADS ?= 3
+OWN_CHECKS_THREADS ?= 6
 OWN_RESET_DESIGN   ?= design.json
 
 # The simulations' seeds are fixed, so that a run repeats exactly. With
@@ -123,3 +123,23 @@ gate-activity:
 
 gate-mutant:
 	bash scripts/gate_mutant.sh $(BUILD_DIR)/gate_mutant $(GATE_MODELS)
+
+# =============================================================================
+# Power before routing
+# =============================================================================
+# The sign-off power check simulates the workload on the stage's netlist and
+# writes each pin's activity before it extracts, and on an unrouted database
+# it stops at the extraction. The estimate reads that activity with the
+# placement's parasitics.
+ESTIMATE_STAGE ?= 4_cts
+ESTIMATE_OUT   := build/signoff/estimate_$(notdir $(BUILD_DIR))_$(ESTIMATE_STAGE)
+
+.PHONY: power-estimate
+
+power-estimate:
+	-signoff run signoff/$(DESIGN).toml --only power -j 2 -D build=$(BUILD_DIR) -D stage=$(ESTIMATE_STAGE) \
+	  --out $(ESTIMATE_OUT) > $(BUILD_DIR)/power_estimate_signoff.log 2>&1
+	@test -s $(ESTIMATE_OUT)/activity/activity.tcl || \
+	  { echo "ESTIMATE FAIL: no activity in $(ESTIMATE_OUT)"; exit 1; }
+	ESTIMATE_DB=$(BUILD_DIR)/$(ESTIMATE_STAGE).odb ESTIMATE_ACTIVITY=$(ESTIMATE_OUT)/activity/activity.tcl \
+	  $(OPENROAD) scripts/power_estimate.tcl | grep -v "^\[\(WARNING\|INFO\)"
