@@ -802,6 +802,48 @@ with the load idle loads only the reset value. A group whose registers take
 no reset is enabled by its load alone. The pix_clk domain has no register
 gates.
 
+The register gates of the workload run are listed below by group, with the
+share of their own clock's cycles in which the enable is high (``make
+gate-activity``, RTL of release 1.3). The 184 gates serve 2,827 flops of the
+RTL. Instances written with ``*`` are one gate per index.
+
+================================================  =====  ==============  =====  ========
+Gate                                              Flops  Enable from     Reset  Duty (%)
+================================================  =====  ==============  =====  ========
+``u_allocator.u_clock_gate_wr_addr``              11     write, rewind   yes    3.24
+``u_allocator.u_clock_gate_frame_start``          27     frame start     yes    0.29
+``u_allocator.g_entry[*].u_clock_gate`` (64)      11     frame end       no     0.00
+``u_allocator.u_clock_gate_trigger``              22     trigger         yes    0.21
+``u_allocator.u_clock_gate_done_count``           16     frame end       yes    0.29
+``u_allocator.u_clock_gate_abort_count``          16     abort           yes    0.21
+``u_strip_reader.u_clock_gate_read_row``          10     last fetch      yes    5.43
+``u_strip_reader.g_block[*].g_half[*]`` (16)      40     row load        no     5.22
+``u_strip_reader.u_clock_gate_info``              24     frame start     yes    0.29
+``g_lane[*].u_lane.g_upleft[*]`` (8)              10     pixel of block  no     41.76
+``g_lane[*].u_lane.g_block[*]`` left (8)          10     pixel of block  no     41.76
+``g_lane[*].u_lane.g_block[*].g_column[*]`` (64)  10     pixel, column   no     5.22
+``g_lane[*].u_rice_coder.u_clock_gate_hdr_k``     8      strip start     yes    0.86
+``u_rate_ctrl.u_clock_gate_target``               20     strip, clear    yes    0.86
+``u_rate_ctrl.u_clock_gate_spent``                21     strip           no     0.57
+``u_rate_ctrl.u_clock_gate_excess``               25     evaluation      no     0.57
+``u_packer.u_clock_gate_info``                    24     header          yes    0.29
+``u_readout.u_clock_gate_words_left``             11     start, issue    yes    3.32
+``u_readout.u_clock_gate_addr``                   11     entry, issue    no     3.10
+``u_readout.u_clock_gate_rd_addr``                11     issue           no     3.03
+``u_readout.u_clock_gate_word``                   257    move            no     3.03
+``u_regs_core.u_clock_gate_budget``               20     write           yes    0.21
+``u_regs_core.u_clock_gate_active``               24     frame begin     yes    0.29
+``u_regs_core.u_clock_gate_ack_rdata``            32     access          no     0.58
+``u_regs_apb.u_clock_gate_request``               37     send            no     5.79
+``u_regs_apb.u_clock_gate_prdata``                32     reply           no     5.90
+================================================  =====  ==============  =====  ========
+
+Three groups of 8 or more flops stay ungated because their enable is high
+in most cycles: each lane's upper neighbour ``up_q`` (10 flops, 83.5%) and
+the readout's output and skid registers (64 and 65 flops, 100%). The APB
+groups' duty counts apb_clk cycles (2,934 in the run) and the others
+core_clk cycles (29,424).
+
 16.4 Placement in the clock tree
 --------------------------------
 
@@ -877,17 +919,17 @@ project's own goals, beside the locked limits, are given below. Power is
 the sign-off figure at SS on the workload run, whose macro part rests on
 the typical-only macro model, which charges every clock edge.
 
-==============================================  ===========  ===========
-Goal                                            Release 1.2  Release 1.3
-==============================================  ===========  ===========
-Power, workload at SS                           68.5 mW      55.0 mW
-Power less the macros' part                     15.5 mW      13.2 mW
-Standard-cell area                              6,063.75 um2 5,750 um2
-Routed cells                                    45,907       42,000
-Hold buffers                                    5,043        2,000
-Hold at FF                                      +8.2 ps      +8 ps
-Setup at SS                                     +47.7 ps     +20 ps
-==============================================  ===========  ===========
+==============================================  ============  ============
+Goal                                            Release 1.2   Release 1.3
+==============================================  ============  ============
+Power, workload at SS                           68.5 mW       55.0 mW
+Power less the macros' part                     15.5 mW       13.2 mW
+Standard-cell area                              6,063.75 um2  5,750 um2
+Routed cells                                    45,907        42,000
+Hold buffers                                    5,043         2,000
+Hold at FF                                      +8.2 ps       +8 ps
+Setup at SS                                     +47.7 ps      +20 ps
+==============================================  ============  ============
 
 16.8 Other changes of release 1.3
 ---------------------------------
