@@ -385,7 +385,7 @@ plan and on the specification's section, each with its covering test.
        change the bitstream.
      - high
      - The correction stays and no proof is claimed (specification,
-       section 16.8). The survivor of P3 is a missing saturated-pixel
+       section 16.9). The survivor of P3 is a missing saturated-pixel
        case in the bench, which is locked, so it stays a listed miss.
      - ``make formal-lane``: the invariant is proved by abc pdr only
        while no pixel lies within half a step of full scale, and the

@@ -866,6 +866,16 @@ leaves 20 ps for routing and extraction. Skew within 80 ps and insertion under
 350 ps hold over every register and macro clock pin, gated or not, in
 func, shift and capture, and capture stays within 20 ps of func.
 
+Each register gate drives its registers without a tree of its own. A gate
+with more than 16 registers is cloned, one clone for each group of at most
+16 that lie together, and each gate or clone is placed at the centre of its
+registers. The gate's own delay then stands in for a leaf buffer's, and
+since it is the larger of the two, a gate whose registers arrive more than
+10 ps after the ungated registers' median is moved to the input of the leaf
+buffer that drives it, one stage up the tree, for up to two rounds. The
+ungated leaf groups that are still early by more than 30 ps get one more
+buffer, as in release 1.2.
+
 16.5 Enable timing
 ------------------
 
@@ -931,7 +941,37 @@ Hold at FF                                      +8.2 ps       +8 ps
 Setup at SS                                     +47.7 ps      +20 ps
 ==============================================  ============  ============
 
-16.8 Other changes of release 1.3
+16.8 Hold repair and estimates
+------------------------------
+
+Hold is repaired once the global routes are known, and not at the clock
+stage. Each class of endpoint gets the margin that covers its loss from the
+global routes to extraction, plus the 10 ps aimed at for sign-off. The loss
+was measured on release 1.2's database with the corrected estimates below,
+as the 99th percentile over endpoints within 30 ps of their margin at FF.
+
+==========================  ========  =========
+Endpoint class              Loss      Margin
+==========================  ========  =========
+Flop to macro input         12.8 ps   23.0 ps
+Port input                  7.4 ps    17.5 ps
+Flop to flop                3.2 ps    13.5 ps
+==========================  ========  =========
+
+The ECO stage repairs hold on extracted parasitics to +10 ps at FF and
+setup to 0, and routes only the nets that it changed, with every other
+wire held.
+
+The global-route estimate takes layer resistance and capacitance fitted to
+the extraction of release 1.2 (31,040 signal nets). The platform's values
+read M2 and M3 resistance high (46.2 and 36.3 against 29.7 and 31.3
+ohm/um) and its capacitance within 2% in total. With the fitted values the
+worst bank read paths read 108 ps pessimistic at SS instead of 236 ps, and
+register-to-register paths about 45 ps optimistic instead of 11 ps, which
+the ECO's setup repair on extracted parasitics covers. The placement
+estimate keeps the platform's single value.
+
+16.9 Other changes of release 1.3
 ---------------------------------
 
 The lane keeps its correction of the prediction by the low bits of the
