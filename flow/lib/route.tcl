@@ -93,6 +93,44 @@ proc route_set_hold_margins {} {
     [llength $macro_clocks] $base]
 }
 
+# A scan chain's step from one flop's QN to the next one's SI has no logic,
+# so most of the hold misses at FF are there. A launching scan flop in LVT
+# or SLVT is swapped for its RVT twin, whose slower clock-to-output covers
+# several ps of the margin, where the flop's own paths keep the setup floor
+# at SS. The twin has the same footprint and pins, so nothing moves.
+proc route_slow_scan_launchers {} {
+  set launchers [dict create]
+  foreach pin [get_pins -hierarchical */SI] {
+    set slack [get_property $pin slack_min]
+    if {$slack eq "INF" || $slack >= $::route_hold_margin_flop_ps} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[regexp {^SDFHx[0-9]+_ASAP7_75t_(L|SL)$} [get_property $cell ref_name]]} {
+      dict set launchers [get_full_name $cell] [list $cell $driver]
+    }
+  }
+  set swapped 0
+  set kept 0
+  dict for {name entry} $launchers {
+    lassign $entry cell driver
+    set setup [get_property $driver slack_max]
+    if {$setup ne "INF" && $setup < $::route_scan_rvt_setup_ps} {
+      incr kept
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    regsub {_(L|SL)$} [[$inst getMaster] getName] {_R} twin
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+    incr swapped
+  }
+  puts "ROUTE: $swapped scan chain launchers set to RVT, $kept kept for setup"
+}
+
 proc route_repair_hold {} {
   repair_timing -hold -hold_margin $::route_hold_margin_flop_ps -setup_margin $::setup_slack_margin
 }
@@ -108,6 +146,7 @@ proc route_repair_hold {} {
 # detours, and keep margin for the detailed router's changes.
 repair_design -slew_margin $::route_slew_margin_pct -cap_margin $::route_cap_margin_pct
 route_set_hold_margins
+route_slow_scan_launchers
 route_repair_hold
 global_route -start_incremental
 detailed_placement

@@ -36,6 +36,12 @@ set ::route_hold_margin_port_ps  17.5
 set ::route_hold_margin_flop_ps  13.5
 set ::route_hold_static_ports    {test_mode scan_en}
 
+# A scan flop that launches a chain step with too little hold goes to RVT
+# where every path from it has this much setup slack at SS. On the clock
+# stage's database of trial x1 this took the chain steps below the margin
+# from 2,334 to 1,288 of 6,134.
+set ::route_scan_rvt_setup_ps 100.0
+
 proc route_setup {} {
   set_routing_layers -signal $::route_signal_layers -clock $::route_clock_layers
   set_global_routing_layer_adjustment $::route_signal_layers $::route_layer_adjustment
