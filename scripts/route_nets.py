@@ -435,6 +435,32 @@ while merged:
 marker_margin = 20
 
 
+def held_nets_near(layer, bounds, distance_um=1.0):
+    """Held nets with a wire segment or patch on the layer within the
+    distance of a marker box."""
+    x1, y1, x2, y2 = (value * units_per_um for value in bounds)
+    reach = distance_um * units_per_um
+    near = set()
+    for statement in split_statements(nets_match.group(2)):
+        name = short_name(statement_name(statement))
+        text = net_wiring(statement)
+        if name in changed_plain or not text:
+            continue
+        for path_layer, _, items in parse_wiring(text):
+            if path_layer != layer:
+                continue
+            points = [(item[1], item[2]) for item in items if item[0] == "point"]
+            boxes = [(min(a[0], b[0]), min(a[1], b[1]), max(a[0], b[0]), max(a[1], b[1]))
+                     for a, b in zip(points, points[1:] or points)]
+            boxes += [(points[-1][0] + item[1], points[-1][1] + item[2], points[-1][0] + item[3],
+                       points[-1][1] + item[4]) for item in items if item[0] == "rect" and points]
+            if any(box[0] - reach <= x2 and box[2] + reach >= x1 and box[1] - reach <= y2
+                   and box[3] + reach >= y1 for box in boxes):
+                near.add(name)
+                break
+    return near
+
+
 def next_round(own, report):
     """Grow held shapes at corner-spacing markers, clear held nets that block
     a changed net in any other way, and run the script again."""
@@ -452,7 +478,15 @@ def next_round(own, report):
             elif held:
                 blocking.update(held)
             else:
-                fail(f"marker {kind} on {layer} at {bounds} lies among changed nets and cells alone")
+                # A marker that the router's check finds among the changed
+                # nets alone (an end-of-line keep-out, say) comes from the
+                # held wiring beside it that the router saw as special. The
+                # held nets within 1 um are routed again with the changed
+                # ones.
+                near = held_nets_near(layer, bounds)
+                if not near:
+                    fail(f"marker {kind} on {layer} at {bounds} lies among changed nets and cells alone")
+                blocking.update(near)
     if blocking:
         full_names = {short_name(statement_name(statement)): statement_name(statement)
                       for statement in split_statements(nets_match.group(2))}
