@@ -407,9 +407,13 @@ plan and on the specification's section, each with its covering test.
        banks sit at 300 ps and whose registers reach 380 ps, which only the
        full sign-off run would reject hours later.
      - medium
-     - The clock stage's bound covers every clock sink, registers
-       included.
-     - The clock stage's own bound
+     - Open. The bound is to cover every clock sink, registers included.
+       The clock stage of release 1.3 bounds macro and gate pins only,
+       and its registers reached 340.5 ps there (run t4), under the
+       350 ps limit, which the sign-off command and the clock-tree check
+       hold on the routed block.
+     - The clock stage's own bound (macros and gates); the clock-tree
+       check on the final layout
    * - G7
      - The reset term of a register gate named only the core reset. A
        group cleared by a copy of the pix or APB reset (for example the

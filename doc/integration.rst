@@ -425,36 +425,34 @@ scan_out    out  28     E      M4      chain outputs, the AND of test_mode and
 9.2 Chains
 ----------
 
-The 28 chains hold 6,138 flops, one clock domain to a chain, and run from
+The 28 chains hold 6,134 flops, one clock domain to a chain, and run from
 ``scan_in[i]`` to ``scan_out[i]``. A scan flop has only an inverted output,
 so every flop inverts. ``scan_out`` repeats ``scan_in`` after the chain's
-length in shift cycles, inverted where that length is odd, as the shift
-simulation of the ECO's netlist measured. The chains of the current layout
-are listed below by domain.
+length in shift cycles, inverted where that length is odd. The chains of
+the release 1.3 layout are listed below by domain.
 
 ===================  ========  ======  =========  ============
 Chains               Domain    Flops   Inverted   Flops in all
 ===================  ========  ======  =========  ============
-0                    APB       102     no         102
-1, 9, 18             core      226     no         678
-2 to 8, 10 to 17,    core      227     yes        5,221
-19 to 26
+0                    APB       96      no         96
+1                    core      226     no         226
+2 to 26              core      227     yes        5,675
 27                   pix       137     yes        137
 ===================  ========  ======  =========  ============
 
 The longest chain sets a load at 227 shift cycles, 2.27 us at the 10 ns
 period of scan_clk.
 
-From release 1.2 the flop of STATUS.ABORTED (``spare_u_allocator_00_dffhqn``,
-section 13) is a spare flop, which has no scan twin and is on no chain, so
-the chains are those of 1.1. It is clocked by the core controller's clock,
-so it takes every shift and capture edge and its state is not defined by a
-scan load. The cost is one flop that scan can neither control nor observe.
-Its four next-state gates (OA211, OR3, NAND2 and AND2) are observed only
-through it, so scan does not test them, and the flag input of the read AO21
-carries an unknown value in every pattern. The rest of the read path to
-``u_regs_core.ack_rdata[5]`` stays testable. The flag is cleared by
-``core_rst_n`` after test, like every other core register.
+Every macro and register clock gate has ``scan_en`` as its test enable, so
+in shift each gate is open and every flop behind a gate shifts on
+``scan_clk``. In capture the gates follow their functional enables, as
+loaded by the last shift, so the capture pulses test the gates' enable
+logic. The clock controllers' own gates keep their test enable tied low.
+
+From release 1.3 the flop of STATUS.ABORTED is an ordinary scan flop
+(``u_regs_core.aborted_flag_q_reg``, on chain 2), which scan controls and
+observes like every other core register. In release 1.2 it was a spare
+flop on no chain.
 
 9.3 Capture protocol
 --------------------

@@ -860,9 +860,11 @@ at each wing's channel mouth), not over the register mean.
 The gate costs about one buffer stage (20 to 40 ps at SS). Release 1.2 had
 322.1 ps of core_clk insertion against the 350 ps limit, with some banks
 later than the target of section 15.3 (269.6 to 322.1 ps against a
-register mean of about 304 ps), so the clock stage fails if any clock
-sink, register, macro or gate, arrives later than 330 ps at SS. That
-leaves 20 ps for routing and extraction. Skew within 80 ps and insertion under
+register mean of about 304 ps), so the clock stage fails if any macro
+clock pin, or the clock pin of a gate, arrives later than 330 ps at SS.
+That leaves 20 ps for routing and extraction. The registers are held to
+the 350 ps limit by the sign-off command and the clock-tree check, but not
+yet by the clock stage (design review, G6). Skew within 80 ps and insertion under
 350 ps hold over every register and macro clock pin, gated or not, in
 func, shift and capture, and capture stays within 20 ps of func.
 
