@@ -271,3 +271,53 @@ Release     Commit    Command
                       build folder that already holds the 1.1 database,
                       ``make signoff-eco1 THREADS=8`` alone (run e1)
 ==========  ========  ===================================================
+
+4. Release 1.3
+==============
+
+Release 1.3 is the next layout of the block: the register function of 1.2
+(STATUS.ABORTED, ID 0x4653_4302), a new layout from synthesis to GDS on the
+outline, pin shapes and pin order of 1.2, with the macros and the
+enable-loaded register groups clocked through explicit clock gates to
+recover power and area.
+
+4.1 Changes since 1.2
+---------------------
+
+* The 1.2 change is ordinary RTL. STATUS.ABORTED is a core register with
+  the synchronous core reset, on a scan chain, and ID keeps 0x4653_4302,
+  because the register function is unchanged (specification, section 14).
+  Main carries no ECO configuration of 1.2 (section 3.6).
+* Each frame bank and each strip-buffer read port is clocked through a
+  clock gate enabled by the memory's own enable, and each wrapper asserts
+  in simulation that its gated clock rises in exactly the cycles of that
+  enable (specification, section 16.2).
+* 184 register gates over 2,827 flops of the core and APB domains replace
+  the feedback multiplexers of the groups whose enable is high in less
+  than half of the workload's cycles, and the 173 gates that synthesis
+  inferred in 1.2 are gone (specification, section 16.3).
+* The register request from the APB side carries address bits 5:2 only.
+* The lane's correction by the low bits of the prediction stays: its
+  planned removal rested on an invariant that a saturated reconstruction
+  breaks (design review, G4).
+* The flow repairs hold at global route by endpoint class, swaps scan
+  flops that launch a short chain step to RVT, fits the global-route
+  estimate to extraction, and its ECO routes only the nets that it
+  changed (specification, section 16.8).
+
+4.2 State
+---------
+
+Release 1.3 is not yet signed off. Run t4 (``make signoff THREADS=8
+SIGNOFF_ARGS=--record`` at commit e89b73d on the stages to the clock tree
+of t3, a fresh clone of 8213c23) routed with no violation. The sign-off
+command on its database before the ECO passed every group but electrical,
+whose data-pin slew the ECO repairs, and the ECO, resumed at commit 2ecb2ba
+after its routing of the changed nets stopped, had not ended when this was
+written. The figures are in the README and the run record
+``runs/2026-12-26_release_1_3_trials.rst``. Three goals of 1.3 are missed
+on this first attempt and stand in ``signoff/pending``: the cells' power
+(14.4 against 13.2 mW), the placed cells (42,146 against 42,000) and the
+hold buffers (2,607 against 2,000). The total power of the workload at SS
+fell from 68.5 to 45.1 mW, 22.2 mW of it in the macros' clocks (an
+estimate on their typical-only model).

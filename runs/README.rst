@@ -47,6 +47,15 @@ equal to c3)
 make signoff-eco1 e1,  8_eco1       +47.7       0        +8.2      0           0      6,064
 3568c05 on c3's 1.1
 database (rel3_eco1)
+make signoff t1,       4_cts        not run     not      not run   not run     not    not
+765b733, fresh clone   (failed)                 run                            run    recorded
+trial x1, clock stage  4_cts        +167.1      0        not run   not run     not    5,544
+on t1's placement                   (estimate)                                 run
+make signoff t4,       6_final      +30.4       0        +6.2      0           0      5,740
+e89b73d on t3's
+stages to the tree
+(ECO resumed at
+2ecb2ba)
 =====================  ===========  ==========  =======  ========  ==========  =====  ==========
 
 From the routed trials on, WNS and hold are the flow's final report
@@ -58,7 +67,9 @@ are c3's, since its 1.1 database is byte for byte c3's, and e1 is release
 1.2, the metal-only ECO on that database. b3's figures
 are the flow's at global route after hold repair, whose setup estimate
 reads much worse than the extracted result on the frame banks' read paths. DRC is the router's count
-of violations left.
+of violations left. t4's figures are the sign-off command's on its database
+before the ECO (``6_final``), and x1's slack is the clock stage's
+placement estimate.
 
 Records:
 
@@ -76,6 +87,10 @@ Records:
   slew, hold and skew before and after, the ECO's routing, the shift
   constraints and pulse gates, scan enable into capture, and the release
   run.
+* ``2026-12-26_release_1_3_trials.rst``: release 1.3 trials t1 to t4, the
+  clock stage with the RTL gates, power before routing, hold at the scan
+  chains, the estimates and hold margins, and t4's sign-off before its
+  ECO.
 * ``2026-12-25_release_1_1.rst``: release 1.1, the trial b3 and the clean
   run c3, skew and hold at their cause, spare cells, the worst paths of each
   mode, the DRC markers by rule, the LVS limits and the unproven compare

@@ -1,0 +1,303 @@
+..
+   ============================================================================
+   2026-12-26_release_1_3_trials.rst : release 1.3, clock gating trials
+   ============================================================================
+
+============================================
+Run record: release 1.3, clock gating trials
+============================================
+
+1. What was run
+===============
+
+Release 1.3 is a new layout of the whole block with every macro and
+enable-loaded register group clocked through an explicit clock gate
+(specification, section 16). The runs below built it with ``make signoff
+THREADS=8 SIGNOFF_ARGS=--record`` or its stages, each in a clone of the
+commit named, with its build folder under ``/var/cache``.
+
+====  ========  =======================================  ======================
+Run   Commit    Start                                    Reached
+====  ========  =======================================  ======================
+t1    765b733   fresh clone, empty build folder          clock stage, failed
+x1    765b733   t1's placement, clock stage by hand      clock stage (trials)
+t2    d95891b   t1's placement                           global route, stopped
+t3    8213c23   fresh clone, empty build folder          clock stage, stopped
+x2    8213c23   t3's placement, clock stage by hand      clock stage (trial)
+t4    e89b73d   t3's stages to the clock tree            ECO, resumed at 2ecb2ba
+====  ========  =======================================  ======================
+
+2. The clock stage of t1
+========================
+
+t1 stopped at the end of its clock stage, as the stage's bound requires::
+
+   CLOCK: core_clk built, registers 311.1 to 350.6 ps (mean 334.6), macros 311.6 to 331.9 ps
+   Error: cts.tcl, 60 CLOCK: 2 macro or gate clock pins later than 330.0 ps at SS
+
+Read on its database, the gated registers were the latest sinks of
+core_clk (median 342.2 ps, against 329.7 ps for the ungated ones after two
+rounds of trim buffers), and with the lift below the tree still held
+1,247 clock cells against 678 in release 1.2. The tree builder had built a tree of its own below each RTL
+gate, three BUFx16f deep. The clock script gives it the gates' output nets
+to skip by name, and ``get_nets`` reads the escaped brackets of the RTL
+gates' nets (``u_allocator.g_entry\[0\].entry_clk``) as a pattern, which
+matched nothing. The gates that synthesis inferred in release 1.2 had plain
+names, so the skip list had always worked there. The nets now go to the
+skip list as objects.
+
+The register gates' own stage is also slower than a leaf buffer, so the
+clock script now moves a gate one stage up the tree when its registers
+arrive more than 10 ps after the ungated registers' median (specification,
+section 16.4). The table gives the clock stage on t1's placement (trial x1)
+before and after the two changes, at SS on the placement estimate.
+
+===============================  =============  =============  =============
+Clock stage                      t1             lift only      lift and skip
+===============================  =============  =============  =============
+core_clk registers (ps)          311.1 - 350.6  309.1 - 344.0  289.0 - 340.5
+core_clk register mean (ps)      334.6          324.5          304.5
+Macro clock pins (ps)            311.6 - 331.9  304.6 - 324.4  303.5 - 311.5
+Gates moved up / trim buffers    0 / 872        487 / 611      342 / 273
+Clock tree cells (um2)           not measured   1,247 (327.4)  617 (125.2)
+Standard-cell area (um2)         not measured   5,782.0        5,544.1
+===============================  =============  =============  =============
+
+The last column is the clock script of t3 and t4. Release 1.2 had 678
+clock tree cells (135.1 um2) and 5,657.8 um2 at the clock stage, 126.1 um2
+of it hold buffers that its clock stage inserted and that release 1.3
+leaves to the global-route stage.
+
+3. Power before routing
+=======================
+
+The workload's activity from the sign-off power check's netlist simulation
+was read with the placement parasitics of trial x1's clock stage (``make
+power-estimate``). The macros' part rests on their typical-only model,
+which charges every clock edge, and the specification's fixed 22.0 mW for
+the macros comes on top.
+
+======================  ===============  =====================
+Group (mW)              Release 1.2, e1  Trial x1, clock stage
+======================  ===============  =====================
+Clock                   7.01             6.30
+Sequential              4.33             4.00
+Combinational           4.18             4.13
+Cells, total            15.53            14.43
+Macros, own model       30.97            8.64
+Macros, fixed addition  22.00            22.00
+Total                   68.49            45.07
+======================  ===============  =====================
+
+Release 1.2's figures are the sign-off command's on the routed database,
+leakage included in each group, and trial x1's are the placement estimate
+before hold repair. The macro gates take the macros from 30.97 to 8.64 mW:
+in the workload the banks are clocked on 246 to 512 of 29,424 core_clk
+edges and banks 4 to 7 not at all, against every edge before. The cells'
+power falls by 7%, far less than the planned 15 to 25%, because synthesis
+already gated 2,668 of the 6,170 flops in release 1.2 (design review G13),
+and release 1.3 gates 2,809.
+
+Each macro's clock edges against its accesses on the workload (``make
+gate-activity``, 29,424 core_clk edges outside shift) are listed below. The
+gated clock of every macro rose in exactly its access cycles.
+
+======================  ===========  ========  ==================
+Macro                   Clock edges  Accesses  Edges in release
+                                               1.2
+======================  ===========  ========  ==================
+Frame banks 0 to 2      512 each     512 each  29,424 each
+Frame bank 3            246          246       29,424
+Frame banks 4 to 7      0            0         29,424 each
+Strip buffers, read     24,576 each  24,576    29,424 each
+======================  ===========  ========  ==================
+
+A gate held open shows only there and in the wrappers' assertions: with
+bank 3's gate enable held at 1, the bench still ends in BENCH PASS when the
+assertion is removed, and the gate activity check reports 29,424 edges for
+246 accesses.
+
+On the same placement, trial x2 kept the register gates at the RTL's
+ICGx2 instead of the clock script's ICGx4. It gave registers at 293.1 to
+336.9 ps (mean 308.7) and 5,542.9 um2, and the cells' estimate rose to
+14.48 mW (clock 6.35 mW), against 14.38 mW (clock 6.25 mW) on t3's clock
+stage with ICGx4, since the slower gates took 51 more trim buffers. The
+gate size is therefore no lever for the cells' power.
+
+4. Hold at the scan chains
+==========================
+
+Release 1.2 ended with 6,778 hold buffers, 1,730 from its clock stage, 5,043
+from global route and 5 from the ECO. By endpoint class on its final
+database (``make count-hold-buffers``), 742 sat on macro inputs, 318 on
+port inputs, 5,626 between registers, of which 5,274 on scan-in pins, 76 at
+output ports and 16 elsewhere. The chain steps are the bulk: a scan flop's
+QN drives the next flop's SI with no logic between, so the step's hold
+slack at FF is the clock-to-output (29.5 ps for SDFHx1 in LVT) less the SI
+hold time (5.6 ps), the 8 ps of uncertainty and the skew between the two
+leaves.
+
+On trial x1's clock stage, 2,334 of the 6,134 SI pins read less than the
+13.5 ps margin at FF. Swapping each launching flop of those steps to its
+RVT twin, where every path from it kept 100 ps of setup at SS, left 1,288
+below the margin. The global-route stage now makes that swap before it
+repairs hold (t4 on).
+
+5. Estimates and hold margins
+=============================
+
+The global-route estimate's layer values were fitted to release 1.2's
+extraction (section 16.8 of the specification). The table gives the slack
+that each estimate reads less the extracted slack, as median and worst of
+the 200 worst endpoints of each class of release 1.2. A positive figure is
+optimistic.
+
+============  ==================  ==================  ==========  ==========
+Class         Setup SS, platform  Setup SS, fitted    Hold FF,    Hold FF,
+                                                      platform    fitted
+============  ==================  ==================  ==========  ==========
+Bank read     -6.9 (-236)         +10.3 (-108)        +4.5        +0.6
+Bank write    -6.7 (-78)          +3.3 (-51)          +3.1        +2.4
+Flop to flop  +11.3 (+49)         +44.6 (+72)         +1.3        +1.2
+Port input    -4.7 (-59)          +21.5 (-50)         +2.8        +1.2
+============  ==================  ==================  ==========  ==========
+
+With the fitted values, the loss of hold from global route to extraction at
+FF, the 99th percentile of endpoints within 30 ps of their margin, was
+12.8 ps into macro inputs, 7.4 ps from input ports and 3.2 ps between
+registers, and the margins at global route are 23.0, 17.5 and 13.5 ps,
+each the ECO's 10 ps aim plus its class's loss. The losses are those of
+release 1.2's routes. Measuring them again on a 1.3 trial, as the design
+review's G3 asks, needs a routed 1.3 database with the same estimates,
+which t4 gives.
+
+The ECO stage was run on a copy of release 1.2's final database with the
+new routing of only its own nets: 8.6 minutes, 12 nets rerouted, every
+other net's wiring equal to the final DEF's, and no violation left by the
+router, against about an hour of detailed routing in c3's ECO.
+
+6. Run t4
+=========
+
+t4 ran ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` at commit e89b73d
+on t3's stages up to the clock tree (t3 ran them at 8213c23 from an empty
+build folder, and no input of those stages changed). Global route, its
+repair, detailed routing and the final views took 1 h 41 min, and the
+router left no violation. The ECO then stopped in its routing of the
+changed nets::
+
+   ECO: 22 cells added, resized or moved, 0 removed, 40 nets changed
+   ROUTE_NETS: round 2: the router's check finds 218 markers, 18 on changed nets
+   ROUTE_NETS FAIL: marker Lef58EolKeepOut on M3 at [137.664, 46.829, 137.682, 46.849] lies among changed nets and cells alone
+
+The router had reported no violation there, since it saw the held wiring
+beside the marker as special wiring. At commit 2ecb2ba the script routes
+the held nets within 1 um of such a marker again with the changed nets,
+and make resumed t4 from the ECO stage. The sign-off command was run on
+t4's final database before the ECO (``-D stage=6_final``) beside it.
+
+6.1 Sign-off of the final database before the ECO
+-------------------------------------------------
+
+Every group but one passed on ``6_final``. The slew of 66 data pins at SS
+(43 at TT, 77 at FF) is over the 0.32 ns limit, worst 0.351 ns at SS, on
+nets that the ECO's electrical repair then buffered (11 nets, 15 buffers).
+
+=====================================  ===============  ====================
+Figure                                 Release 1.2, e1  t4, before the ECO
+=====================================  ===============  ====================
+Setup at SS, worst mode                +47.7 ps         +30.4 ps
+Hold at FF, worst mode                 +8.2 ps          +6.2 ps (shift)
+Power, workload at SS                  68.5 mW          45.1 mW
+Cells' part (power less macros)        15.5 mW          14.4 mW
+Placed cells                           45,907           42,146
+Standard-cell area                     6,063.75 um2     5,740.4 um2
+Hold buffers                           6,778            2,607
+SLVT share                             23.2%            28.3%
+=====================================  ===============  ====================
+
+The power by group (``scripts/power_groups.py`` on the sign-off power
+table) is given below, in mW at SS on the workload.
+
+=========================  ===============  ==================
+Group                      Release 1.2, e1  t4, before the ECO
+=========================  ===============  ==================
+Clock, dynamic             6.80             5.91
+Sequential, dynamic        4.18             3.87
+Combinational, dynamic     3.40             3.45
+Macros, own model          29.68            7.43
+Leakage, every group       2.44             2.45
+Macros, fixed addition     22.00            22.00
+Total                      68.49            45.11
+=========================  ===============  ==================
+
+The macros' part is an estimate on the typical-only model, which charges
+every clock edge, and a macro that gated itself on its enable would save
+less than the gates do here.
+
+6.2 Hold buffers by class
+-------------------------
+
+The hold buffers of t4's final database, counted by ``make
+count-hold-buffers``, are listed below against release 1.2's.
+
+==================  ===============  ==================
+Class               Release 1.2, e1  t4, before the ECO
+==================  ===============  ==================
+Flop to macro       742              823
+Port input          318              300
+Flop to flop        5,626            1,478
+of which scan-in    5,274            1,330
+Port output         76               4
+Other               16               2
+Total               6,778            2,607
+==================  ===============  ==================
+
+The clock stage inserts none any more, the global-route stage's margins
+and the RVT twins of 2,376 chain launchers took the scan-in class from
+5,274 to 1,330. The ECO's repair adds 7 more to reach +10 ps at FF on the
+extracted parasitics. The total misses the goal of 2,000.
+
+The floorplan of t4's final database, with the clock gates marked, is
+``runs/floorplan_t4.png``.
+
+6.3 Loss from global route to extraction on release 1.3
+-------------------------------------------------------
+
+Measured on t4 (``5_1_grt`` against ``6_final`` with its SPEF, fitted
+estimates, the 99th percentile of endpoints within 30 ps of their margin
+at FF), the losses are 8.9 ps into macro inputs, 8.5 ps from input ports
+and 4.8 ps between registers, against 12.8, 7.4 and 3.2 ps on release
+1.2's routes. The margins for the next run are therefore 18.9, 18.5 and
+14.8 ps. On the setup side the fitted estimate read register paths 83 ps
+optimistic at SS (median of the 200 worst), and bank reads 6 ps.
+
+7. Own checks seen to fail
+==========================
+
+Each check that release 1.3 adds was run once on a bad input, and failed.
+
+=================================  ==================================================
+Check                              Bad input and result
+=================================  ==================================================
+Gate activity                      bank 3's gate enable held at 1 in a copy of the
+                                   RTL: ``ACTIVITY FAIL ... u_frame_bank_3 clk has
+                                   29424 clock edges for 246 accesses``, exit 1
+Held-open bank mutant              the wrapper's assertion deleted from the copy:
+                                   ``GATE MUTANT FAIL: the bench passes with bank
+                                   3's gate held open``, exit 1
+Clock stage bound                  two BUFx4 added ahead of bank 1's last buffer
+                                   (332.8 ps): ``1 macro or gate clock pins later
+                                   than 330.0 ps at SS``
+Clock-tree check                   bank 1's gate with ENA and SE tied high:
+                                   ``CLOCK FAIL``, 18 misses, exit 1
+Power estimate                     no activity file, and an activity table of 26
+                                   lines: ``ESTIMATE FAIL``, exit 1
+Hold buffers by class              no database: ``HOLD MISS``, exit 1
+Estimate correlation               no database, an empty table, a garbled line and
+                                   an empty SPEF: each fails
+Lane step proof                    a copy of the lane without the rounding to the
+                                   step: task prove fails in 2 s
+Power by group                     a row reading ``nan?`` and a missing folder:
+                                   ``POWER GROUPS FAIL``, exit 1
+=================================  ==================================================
