@@ -199,9 +199,17 @@ t4's final database before the ECO (``-D stage=6_final``) beside it.
 6.1 Sign-off of the final database before the ECO
 -------------------------------------------------
 
-Every group but one passed on ``6_final``. The slew of 66 data pins at SS
+On ``6_final`` the command ended in ``SIGNOFF FAIL strahan_fsc: 25
+passed; failed: electrical, goals, record``. DRC, LVS, routing, IR drop,
+power, every timing group, the bench on both netlists, coverage, mutants,
+equivalence and the RTL comparison passed. The slew of 66 data pins at SS
 (43 at TT, 77 at FF) is over the 0.32 ns limit, worst 0.351 ns at SS, on
 nets that the ECO's electrical repair then buffered (11 nets, 15 buffers).
+Of the goals, the cells' power (14.388 mW), the placed cells (42,146) and
+hold (+6.2 ps, which the ECO repairs to +10 ps) failed. The record failed
+because the figures moved from release 1.2's (power, area, wire length,
+excepted endpoints) and a new figure has no entry yet, which a run with
+``--record`` writes.
 
 =====================================  ===============  ====================
 Figure                                 Release 1.2, e1  t4, before the ECO
