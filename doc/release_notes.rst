@@ -312,9 +312,10 @@ Release 1.3 is not yet signed off. Run t4 (``make signoff THREADS=8
 SIGNOFF_ARGS=--record`` at commit e89b73d on the stages to the clock tree
 of t3, a fresh clone of 8213c23) routed with no violation. The sign-off
 command on its database before the ECO passed every group but electrical,
-whose data-pin slew the ECO repairs, and the ECO, resumed at commit 2ecb2ba
-after its routing of the changed nets stopped, had not ended when this was
-written. The figures are in the README and the run record
+whose data-pin slew the ECO repairs. The ECO's routing of its changed
+nets stopped, was mended at commit 2ecb2ba, and in its resumed run kept 7
+spacing violations in its third round, so no 1.3 database has been
+through the ECO. The figures are in the README and the run record
 ``runs/2026-12-26_release_1_3_trials.rst``. Three goals of 1.3 are missed
 on this first attempt and stand in ``signoff/pending``: the cells' power
 (14.4 against 13.2 mW), the placed cells (42,146 against 42,000) and the

@@ -193,8 +193,13 @@ changed nets::
 The router had reported no violation there, since it saw the held wiring
 beside the marker as special wiring. At commit 2ecb2ba the script routes
 the held nets within 1 um of such a marker again with the changed nets,
-and make resumed t4 from the ECO stage. The sign-off command was run on
-t4's final database before the ECO (``-D stage=6_final``) beside it.
+and make resumed t4 from the ECO stage. Round 2 then cleared 45 held nets
+near its markers, and in round 3 the router kept 7 spacing violations on
+M2 through 38 iterations, so t4 was stopped there for the end of the
+session, with no ECO database. The sign-off command was run on t4's final
+database before the ECO (``-D stage=6_final``) beside it. The next run
+needs an ECO routing that converges, or the whole-block routing on the
+kept guides of release 1.2 as its fallback, which takes about an hour.
 
 6.1 Sign-off of the final database before the ECO
 -------------------------------------------------

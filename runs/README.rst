@@ -54,8 +54,8 @@ on t1's placement                   (estimate)                                 r
 make signoff t4,       6_final      +30.4       0        +6.2      0           0      5,740
 e89b73d on t3's
 stages to the tree
-(ECO resumed at
-2ecb2ba)
+(ECO stopped, see
+record)
 =====================  ===========  ==========  =======  ========  ==========  =====  ==========
 
 From the routed trials on, WNS and hold are the flow's final report
