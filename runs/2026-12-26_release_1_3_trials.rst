@@ -271,8 +271,9 @@ and the RVT twins of 2,376 chain launchers took the scan-in class from
 5,274 to 1,330. The ECO's repair adds 7 more to reach +10 ps at FF on the
 extracted parasitics. The total misses the goal of 2,000.
 
-The floorplan of t4's final database, with the clock gates marked, is
-``runs/floorplan_t4.png``.
+The floorplan of t4's final database before the ECO, with the clock gates
+marked, is ``runs/floorplan_t4.png``, and its M4 to M7 wiring with the
+gates marked is ``runs/routed_t4.png``.
 
 6.3 Loss from global route to extraction on release 1.3
 -------------------------------------------------------
