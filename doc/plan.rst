@@ -679,6 +679,18 @@ location, one clock domain per chain, at most 300 flops per chain. No chain
 ends on a synchronizer's first stage. Each ``scan_out`` is driven by an AND of
 ``test_mode`` and its chain's last flop.
 
+From release 1.3 on, the clock stage orders each chain again once the tree
+is built: the chain is cut into windows of 8 consecutive flops in its
+stitched order, and each window is ordered by clock arrival, latest first.
+A chain step has no logic between QN and the next SI, so its hold slack at
+FF is the launching flop's clock-to-output less the SI hold time, the
+uncertainty and the capture clock's lateness over the launch clock. Within
+a window no step then captures on a later clock than it launches on. A
+chain keeps its flops, domain, ports and length, and the scan shift check
+reads the order that the clock stage writes. On run t4's placement the
+steps with a later capture clock fell from 3,023 to 751, for 5% more chain
+wire (18.6 to 19.6 mm).
+
 15.6 RTL freeze
 ---------------
 
@@ -948,21 +960,36 @@ Setup at SS                                     +47.7 ps      +20 ps
 
 Hold is repaired once the global routes are known, and not at the clock
 stage. Each class of endpoint gets the margin that covers its loss from the
-global routes to extraction, plus the 10 ps aimed at for sign-off. The loss
-was measured on release 1.2's database with the corrected estimates below,
-as the 99th percentile over endpoints within 30 ps of their margin at FF.
+global routes to extraction, plus the 10 ps aimed at for sign-off. The loss is
+the 99th percentile over endpoints within 30 ps of their margin at FF,
+with the corrected estimates below. It was first measured on release 1.2's
+database (run c3), and then on release 1.3's first routed database (run
+t4), whose figures set the margins from run t5 on.
 
-==========================  ========  =========
-Endpoint class              Loss      Margin
-==========================  ========  =========
-Flop to macro input         12.8 ps   23.0 ps
-Port input                  7.4 ps    17.5 ps
-Flop to flop                3.2 ps    13.5 ps
-==========================  ========  =========
+==========================  ===============  =========  ===============  =========
+Endpoint class              Loss, 1.2 (c3)   Margin     Loss, 1.3 (t4)   Margin
+                                             to t4                       from t5
+==========================  ===============  =========  ===============  =========
+Flop to macro input         12.8 ps          23.0 ps    8.9 ps           18.9 ps
+Port input                  7.4 ps           17.5 ps    8.5 ps           18.5 ps
+Flop to flop                3.2 ps           13.5 ps    4.8 ps           14.8 ps
+==========================  ===============  =========  ===============  =========
 
 The ECO stage repairs hold on extracted parasitics to +10 ps at FF and
 setup to 0, and routes only the nets that it changed, with every other
-wire held.
+wire held. Where that leaves a marker on a changed net after three rounds,
+the detailed router runs on the edited database itself, with every other
+net's wiring in place, and the nets whose wiring it moved are counted and
+listed in the stage's report.
+
+From release 1.3 on, the ECO stage also recovers leakage: a logic cell
+with 60 ps of setup slack at SS on the extracted parasitics moves one
+threshold voltage up (SLVT to LVT, LVT to RVT), as long as no path falls
+below 30 ps of setup and its output slew at SS stays under 200 ps. The
+kit's flavours of a cell share one layout, which the stage compares pin by
+pin for each pair, so the swap moves no cell and no wire. Clock network
+cells, clock gates and flops keep their flavour. Hold only gains, since
+the higher thresholds are slower.
 
 The global-route estimate takes layer resistance and capacitance fitted to
 the extraction of release 1.2 (31,040 signal nets). The platform's values

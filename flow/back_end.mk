@@ -7,11 +7,13 @@
 # =============================================================================
 # Stage inputs
 # =============================================================================
-CTS_INPUTS    := $(OPENROAD_INPUTS) flow/lib/cts.tcl flow/$(DESIGN)/clock.tcl
+CTS_INPUTS    := $(OPENROAD_INPUTS) flow/lib/cts.tcl flow/$(DESIGN)/clock.tcl \
+                 scripts/scan_insert.tcl scripts/scan_reorder.tcl
 ROUTE_INPUTS  := $(OPENROAD_INPUTS) flow/lib/route.tcl flow/$(DESIGN)/clock.tcl \
                  flow/$(DESIGN)/route.tcl
 FINISH_INPUTS := $(OPENROAD_INPUTS) flow/lib/finish.tcl
 ECO_INPUTS    := $(OPENROAD_INPUTS) flow/lib/eco.tcl flow/lib/finish.tcl scripts/route_nets.py \
+                 scripts/eco_vt_recover.tcl scripts/compare_wiring.py \
                  flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/route.tcl
 
 $(STAMPS_DIR)/cts.md5: FORCE

@@ -28,6 +28,11 @@ bottom_layer = os.environ.get("ECO_BOTTOM_LAYER", "M2")
 top_layer = os.environ.get("ECO_TOP_LAYER", "M4")
 threads = int(os.environ.get("THREADS", "4"))
 round_number = int(os.environ.get("ECO_ROUND", "1"))
+# Rounds and router iterations per round: a round whose router cannot
+# clear a marker against held wiring in 24 iterations would not in 64 (run
+# t4's third round kept 7 from its 8th iteration to its 39th).
+max_rounds = int(os.environ.get("ECO_ROUNDS", "3"))
+router_iterations = int(os.environ.get("ECO_ROUTER_ITERATIONS", "24"))
 markers_file = os.path.splitext(out_odb)[0] + "_markers.txt"
 if round_number == 1 and os.path.exists(markers_file):
     os.remove(markers_file)
@@ -309,7 +314,7 @@ def read_markers(path):
 def route(round_number):
     drc_report = os.path.join(work, f"{stem}_drc{round_number}.rpt")
     design.evalTclString("global_route -allow_congestion -verbose")
-    design.evalTclString(f"detailed_route -output_drc {drc_report} -droute_end_iter 64 -verbose 1")
+    design.evalTclString(f"detailed_route -output_drc {drc_report} -droute_end_iter {router_iterations} -verbose 1")
     violations = design.evalTclString("detailed_route_num_drvs")
     if not violations.strip().isdigit():
         fail(f"no violation count from the router: {violations}")
@@ -405,7 +410,7 @@ def transfer(wiring):
 # =============================================================================
 # The router's own check runs on the written result, where every net is
 # regular, over the changed nets' area. The held shapes at its markers grow
-# (see above), and the script runs again from the DEF, up to four rounds.
+# (see above), and the script runs again from the DEF, up to three rounds (ECO_ROUNDS).
 # Each changed net gives the box of its cells, 5 um wider, and boxes that
 # overlap are merged, so that nets spread over the block are checked in
 # their own areas and not over the whole core.
@@ -464,8 +469,8 @@ def held_nets_near(layer, bounds, distance_um=1.0):
 def next_round(own, report):
     """Grow held shapes at corner-spacing markers, clear held nets that block
     a changed net in any other way, and run the script again."""
-    if round_number == 4:
-        fail(f"markers on changed nets remain after four rounds, see {report}")
+    if round_number == max_rounds:
+        fail(f"markers on changed nets remain after {max_rounds} rounds, see {report}")
     blocking = set()
     with open(markers_file, "a") as handle:
         for kind, names, bounds, layer, mine in own:

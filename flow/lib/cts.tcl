@@ -22,6 +22,16 @@ flow_report cts_tree.rpt { report_cts }
 clock_post_tree
 
 # -----------------------------------------------------------------------------
+# Chain order by clock arrival
+# -----------------------------------------------------------------------------
+# Each chain's windows are ordered latest clock first, so that a chain step
+# rarely captures on a later clock than it launches on (scan_reorder.tcl).
+source scripts/scan_insert.tcl
+source scripts/scan_reorder.tcl
+scan_reorder_by_clock $::reports_dir $::scan_reorder_window
+clock_settle
+
+# -----------------------------------------------------------------------------
 # Port budgets and repair
 # -----------------------------------------------------------------------------
 # The SDC is read again with the tree built, so that clocks are propagated

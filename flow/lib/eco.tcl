@@ -25,10 +25,17 @@ flow_report_timing eco_start
 # Every cell that is there now is noted with its master and place, and
 # every net with its pins, so that only new and resized cells move and
 # only nets whose pins changed are routed again.
+# A cell's master is noted without its threshold-voltage flavour, since the
+# leakage recovery below swaps flavours that share one layout, which needs
+# no placement or routing change.
+proc eco_master_layout {name} {
+  return [regsub {_ASAP7_75t_(SL|L|R)$} $name {_ASAP7_75t}]
+}
+
 proc eco_cell_state {} {
   set state [dict create]
   foreach inst [[flow_block] getInsts] {
-    set master [[$inst getMaster] getName]
+    set master [eco_master_layout [[$inst getMaster] getName]]
     if {![regexp {^(FILLER|DECAP)} $master]} {
       dict set state [$inst getName] [list $master {*}[$inst getLocation] [$inst getOrient]]
     }
@@ -63,7 +70,21 @@ set nets_before [eco_net_state $cells_before]
 # keeps a little margin, and hold is repaired to a few ps, so that a later
 # rebuild with slightly different wiring does not tip either.
 remove_fillers
+
+# -----------------------------------------------------------------------------
+# Leakage recovery
+# -----------------------------------------------------------------------------
+# Logic cells with 60 ps of setup slack at SS move one threshold voltage up,
+# as long as no path falls below 30 ps (or the worst slack before, if that
+# is lower) and the slew at SS at its output and loads stays under 200 ps,
+# against the specification's 320 ps limit (scripts/eco_vt_recover.tcl). It runs ahead of
+# the repairs, which then see its slews and slack, and ahead of the incremental
+# global route, which would otherwise reroute every net of a swapped cell.
+source scripts/eco_vt_recover.tcl
+vt_recover 60.0 30.0 200.0 1000
+
 global_route -start_incremental
+
 repair_design -slew_margin $::eco_slew_margin_pct -cap_margin $::eco_cap_margin_pct
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin $::eco_hold_margin_ps -setup_margin 0
@@ -72,7 +93,7 @@ set locked {}
 foreach inst [[flow_block] getInsts] {
   set name [$inst getName]
   if {[dict exists $cells_before $name]
-      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
+      && [lindex [dict get $cells_before $name] 0] eq [eco_master_layout [[$inst getMaster] getName]]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -156,9 +177,42 @@ set ::env(ECO_CELLS) $::build_dir/7_eco_cells.txt
 set ::env(ECO_BOTTOM_LAYER) $::min_routing_layer
 set ::env(ECO_TOP_LAYER) $::max_routing_layer
 set ::env(ECO_ROUND) 1
-exec openroad -python -exit -no_init scripts/route_nets.py $::build_dir/7_eco_edit.def \
-  $::build_dir/7_eco_edit.odb $::build_dir/7_eco_nets.txt $::build_dir/7_eco_route.odb >@ stdout 2>@ stderr
-if {![file exists $::build_dir/7_eco_route.odb]} {
-  error "ECO: route_nets.py wrote no $::build_dir/7_eco_route.odb"
+file delete -force $::build_dir/7_eco_route.odb
+set status [catch {exec openroad -python -exit -no_init scripts/route_nets.py $::build_dir/7_eco_edit.def \
+  $::build_dir/7_eco_edit.odb $::build_dir/7_eco_nets.txt $::build_dir/7_eco_route.odb \
+  >@ stdout 2>@ stderr} message]
+if {$status == 0 && [file exists $::build_dir/7_eco_route.odb]} {
+  puts "ECO: the changed nets were routed with every other wire held"
+  puts "FLOW: wrote $::build_dir/7_eco_route.odb"
+  exit
 }
-puts "FLOW: wrote $::build_dir/7_eco_route.odb"
+
+# -----------------------------------------------------------------------------
+# Fallback: the router on the edited database
+# -----------------------------------------------------------------------------
+# Where the held routing leaves markers on the changed nets after its
+# rounds, the detailed router runs on the edited database itself, on the
+# global routes of the changed nets and with every other net's wiring in
+# place. It may then move neighbouring wires: the nets whose wiring
+# differs from the edited database's are counted and listed
+# (scripts/compare_wiring.py).
+file delete -force $::build_dir/7_eco_route.odb
+puts "ECO: route_nets.py did not route the changed nets with every other wire held\
+  ([string range $message 0 300]); the detailed router runs on the edited database"
+write_def $::build_dir/7_eco_fallback_before.def
+detailed_route -output_drc $::reports_dir/eco_route_drc.rpt \
+  -droute_end_iter $::route_end_iteration -verbose 1
+set drc_count [detailed_route_num_drvs]
+puts "ECO: $drc_count violations left by the router on the edited database"
+if {![design_is_routed]} {
+  error "ECO: nets left unrouted"
+}
+if {$drc_count > 0} {
+  error "ECO: the router left $drc_count violations"
+}
+write_def $::build_dir/7_eco_fallback_after.def
+exec python3 scripts/compare_wiring.py $::build_dir/7_eco_fallback_before.def \
+  $::build_dir/7_eco_fallback_after.def $::build_dir/7_eco_nets.txt \
+  $::reports_dir/eco_moved_nets.txt >@ stdout 2>@ stderr
+file delete $::build_dir/7_eco_fallback_before.def $::build_dir/7_eco_fallback_after.def
+flow_write_stage 7_eco_route

@@ -24,16 +24,18 @@ set ::route_slew_margin_pct 20
 set ::route_cap_margin_pct  20
 
 # Hold is repaired here to the ECO's aim of 10 ps plus what each class of
-# endpoint loses from the global routes to extraction. On run c3, timed
-# with the corrected wire values at FF, 99% of the endpoints within 30 ps
-# of the margin lost at most 12.8 ps into the macros, 7.4 ps from input
-# ports and 3.2 ps between registers. A class's margin goes onto the clock
-# pins of its endpoints, so a register with both port and register inputs
-# takes the port margin on all of them. test_mode and scan_en are held
-# constant in every sign-off mode, so their paths take the register margin.
-set ::route_hold_margin_macro_ps 23.0
-set ::route_hold_margin_port_ps  17.5
-set ::route_hold_margin_flop_ps  13.5
+# endpoint loses from the global routes to extraction. Measured on release
+# 1.3's run t4 (its global routes against its extraction, with the fitted
+# layer values, at FF), 99% of the endpoints within 30 ps of the margin
+# lost at most 8.9 ps into the macros, 8.5 ps from input ports and 4.8 ps
+# between registers (release 1.2's routes, run c3: 12.8, 7.4 and 3.2). A
+# class's margin goes onto the clock pins of its endpoints, so a register
+# with both port and register inputs takes the port margin on all of them.
+# test_mode and scan_en are held constant in every sign-off mode, so their
+# paths take the register margin.
+set ::route_hold_margin_macro_ps 18.9
+set ::route_hold_margin_port_ps  18.5
+set ::route_hold_margin_flop_ps  14.8
 set ::route_hold_static_ports    {test_mode scan_en}
 
 # A scan flop that launches a chain step with too little hold goes to RVT

@@ -1,0 +1,205 @@
+# =============================================================================
+# eco_vt_recover.tcl : leakage recovery by threshold-voltage swap
+# =============================================================================
+#
+# Sourced by the ECO stage on the routed database with its extracted
+# parasitics. A logic cell with setup slack to spare at SS moves to the
+# next higher threshold voltage of the same function and size: SLVT to LVT,
+# LVT to RVT. The kit's flavours of a cell share one layout (same size and
+# pin shapes, which the script compares for each pair before it swaps), so
+# the swap needs no placement or routing change. Clock network cells, clock
+# gates, flops and macros are left as they are: their pins carry no finite
+# data slack, or the script excludes them by name.
+#
+# Cells go in batches, highest slack first. After each batch, the cells of
+# this batch on any path below the floor go back, until no path is below
+# it; a cell that went back is not tried again. Higher thresholds are
+# slower, so hold only gains; a cell whose net's slew at SS, at its output
+# or any load, would come near the limit is not tried. The ECO's electrical
+# repair runs after it.
+
+set ::vt_next {SL L L R R {}}
+set ::vt_exclude {^(SDF|DFF|ASYNC_DFF|DHL|DLL|ICG|TIE|FILLER|DECAP|TAP)}
+
+proc vt_split {master_name} {
+  if {[regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master_name -> base vt]} {
+    return [list $base $vt]
+  }
+  return {}
+}
+
+proc vt_same_layout {first second} {
+  if {[$first getWidth] != [$second getWidth] || [$first getHeight] != [$second getHeight]} {
+    return 0
+  }
+  foreach mterm [$first getMTerms] {
+    set other [$second findMTerm [$mterm getName]]
+    if {$other eq "NULL"} {
+      return 0
+    }
+    set shapes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set others {}
+    foreach mpin [$other getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend others [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {[lsort $shapes] ne [lsort $others]} {
+      return 0
+    }
+  }
+  return [expr {[llength [$first getMTerms]] == [llength [$second getMTerms]]}]
+}
+
+proc vt_output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [sta::find_pin [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return ""
+}
+
+# threshold: slack in ps that a cell needs to be tried; floor: the worst
+# setup slack in ps that no path may fall below; slew_limit in ps.
+proc vt_recover {threshold floor slew_limit batch} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set start_worst [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set floor [expr {min($floor, $start_worst - 0.5)}]
+  set layout_memo [dict create]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[regexp $::vt_exclude $name] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set split [vt_split $name]
+    if {$split eq ""} {
+      continue
+    }
+    lassign $split base vt
+    set next [dict get $::vt_next $vt]
+    if {$next eq ""} {
+      continue
+    }
+    set target [$db findMaster ${base}_ASAP7_75t_$next]
+    if {$target eq "NULL"} {
+      continue
+    }
+    if {![dict exists $layout_memo $name]} {
+      dict set layout_memo $name [vt_same_layout $master $target]
+    }
+    if {![dict get $layout_memo $name]} {
+      continue
+    }
+    set pin [vt_output_pin $inst]
+    if {$pin eq ""} {
+      continue
+    }
+    # Pin properties come in the Liberty's unit, ps; a pin on no data path
+    # reads infinite.
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack] || abs($slack) > 1e6} {
+      continue
+    }
+    # The slew at the net's far loads, which a long wire makes larger than
+    # at the output
+    set slew [get_property $pin slew_max]
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set slew [expr {max($slew, [get_property $load slew_max])}]
+      }
+    }
+    if {![string is double -strict $slew]} {
+      error "VT: no slew at [get_full_name $pin]: $slew"
+    }
+    if {$slack >= $threshold && $slew < $slew_limit} {
+      lappend candidates [list $slack $inst $master $target]
+    }
+  }
+  set candidates [lsort -real -decreasing -index 0 $candidates]
+  puts [format "VT: %d cells with %.0f ps of setup slack or more, worst slack %.1f ps, floor %.1f ps" \
+    [llength $candidates] $threshold $start_worst $floor]
+
+  set kept 0
+  set reverted 0
+  for {set first 0} {$first < [llength $candidates]} {incr first $batch} {
+    set swapped [dict create]
+    foreach item [lrange $candidates $first [expr {$first + $batch - 1}]] {
+      lassign $item slack inst master target
+      $inst swapMaster $target
+      dict set swapped [string map {\\ ""} [$inst getName]] [list $inst $master]
+    }
+    for {set round 0} {$round < 20} {incr round} {
+      set paths [find_timing_paths -path_delay max -slack_max $floor \
+        -group_path_count 10000 -endpoint_path_count 1]
+      if {[llength $paths] == 0} {
+        break
+      }
+      set back 0
+      # A swapped cell slows its own path, the driver of each net that it
+      # loads (by its input capacitance), and a cell on the path whose side
+      # input it drives (by its slew). The cells on the path, every cell on
+      # the path's nets and the drivers of the path cells' other inputs go
+      # back.
+      foreach path $paths {
+        set names {}
+        foreach point [get_property $path points] {
+          set pin [get_property $point pin]
+          set cell [get_cells -of_objects $pin]
+          lappend names [get_full_name $cell]
+          foreach cell_pin [get_pins -quiet -of_objects $cell] {
+            set net [get_nets -quiet -of_objects $cell_pin]
+            if {$net ne ""} {
+              foreach other [get_pins -quiet -of_objects $net] {
+                lappend names [get_full_name [get_cells -of_objects $other]]
+              }
+            }
+          }
+        }
+        foreach inst_name [lsort -unique $names] {
+          if {[dict exists $swapped $inst_name]} {
+            lassign [dict get $swapped $inst_name] inst master
+            $inst swapMaster $master
+            dict unset swapped $inst_name
+            incr back
+          }
+        }
+      }
+      incr reverted $back
+      if {$back == 0} {
+        # none of this batch's cells is near the paths: the whole batch
+        # goes back
+        dict for {inst_name item} $swapped {
+          lassign $item inst master
+          $inst swapMaster $master
+          incr reverted
+        }
+        set swapped [dict create]
+        puts "VT: [llength $paths] paths below the floor with no swapped cell near them;\
+          the batch went back"
+      }
+    }
+    if {$round == 20} {
+      error "VT: paths below the floor after 20 rounds of putting cells back"
+    }
+    incr kept [dict size $swapped]
+    puts [format "VT: batch from %d, %d cells kept in all, %d put back, worst slack %.1f ps" \
+      $first $kept $reverted [expr {[sta::worst_slack_cmd max] * 1e12}]]
+  }
+  set end_worst [expr {[sta::worst_slack_cmd max] * 1e12}]
+  puts [format "VT: %d cells swapped to a higher threshold, %d put back, worst slack %.1f ps" \
+    $kept $reverted $end_worst]
+  if {$end_worst < $floor - 0.05} {
+    error "VT: worst slack $end_worst ps is below the floor $floor ps"
+  }
+  return $kept
+}
