@@ -680,16 +680,18 @@ ends on a synchronizer's first stage. Each ``scan_out`` is driven by an AND of
 ``test_mode`` and its chain's last flop.
 
 From release 1.3 on, the clock stage orders each chain again once the tree
-is built: the chain is cut into windows of 8 consecutive flops in its
-stitched order, and each window is ordered by clock arrival, latest first.
-A chain step has no logic between QN and the next SI, so its hold slack at
-FF is the launching flop's clock-to-output less the SI hold time, the
-uncertainty and the capture clock's lateness over the launch clock. Within
-a window no step then captures on a later clock than it launches on. A
-chain keeps its flops, domain, ports and length, and the scan shift check
-reads the order that the clock stage writes. On run t4's placement the
-steps with a later capture clock fell from 3,023 to 751, for 5% more chain
-wire (18.6 to 19.6 mm).
+is built. A chain step has no logic between QN and the next SI, so its
+hold slack at FF is the launching flop's clock-to-output less the SI hold
+time, the uncertainty, the capture clock's lateness over the launch clock,
+and the early-late difference on the tree below the two flops' common
+point. Each chain's flops are therefore grouped by the clock net at their
+CLK pin (leaf buffer, trim buffer or clock gate), the groups in the order
+of their first flop in the stitched chain, and each group's flops ordered
+by clock arrival, latest first. A chain keeps its flops, domain, ports and
+length, and the scan shift check reads the order that the clock stage
+writes. On run t4's placement the steps between two clock nets fell from
+4,395 to 969, and the steps with a later capture clock from 3,023 to 517,
+for 12% more chain wire (18.6 to 20.9 mm).
 
 15.6 RTL freeze
 ---------------

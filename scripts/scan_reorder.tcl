@@ -9,20 +9,30 @@
 # and the capture clock's lateness over the launch clock. Release 1.3's
 # first full run (t4) repaired 1,330 such steps with hold buffers.
 #
-# Once the tree is built, each chain is cut into windows of consecutive
-# flops in its serpentine order, and each window is ordered by clock
-# arrival, latest first. Within a window every step then launches on a
-# clock at least as late as the one that captures it, and only the step
-# into each window can see a later capture clock. A chain keeps its flops,
-# its domain, its ports and its length; only the order within each window
-# changes, so the wires stay within the window's few micrometres. The chain
-# may still not end on a synchronizer's first stage.
+# The hold check at FF takes the launch clock early and the capture clock
+# late, less the common path's pessimism, so a step between flops on two
+# clock nets pays for the tree below their common point, besides any skew.
+# Once the tree is built, each chain's flops are grouped by the clock net
+# at their CLK pin (a leaf buffer, trim buffer or clock gate), the groups
+# in the order of their first flop in the stitched chain, and each group's
+# flops ordered by clock arrival, latest first. A step within a group then
+# shares every clock cell and never captures on a later clock than it
+# launches on. A chain keeps its flops, its domain, its ports and its
+# length, and may still not end on a synchronizer's first stage.
+#
+# On run t4's placement, windows of 8 flops ordered by arrival alone took
+# the steps with a later capture clock from 3,023 to 751, and the global
+# route stage still inserted 1,396 hold buffers on scan-in pins (run t5a).
+# Grouping by clock net over whole chains took the steps between two clock
+# nets from 4,395 to 969 and those with a later capture clock to 517, for
+# 12% more chain wire (18.6 to 20.9 mm); in windows of 32 flops, 1,675 and
+# 923.
 #
 # The chain table and the Tcl list for the scan shift simulation are written
 # again in the stage's reports.
 
-# Flops in each ordered window
-set ::scan_reorder_window 8
+# Flops in each ordered window: the longest chain, so whole chains
+set ::scan_reorder_window 300
 
 proc scan_reorder_read {path} {
   if {![file exists $path]} {
@@ -58,7 +68,11 @@ proc scan_reorder_measure {chain arrival} {
   set late 0
   set lateness 0.0
   set length 0
+  set crossing 0
   foreach launch [lrange $chain 0 end-1] capture [lrange $chain 1 end] {
+    if {[[$launch findITerm CLK] getNet] ne [[$capture findITerm CLK] getNet]} {
+      incr crossing
+    }
     set skew [expr {[dict get $arrival $capture] - [dict get $arrival $launch]}]
     if {$skew > 0.0} {
       incr late
@@ -66,7 +80,7 @@ proc scan_reorder_measure {chain arrival} {
     }
     incr length [scan_reorder_distance $launch $capture]
   }
-  return [list $late $lateness $length]
+  return [list $late $lateness $length $crossing]
 }
 
 # Scan loads of a net: SI pins, the chains' output gates and scan_out ports,
@@ -173,17 +187,23 @@ proc scan_reorder_by_clock {report_dir window} {
 
   set rows {}
   set removed 0
-  set totals {0 0.0 0 0 0.0 0}
+  set totals {0 0.0 0 0 0 0.0 0 0}
   foreach item $chains {
     lassign $item index domain chain output
     set ordered {}
     for {set first 0} {$first < [llength $chain]} {incr first $window} {
-      set keyed {}
+      # Flops on one clock net (a leaf buffer, trim buffer or gate) stay
+      # together, in the order of the net's first flop in the window, and
+      # each net's flops go latest clock first.
+      set groups [dict create]
       foreach inst [lrange $chain $first [expr {$first + $window - 1}]] {
-        lappend keyed [list [dict get $arrival $inst] $inst]
+        dict lappend groups [[[$inst findITerm CLK] getNet] getName] \
+          [list [dict get $arrival $inst] $inst]
       }
-      foreach pair [lsort -real -decreasing -index 0 $keyed] {
-        lappend ordered [lindex $pair 1]
+      dict for {net keyed} $groups {
+        foreach pair [lsort -real -decreasing -index 0 $keyed] {
+          lappend ordered [lindex $pair 1]
+        }
       }
     }
     set ordered [scan_fix_chain_end $ordered]
@@ -220,10 +240,12 @@ proc scan_reorder_by_clock {report_dir window} {
     lappend rows [list $index $domain $ordered]
   }
 
-  lassign $totals late_before lateness_before length_before late_after lateness_after length_after
-  puts [format "SCAN REORDER: windows of %d flops; steps with a later capture clock %d -> %d\
-    (sum %.0f -> %.0f ps), chain step length %.0f -> %.0f um, %d buffers left without load removed" \
-    $window $late_before $late_after $lateness_before $lateness_after \
+  lassign $totals late_before lateness_before length_before crossing_before \
+    late_after lateness_after length_after crossing_after
+  puts [format "SCAN REORDER: windows of %d flops; steps between two clock nets %d -> %d,\
+    steps with a later capture clock %d -> %d (sum %.0f -> %.0f ps), chain step length %.0f -> %.0f um,\
+    %d buffers left without load removed" $window $crossing_before $crossing_after \
+    $late_before $late_after $lateness_before $lateness_after \
     [expr {double($length_before) / $dbu}] [expr {double($length_after) / $dbu}] $removed]
   scan_write_reports $report_dir $rows
   return [list $late_before $late_after]
