@@ -979,7 +979,8 @@ Flop to flop                3.2 ps           13.5 ps    4.8 ps           14.8 ps
 
 The ECO stage repairs hold on extracted parasitics to +10 ps at FF and
 setup to 0, and routes only the nets that it changed, with every other
-wire held. Where that leaves a marker on a changed net after three rounds,
+wire held. Where that leaves a marker on a changed net after two rounds of 8
+router iterations,
 the detailed router runs on the edited database itself, with every other
 net's wiring in place, and the nets whose wiring it moved are counted and
 listed in the stage's report.

@@ -28,11 +28,13 @@ bottom_layer = os.environ.get("ECO_BOTTOM_LAYER", "M2")
 top_layer = os.environ.get("ECO_TOP_LAYER", "M4")
 threads = int(os.environ.get("THREADS", "4"))
 round_number = int(os.environ.get("ECO_ROUND", "1"))
-# Rounds and router iterations per round: a round whose router cannot
-# clear a marker against held wiring in 24 iterations would not in 64 (run
-# t4's third round kept 7 from its 8th iteration to its 39th).
-max_rounds = int(os.environ.get("ECO_ROUNDS", "3"))
-router_iterations = int(os.environ.get("ECO_ROUTER_ITERATIONS", "24"))
+# Rounds and router iterations per round. A router that cannot clear a
+# marker against held wiring keeps it from its fifth or eighth iteration
+# on (run t4's third round kept 7 from its 8th iteration to its 39th, and
+# trial x3's first round 8 from its 5th to its 21st), and each later
+# iteration takes minutes on the whole block, so a round stops at 8.
+max_rounds = int(os.environ.get("ECO_ROUNDS", "2"))
+router_iterations = int(os.environ.get("ECO_ROUTER_ITERATIONS", "8"))
 markers_file = os.path.splitext(out_odb)[0] + "_markers.txt"
 if round_number == 1 and os.path.exists(markers_file):
     os.remove(markers_file)
@@ -410,7 +412,7 @@ def transfer(wiring):
 # =============================================================================
 # The router's own check runs on the written result, where every net is
 # regular, over the changed nets' area. The held shapes at its markers grow
-# (see above), and the script runs again from the DEF, up to three rounds (ECO_ROUNDS).
+# (see above), and the script runs again from the DEF, up to two rounds (ECO_ROUNDS).
 # Each changed net gives the box of its cells, 5 um wider, and boxes that
 # overlap are merged, so that nets spread over the block are checked in
 # their own areas and not over the whole core.
