@@ -982,8 +982,11 @@ setup to 0, and routes only the nets that it changed, with every other
 wire held. Where that leaves a marker on a changed net after two rounds of 8
 router iterations,
 the detailed router runs on the edited database itself, with every other
-net's wiring in place, and the nets whose wiring it moved are counted and
-listed in the stage's report.
+net's wiring in place. Where it stops at a pin with no access point beside
+the existing wiring (DRT-1231), that net's wiring is cleared and it runs
+again, up to three times; if it still does not finish clean, the whole
+block is routed again. The nets whose wiring the fallback moved are counted
+and listed in the stage's report.
 
 From release 1.3 on, the ECO stage also recovers leakage: a logic cell
 with 60 ps of setup slack at SS on the extracted parasitics moves one

@@ -13,7 +13,7 @@ ROUTE_INPUTS  := $(OPENROAD_INPUTS) flow/lib/route.tcl flow/$(DESIGN)/clock.tcl 
                  flow/$(DESIGN)/route.tcl
 FINISH_INPUTS := $(OPENROAD_INPUTS) flow/lib/finish.tcl
 ECO_INPUTS    := $(OPENROAD_INPUTS) flow/lib/eco.tcl flow/lib/finish.tcl scripts/route_nets.py \
-                 scripts/eco_vt_recover.tcl scripts/compare_wiring.py \
+                 scripts/eco_vt_recover.tcl scripts/compare_wiring.py scripts/eco_fallback_route.tcl \
                  flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/route.tcl
 
 $(STAMPS_DIR)/cts.md5: FORCE

@@ -193,26 +193,12 @@ if {$status == 0 && [file exists $::build_dir/7_eco_route.odb]} {
 # Where the held routing leaves markers on the changed nets after its
 # rounds, the detailed router runs on the edited database itself, on the
 # global routes of the changed nets and with every other net's wiring in
-# place. It may then move neighbouring wires: the nets whose wiring
-# differs from the edited database's are counted and listed
-# (scripts/compare_wiring.py).
+# place, and routes the whole block again if that does not finish clean
+# (scripts/eco_fallback_route.tcl). The nets whose wiring it moved are
+# counted and listed.
 file delete -force $::build_dir/7_eco_route.odb
 puts "ECO: route_nets.py did not route the changed nets with every other wire held\
   ([string range $message 0 300]); the detailed router runs on the edited database"
-write_def $::build_dir/7_eco_fallback_before.def
-detailed_route -output_drc $::reports_dir/eco_route_drc.rpt \
-  -droute_end_iter $::route_end_iteration -verbose 1
-set drc_count [detailed_route_num_drvs]
-puts "ECO: $drc_count violations left by the router on the edited database"
-if {![design_is_routed]} {
-  error "ECO: nets left unrouted"
-}
-if {$drc_count > 0} {
-  error "ECO: the router left $drc_count violations"
-}
-write_def $::build_dir/7_eco_fallback_after.def
-exec python3 scripts/compare_wiring.py $::build_dir/7_eco_fallback_before.def \
-  $::build_dir/7_eco_fallback_after.def $::build_dir/7_eco_nets.txt \
-  $::reports_dir/eco_moved_nets.txt >@ stdout 2>@ stderr
-file delete $::build_dir/7_eco_fallback_before.def $::build_dir/7_eco_fallback_after.def
+source scripts/eco_fallback_route.tcl
+eco_fallback_route $::build_dir/7_eco_nets.txt
 flow_write_stage 7_eco_route
