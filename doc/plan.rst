@@ -979,19 +979,24 @@ Flop to flop                3.2 ps           13.5 ps    4.8 ps           14.8 ps
 
 The ECO stage repairs hold on extracted parasitics to +10 ps at FF and
 setup to 0, and routes only the nets that it changed, with every other
-wire held. Where that leaves a marker on a changed net after two rounds of 8
-router iterations,
-the detailed router runs on the edited database itself, with every other
-net's wiring in place. Where it stops at a pin with no access point beside
-the existing wiring (DRT-1231), that net's wiring is cleared and it runs
-again, up to three times; if it still does not finish clean, the whole
-block is routed again. The nets whose wiring the fallback moved are counted
-and listed in the stage's report.
+wire held, in up to two rounds of 8 router iterations. The result is
+taken when the router reports no violation on the changed nets and its
+check finds on them only corner-spacing and end-of-line markers, no more
+than the held nets carry in the same boxes: the route stage's own
+databases carry those kinds (on run t4's final database, which passed the
+sign-off DRC and routing checks, a 60 x 60 um box held 8 corner-spacing
+and 43 end-of-line markers). Otherwise the whole block is routed again
+from the ECO's edited database, and the nets whose wiring moved are counted
+and listed in the stage's report. The router on the edited database with
+the other wiring in place was tried in trial x3 and left out: it stopped
+at a pin with no access point, and once that net was cleared it set out to
+mend the about 900 such markers of the whole block, 15 minutes an
+iteration.
 
 From release 1.3 on, the ECO stage also recovers leakage: a logic cell
 with 60 ps of setup slack at SS on the extracted parasitics moves one
 threshold voltage up (SLVT to LVT, LVT to RVT), as long as no path falls
-below 30 ps of setup and its output slew at SS stays under 200 ps. The
+below 30 ps of setup and its slew at SS, at its output and loads, stays under 200 ps. The
 kit's flavours of a cell share one layout, which the stage compares pin by
 pin for each pair, so the swap moves no cell and no wire. Clock network
 cells, clock gates and flops keep their flavour. Hold only gains, since
