@@ -443,6 +443,14 @@ Chains               Domain    Flops   Inverted   Flops in all
 The longest chain sets a load at 227 shift cycles, 2.27 us at the 10 ns
 period of scan_clk.
 
+The chains are stitched by place after global placement and ordered again
+once the clock tree is built: within a chain, the flops on one clock net
+(leaf buffer or clock gate) follow each other, latest clock first, which
+keeps the chain steps' hold within the tree's common path (specification,
+section 15.5). The order of each chain is the routed netlist's, from
+``scan_in[i]`` through the SI pins to ``scan_out[i]``; a test program takes
+it from the netlist and not from the RTL, which has no chain.
+
 Every macro and register clock gate has ``scan_en`` as its test enable, so
 in shift each gate is open and every flop behind a gate shifts on
 ``scan_clk``. In capture the gates follow their functional enables, as

@@ -979,19 +979,24 @@ Flop to flop                3.2 ps           13.5 ps    4.8 ps           14.8 ps
 
 The ECO stage repairs hold on extracted parasitics to +10 ps at FF and
 setup to 0, and routes only the nets that it changed, with every other
-wire held, in up to two rounds of 8 router iterations. The result is
-taken when the router reports no violation on the changed nets and its
-check finds on them only corner-spacing and end-of-line markers, no more
-than the held nets carry in the same boxes: the route stage's own
-databases carry those kinds (on run t4's final database, which passed the
-sign-off DRC and routing checks, a 60 x 60 um box held 8 corner-spacing
-and 43 end-of-line markers). Otherwise the whole block is routed again
-from the ECO's edited database, and the nets whose wiring moved are counted
-and listed in the stage's report. The router on the edited database with
-the other wiring in place was tried in trial x3 and left out: it stopped
-at a pin with no access point, and once that net was cleared it set out to
-mend the about 900 such markers of the whole block, 15 minutes an
-iteration.
+wire held, in one round of 8 router iterations. The result is taken when
+the router reports no violation on the changed nets and its check finds
+on them only end-of-line markers, no more than the held nets carry in the
+same boxes: the route stage's own databases carry that kind (on run t4's
+final database, 43 in a 60 x 60 um box), and the sign-off routing check
+did not flag it in trial x3, while it flagged each corner-spacing marker
+on the changed nets. Otherwise the whole block is routed again from the
+ECO's edited database, and the nets whose wiring moved are counted and
+listed in the stage's report. Two ways to keep the held wiring were tried
+in trial x3 and left out. Further rounds, each clearing the held nets at
+the last round's markers and routing them again with the changed nets,
+rippled outwards (8, 20, 2 and 25 held nets cleared in rounds 1 to 4, with
+new corner-spacing markers after each); held shapes grown at
+corner-spacing markers left the router 5 markers it could not clear. The
+router on the edited database with the other wiring in place stopped at a
+pin with no access point, and once that net was cleared it set out to mend
+the about 900 markers that its check reads on the routed block, 15
+minutes an iteration.
 
 From release 1.3 on, the ECO stage also recovers leakage: a logic cell
 with 60 ps of setup slack at SS on the extracted parasitics moves one

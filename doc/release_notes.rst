@@ -300,10 +300,19 @@ recover power and area.
 * The lane's correction by the low bits of the prediction stays: its
   planned removal rested on an invariant that a saturated reconstruction
   breaks (design review, G4).
-* The flow repairs hold at global route by endpoint class, swaps scan
-  flops that launch a short chain step to RVT, fits the global-route
-  estimate to extraction, and its ECO routes only the nets that it
-  changed (specification, section 16.8).
+* The flow repairs hold at global route by endpoint class, with margins
+  measured on release 1.3's own routes, swaps scan flops that launch a
+  short chain step to RVT, fits the global-route estimate to extraction,
+  and its ECO routes only the nets that it changed, with the router on the
+  edited database as a fallback whose moved nets are listed
+  (specification, section 16.8).
+* The clock stage orders each scan chain again by the clock net and clock
+  arrival of its flops, which took the scan-in hold buffers at global
+  route from 1,396 to 457 on the same placement (specification, section
+  15.5). Chain membership, domains and lengths are unchanged.
+* The ECO stage recovers leakage by moving logic cells with setup slack to
+  spare one threshold voltage up, on the same layout (specification,
+  section 16.8).
 
 4.2 State
 ---------

@@ -25,6 +25,10 @@ t2    d95891b   t1's placement                           global route, stopped
 t3    8213c23   fresh clone, empty build folder          clock stage, stopped
 x2    8213c23   t3's placement, clock stage by hand      clock stage (trial)
 t4    e89b73d   t3's stages to the clock tree            ECO, resumed at 2ecb2ba
+t5a   5ce492c   t3's placement                           global route, stopped
+c5    09a212d   t3's placement, window of 32 flops       clock stage (trial)
+t5    09a212d   t3's placement                           global route, stopped
+x3    844eccc   t4's final database, ECO stage by hand   ECO routing
 ====  ========  =======================================  ======================
 
 2. The clock stage of t1
@@ -314,4 +318,112 @@ Lane step proof                    a copy of the lane without the rounding to th
                                    step: task prove fails in 2 s
 Power by group                     a row reading ``nan?`` and a missing folder:
                                    ``POWER GROUPS FAIL``, exit 1
+Chain order at the clock stage     chain 0's list naming chain 1's first flop, on
+                                   c5's clock-stage database: ``SCAN REORDER:
+                                   chain 0 of the netlist holds other flops than
+                                   the list``, error
+Wiring comparison of the ECO       a DEF without a NETS section: ``COMPARE WIRING
+                                   FAIL``, exit 1
 =================================  ==================================================
+
+8. Second attempt: chain order, margins and leakage
+===================================================
+
+t4 missed three of the project's goals: hold buffers (2,607 against
+2,000), placed cells (42,146 against 42,000) and the cells' power (14.39
+against 13.2 mW). The second attempt changes three things, each from a
+cause read on t4.
+
+8.1 Chain order at the clock stage
+----------------------------------
+
+The worst chain step read on t5a's global routes at FF
+(``u_packer.ring_q[392]_reg`` to ``u_packer.wr_data[14]_reg``, at the
+14.8 ps margin after repair) ran between two leaves whose clock paths part
+below the tree's sixth level, the capture clock arriving 26.8 ps after the
+launch clock less 20.5 ps of common-path pessimism. The hold check takes the launch clock early and the capture clock late,
+less the common path's pessimism, so such a step pays the early-late
+difference on the tree below the two leaves' common point besides any
+skew. A step between two flops of one leaf pays almost none. The chains,
+stitched on the global placement before any tree exists, crossed from one
+clock net to another on 4,395 of their 6,106 steps. The clock stage now
+orders each chain again (specification, section 15.5). Three orders were
+tried on t3's placement, each with the same tree (core_clk registers 289.0
+to 340.5 ps, macros 303.5 to 311.5 ps at SS on the placement estimate):
+
+=====================================  =========  ==========  ==========  ==========
+Figure                                 Stitched   t5a: by     c5: by      t5: by
+                                       (t4)       arrival,    clock net,  clock net,
+                                                  windows 8   windows 32  whole chain
+=====================================  =========  ==========  ==========  ==========
+Steps between two clock nets           4,395      not         1,675       969
+                                                  counted
+Steps with a later capture clock       3,023      751         923         517
+Chain step length (mm)                 18.6       19.6        18.0        20.9
+Chain launchers set to RVT at GR       2,376      2,117       not run     610
+Hold buffers after global route        2,607      2,554       not run     1,647
+  of which on scan-in pins             1,330      1,396       not run     457
+=====================================  =========  ==========  ==========  ==========
+
+t4's figure of hold buffers is counted on its final database, the others
+on the global-route stage's database (``5_1_grt``), before the ECO's
+repair, which added 7 on t4. Ordering by arrival alone left the chain
+steps' hold buffers where they were, since most steps still crossed two
+clock nets. Whole chains grouped by clock net took them from 1,396 to
+457. The release run takes that order.
+
+8.2 Hold margins
+----------------
+
+t5a and t5 took the margins measured on t4 (section 6.3): 18.9 ps into
+macro inputs (23.0 before), 18.5 ps from input ports (17.5) and 14.8 ps
+between registers (13.5). On t5's global routes the macro inputs took 670
+hold buffers and the port inputs 306, against 823 and 300 on t4.
+
+8.3 Leakage recovery in the ECO
+-------------------------------
+
+On t4's final database at SS, SLVT cells leaked 0.96 mW and LVT cells
+0.17 mW, out of 2.45 mW of leakage in all (1.29 mW in the macros). The ECO
+stage now moves logic cells with 60 ps of setup slack one threshold voltage
+up, on the same layout, before its repairs (specification, section 16.8).
+On t4's final database with its extraction (trial x3), 16,740 cells had
+the slack, 15,102 were swapped and 1,638 put back to keep every path above
+29.9 ps, and the worst setup slack of the flow's SDC went from 30.4 to
+33.8 ps (several swapped cells load the worst path's nets with less
+capacitance). The first version of the step ran inside the incremental
+global route, which then rerouted the 28,500 nets of the swapped cells; it
+now runs ahead of it, and the ECO changed 60 cells and 114 nets, as the
+repairs alone would.
+
+8.4 ECO routing
+---------------
+
+Trial x3 ran the ECO stage of the second attempt on t4's final database
+(60 cells added or resized by the repairs, 114 nets changed). Its routing
+went through three versions of the stage:
+
+* Three held rounds of 24 router iterations (commit 5ce492c's stage): the
+  first round kept 8 markers from the router's 5th iteration to its 21st,
+  at two to three minutes an iteration on the whole block, and was
+  stopped.
+* Two held rounds of 8 iterations, then the router on the edited database
+  with every other wire in place (844eccc, 140edbd). Round 1 left 8 shorts
+  on M2 between changed and held nets, whose 8 held nets were cleared;
+  round 2's router left none, and its check found 23 corner-spacing and
+  end-of-line markers on the changed nets. The router on the edited
+  database then stopped after 9 minutes at a scan-enable pin with no
+  access point (DRT-1231); with that net's wiring cleared it ran again and
+  read 1,437 and then 1,035 violations, 15 minutes an iteration, and was
+  stopped. The router's check reads about 900 such markers on t4's final
+  database as the route stage wrote it (63 in a 60 x 60 um box: 8 corner
+  spacing, 43 end-of-line, 12 metal spacing), which the sign-off DRC and
+  routing checks passed, so the router on the edited database sets out to
+  mend the whole block.
+* Two held rounds of 8 iterations, the held result taken when the router
+  reports no violation on the changed nets and its check finds on them
+  only corner-spacing and end-of-line markers, no more than the held nets
+  carry in the same boxes, and otherwise the whole block routed again
+  (66a35cd, the release run's). Round 2 routed the 122 nets (8 held nets
+  among them) with 23 such markers on them against 165 among held nets in
+  the same boxes, in 14 minutes for both rounds.

@@ -32,8 +32,13 @@ round_number = int(os.environ.get("ECO_ROUND", "1"))
 # marker against held wiring keeps it from its fifth or eighth iteration
 # on (run t4's third round kept 7 from its 8th iteration to its 39th, and
 # trial x3's first round 8 from its 5th to its 21st), and each later
-# iteration takes minutes on the whole block, so a round stops at 8.
-max_rounds = int(os.environ.get("ECO_ROUNDS", "2"))
+# iteration takes minutes on the whole block, so a round stops at 8. In
+# trial x3, rounds that cleared the held nets at each round's markers
+# rippled outwards (8, then 20, then 2, then 25 held nets cleared in
+# rounds 1 to 4, with new corner-spacing markers after each), so the ECO
+# stage takes one round, and routes the whole block again where that one
+# is not clean.
+max_rounds = int(os.environ.get("ECO_ROUNDS", "1"))
 router_iterations = int(os.environ.get("ECO_ROUTER_ITERATIONS", "8"))
 markers_file = os.path.splitext(out_odb)[0] + "_markers.txt"
 if round_number == 1 and os.path.exists(markers_file):
@@ -73,6 +78,11 @@ def short_name(name):
 # the grown shape leaves the corner spacing from the real one. Growing
 # every held shape instead blocked pin access around the spares.
 corner_growth = 2
+# In trial x3 the grown shapes left the router 5 to 7 markers it could not
+# clear, so by default a held net at a corner-spacing marker is cleared and
+# routed again with the changed nets, like one at any other marker, and the
+# router then keeps the corner spacing between them.
+corner_growth_rounds = os.environ.get("ECO_CORNER_GROWTH", "0") == "1"
 
 # Corner-spacing markers of earlier rounds: held net, layer and marker box
 growths = []
@@ -297,6 +307,10 @@ units_per_um = block.getDbUnitsPerMicron()
 
 changed_plain = {short_name(name) for name in changed}
 
+# Kinds of the router's check that are accepted on changed nets (see the
+# check after routing)
+benign = {"Lef58EolKeepOut", "Lef58SpacingEndOfLine"}
+
 
 def read_markers(path):
     text = open(path).read()
@@ -412,7 +426,7 @@ def transfer(wiring):
 # =============================================================================
 # The router's own check runs on the written result, where every net is
 # regular, over the changed nets' area. The held shapes at its markers grow
-# (see above), and the script runs again from the DEF, up to two rounds (ECO_ROUNDS).
+# (see above), and the script runs again from the DEF, up to ECO_ROUNDS rounds.
 # Each changed net gives the box of its cells, 5 um wider, and boxes that
 # overlap are merged, so that nets spread over the block are checked in
 # their own areas and not over the whole core.
@@ -468,7 +482,7 @@ def held_nets_near(layer, bounds, distance_um=1.0):
     return near
 
 
-def next_round(own, report):
+def next_round(own, report, skip_benign=False):
     """Grow held shapes at corner-spacing markers, clear held nets that block
     a changed net in any other way, and run the script again."""
     if round_number == max_rounds:
@@ -476,8 +490,11 @@ def next_round(own, report):
     blocking = set()
     with open(markers_file, "a") as handle:
         for kind, names, bounds, layer, mine in own:
+            if skip_benign and kind in benign:
+                # accepted once no other kind is left (see the check)
+                continue
             held = [net for net in names if net not in changed_plain]
-            if kind == "Corner Spacing":
+            if kind == "Corner Spacing" and corner_growth_rounds:
                 x1, y1, x2, y2 = (round(value * units_per_um) for value in bounds)
                 for net in held:
                     handle.write(f"{net} {layer} {x1 - marker_margin} {y1 - marker_margin}"
@@ -536,26 +553,27 @@ for kind, names, bounds, layer, mine in markers:
 print(f"ROUTE_NETS: round {round_number}: the router's check finds {len(markers)} markers,"
       f" {len(own)} on changed nets", flush=True)
 
-# The route stage's own database carries corner-spacing and end-of-line
-# markers of the router's check among nets that it routed together (on run
-# t4's final database, which passed sign-off's DRC and routing checks, a
-# 60 x 60 um box held 8 corner-spacing and 43 end-of-line markers). Markers
-# of only those kinds on the changed nets, where the router reported none
-# and where the held nets in the same boxes carry at least as many, are
-# accepted and listed; any other kind, or more of them, goes to the next
-# round.
-benign = {"Corner Spacing", "Lef58EolKeepOut", "Lef58SpacingEndOfLine"}
+# The router's check also reads end-of-line markers on the changed nets
+# that it did not report while routing. The route stage's own databases
+# carry that kind among nets that it routed together (on run t4's final
+# database, 43 in a 60 x 60 um box), and the sign-off routing check did not
+# flag the ones that trial x3 left on its changed nets, while it flagged
+# every corner-spacing marker there. End-of-line markers alone on the
+# changed nets, no more than the held nets carry in the same boxes, are
+# therefore accepted and listed; a corner-spacing marker, or any other
+# kind, goes to the next round, where the held shape at a corner-spacing
+# marker grows.
 own_boxes = {(kind, tuple(bounds), layer) for kind, names, bounds, layer, mine in own}
 held_benign = {(kind, tuple(bounds), layer) for kind, names, bounds, layer, mine in markers
                if not mine and kind in benign}
 if own and all(marker[0] in benign for marker in own) and len(own_boxes) <= len(held_benign):
-    print(f"ROUTE_NETS: round {round_number}: {len(own_boxes)} corner-spacing and end-of-line markers"
-          f" on changed nets accepted, against {len(held_benign)} of those kinds among held nets in the"
-          f" same boxes", flush=True)
+    print(f"ROUTE_NETS: round {round_number}: {len(own_boxes)} end-of-line markers on changed nets"
+          f" accepted, against {len(held_benign)} of that kind among held nets in the same boxes",
+          flush=True)
     own = []
 
 if own:
-    next_round(own, markers_path)
+    next_round(own, markers_path, skip_benign=True)
 
 print(f"ROUTE_NETS: {sum(1 for text in wiring.values() if text)} nets routed in round {round_number},"
       f" wiring on {' '.join(sorted(layers))}", flush=True)
