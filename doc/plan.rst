@@ -1003,9 +1003,15 @@ with 60 ps of setup slack at SS on the extracted parasitics moves one
 threshold voltage up (SLVT to LVT, LVT to RVT), as long as no path falls
 below 30 ps of setup and its slew at SS, at its output and loads, stays under 200 ps. The
 kit's flavours of a cell share one layout, which the stage compares pin by
-pin for each pair, so the swap moves no cell and no wire. Clock network
-cells, clock gates and flops keep their flavour. Hold only gains, since
-the higher thresholds are slower.
+pin for each pair, so the swap moves no cell and no wire. Clock gates
+and flops keep their flavour. Clock tree buffers are not excluded:
+in the timer their pins carry the slack of the paths that their registers
+launch and capture, so on run rel13b 886 of the 915 buffers named as
+clock tree cells moved from SLVT to LVT. The block's own clock-tree check then failed core_clk at
+SS (insertion 358.4 ps, skew 87.7 ps, on the controller branch), so the
+recovery must leave the clock network alone, found by tracing the clock
+nets; this is open. Hold only gains on data paths, since the
+higher thresholds are slower.
 
 The global-route estimate takes layer resistance and capacitance fitted to
 the extraction of release 1.2 (31,040 signal nets). The platform's values

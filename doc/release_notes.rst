@@ -317,17 +317,24 @@ recover power and area.
 4.2 State
 ---------
 
-Release 1.3 is not yet signed off. Run t4 (``make signoff THREADS=8
-SIGNOFF_ARGS=--record`` at commit e89b73d on the stages to the clock tree
-of t3, a fresh clone of 8213c23) routed with no violation. The sign-off
-command on its database before the ECO passed every group but electrical,
-whose data-pin slew the ECO repairs. The ECO's routing of its changed
-nets stopped, was mended at commit 2ecb2ba, and in its resumed run kept 7
-spacing violations in its third round, so no 1.3 database has been
-through the ECO. The figures are in the README and the run record
-``runs/2026-12-26_release_1_3_trials.rst``. Three goals of 1.3 are missed
-on this first attempt and stand in ``signoff/pending``: the cells' power
-(14.4 against 13.2 mW), the placed cells (42,146 against 42,000) and the
-hold buffers (2,607 against 2,000). The total power of the workload at SS
-fell from 68.5 to 45.1 mW, 22.2 mW of it in the macros' clocks (an
-estimate on their typical-only model).
+Release 1.3 is not yet signed off. Run rel13b is the latest 1.3 database:
+run rel13, ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a fresh
+clone of commit 66a35cd, built every stage to the final views, and rel13b
+resumed those stages in a clone of bd78496 from the ECO on. The sign-off
+command on rel13b ended in ``SIGNOFF FAIL strahan_fsc (not signed off): 25
+passed; failed: electrical, goals``. Seven data pins are up to 1 ps over
+the 0.32 ns slew limit (3 at SS, 4 at FF), and hold at FF (+1.1 ps) and
+setup at SS (+13.5 ps) miss the project's goals of +8 and +20 ps: the ECO
+repaired them on the extraction before its routing, and routed the whole
+block again when its one held round left a router marker. The goals for
+power (42.6 mW against 55.0), cell area (5,671.8 um2 against 5,750),
+placed cells (41,201 against 42,000) and hold buffers (1,659 against
+2,000) are met. The cells' power reads 11.9 mW against 13.2, but most of
+the saving came from the ECO's leakage recovery moving the clock tree's
+buffers to LVT, which broke core_clk's insertion (358.4 ps) and skew
+(87.7 ps) limits at SS in the block's own clock-tree check, so that goal is
+not counted as met. ``make signoff``
+has not run in one invocation from an empty build folder at a 1.3 commit,
+and the ``--release`` run has not been made. The figures are in the README
+and the run record ``runs/2026-12-26_release_1_3_trials.rst``, and the open
+items in ``signoff/pending``.

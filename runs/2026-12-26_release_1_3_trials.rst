@@ -16,20 +16,23 @@ enable-loaded register group clocked through an explicit clock gate
 THREADS=8 SIGNOFF_ARGS=--record`` or its stages, each in a clone of the
 commit named, with its build folder under ``/var/cache``.
 
-====  ========  =======================================  ======================
-Run   Commit    Start                                    Reached
-====  ========  =======================================  ======================
-t1    765b733   fresh clone, empty build folder          clock stage, failed
-x1    765b733   t1's placement, clock stage by hand      clock stage (trials)
-t2    d95891b   t1's placement                           global route, stopped
-t3    8213c23   fresh clone, empty build folder          clock stage, stopped
-x2    8213c23   t3's placement, clock stage by hand      clock stage (trial)
-t4    e89b73d   t3's stages to the clock tree            ECO, resumed at 2ecb2ba
-t5a   5ce492c   t3's placement                           global route, stopped
-c5    09a212d   t3's placement, window of 32 flops       clock stage (trial)
-t5    09a212d   t3's placement                           global route, stopped
-x3    844eccc   t4's final database, ECO stage by hand   ECO routing
-====  ========  =======================================  ======================
+======  ========  =======================================  ======================
+Run     Commit    Start                                    Reached
+======  ========  =======================================  ======================
+t1      765b733   fresh clone, empty build folder          clock stage, failed
+x1      765b733   t1's placement, clock stage by hand      clock stage (trials)
+t2      d95891b   t1's placement                           global route, stopped
+t3      8213c23   fresh clone, empty build folder          clock stage, stopped
+x2      8213c23   t3's placement, clock stage by hand      clock stage (trial)
+t4      e89b73d   t3's stages to the clock tree            ECO, resumed at 2ecb2ba
+t5a     5ce492c   t3's placement                           global route, stopped
+c5      09a212d   t3's placement, window of 32 flops       clock stage (trial)
+t5      09a212d   t3's placement                           global route, stopped
+x3      844eccc   t4's final database, ECO stage by hand   ECO routing
+rel13   66a35cd   fresh clone, empty build folder          ECO, stopped
+rel13b  bd78496   rel13's stages to the final views        sign-off and own checks
+x4      bd78496   rel13b's ECO database, second ECO pass   ECO routing (trial)
+======  ========  =======================================  ======================
 
 2. The clock stage of t1
 ========================
@@ -324,6 +327,9 @@ Chain order at the clock stage     chain 0's list naming chain 1's first flop, o
                                    the list``, error
 Wiring comparison of the ECO       a DEF without a NETS section: ``COMPARE WIRING
                                    FAIL``, exit 1
+Four-state check, RTL copy         a frame-bank wrapper whose assertion spans two
+                                   lines: ``XCHECK FAIL ... a concurrent assertion
+                                   over more than one line``, exit 1
 =================================  ==================================================
 
 8. Second attempt: chain order, margins and leakage
@@ -424,6 +430,191 @@ went through three versions of the stage:
   reports no violation on the changed nets and its check finds on them
   only corner-spacing and end-of-line markers, no more than the held nets
   carry in the same boxes, and otherwise the whole block routed again
-  (66a35cd, the release run's). Round 2 routed the 122 nets (8 held nets
-  among them) with 23 such markers on them against 165 among held nets in
-  the same boxes, in 14 minutes for both rounds.
+  (66a35cd). With route_nets.py of that commit on the same edited
+  database, round 2 routed the 122 nets (8 held nets among them) with 23
+  such markers on them against 165 among held nets in the same boxes, in
+  14 minutes for both rounds. The finished database then failed the
+  sign-off routing check (``--only drc,routing,electrical,slack`` on it):
+  each of the 20 corner-spacing markers on the changed nets was flagged,
+  and the end-of-line markers were not. Electrical and slack passed there.
+* Held rounds that cleared the held nets at corner-spacing markers too,
+  instead of growing their shapes (grown shapes had left the router 5
+  markers in round 3): rounds 3 and 4, started from round 2's state,
+  cleared 20, then 2, then 25 more held nets, with new corner-spacing
+  markers after each, and were stopped. The stage of bd78496, which the
+  resumed run rel13b used, takes one held round and routes the whole
+  block again where that round is not clean.
+
+9. Runs rel13 and rel13b
+========================
+
+9.1 What was run
+----------------
+
+rel13 ran ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a fresh
+clone of commit 66a35cd with an empty build folder. Every stage to the
+final views ran there: synthesis to placement in 22 minutes, the clock
+stage, and the route stage's global route, repairs and detailed routing
+(no violation left, global-route overflow 0). Its ECO, whose held routing
+takes corner-spacing markers that the sign-off routing check flags (trial
+x3, section 8.4), was stopped. rel13b is a clone of bd78496 with rel13's
+build folder up to the final views: make found every stage's inputs
+unchanged but the ECO's, and ran the ECO, the final views of the ECO, the
+sign-off command, the own checks and the hand-off views from there. The
+run is therefore not the one invocation from an empty build folder that a
+release takes.
+
+Four earlier starts of rel13, at commits 5ce492c, 09a212d, 844eccc and
+140edbd, were stopped within an hour each, before their ECO, each time for
+a flow change that a trial beside it had found (sections 8.1 and 8.4).
+
+9.2 Global route and the final views before the ECO
+---------------------------------------------------
+
+rel13's global route equals t5's on the same commit and placement (the
+same figures at 8 threads as at 3): 610 chain launchers set to RVT, 1,390
+endpoints with hold below the margins, 1,647 hold buffers after repair,
+core_clk setup +126.2 ps on the estimate. Its final database before the
+ECO read +80.9 ps of setup on the flow's view of the extraction (t4:
++30.4 ps), with 41,170 cells.
+
+9.3 The ECO
+-----------
+
+=====================================  ==========================================
+Step                                   rel13b
+=====================================  ==========================================
+Leakage recovery                       16,809 cells with 60 ps of setup slack,
+                                       16,000 swapped, 809 put back; worst setup
+                                       on the flow's view 80.9 to 39.8 ps
+Repairs                                13 nets over the slew margin (19 buffers),
+                                       12 hold endpoints (12 buffers); 31 cells
+                                       and 55 nets changed
+Held round                             1 router marker left on a changed net
+Routing of the whole block             0 violations; 32,862 of 43,239 other
+                                       nets' wiring moved
+=====================================  ==========================================
+
+The leakage recovery swapped clock tree buffers too, which the stage had
+been written to leave alone: a buffer's pins carry the slack of the paths
+that its registers launch and capture, so 886 of the 915 buffers named as
+clock tree cells went from SLVT to LVT. The sign-off clock checks passed
+on the result.
+
+9.4 Sign-off
+------------
+
+The sign-off command ended in ``SIGNOFF FAIL strahan_fsc (not signed off):
+25 passed; failed: electrical, goals; not applicable: lock, frozen,
+antenna, rebuilt, levels, faults, record``. DRC (0 judged markers, 48,820
+markers of the stock rules not judged), LVS, routing, IR drop (1.09%),
+power, every timing limit in the three modes at SS, TT and FF, the bench on
+both netlists, coverage (99.25% and 98.56%), mutants (90% and 95%),
+equivalence and the RTL comparison passed.
+
+* Electrical: 3 data pins at SS (``_52652_/A``, ``_51182_/A``, 0.3207 ns)
+  and 4 at FF (``_63636_/A``, ``_63637_/A1``, 0.321 ns) over the 0.32 ns
+  limit, in every mode. The ECO repaired slew with its 5% margin on the
+  extraction of the final views before it, and the routing of the whole
+  block then moved those nets' wiring.
+* Goals: hold at FF +1.1 ps (func, shift and capture alike) against +8,
+  and setup at SS +13.5 ps (func and capture) against +20. The ECO had
+  repaired hold to +10 ps and kept 30 ps of setup on the extraction before
+  its routing of the whole block. The row of the cells' power in the
+  pending list failed as stale, since the goal was met.
+* The record group was not applicable, since the verdict was not a pass.
+
+======================================  ===============  =============
+Figure                                  Release 1.2, e1  rel13b
+======================================  ===============  =============
+Power, workload at SS                   68.49 mW         42.62 mW
+Cells' part (power less macros)         15.53 mW         11.90 mW
+Placed cells                            45,907           41,201
+Standard-cell area                      6,063.75 um2     5,671.8 um2
+Wire length                             not listed       529.5 mm
+Setup at SS, worst mode                 +47.7 ps         +13.5 ps
+Hold at FF, worst mode                  +8.2 ps          +1.1 ps
+Hold buffers, own count                 6,778            1,659
+======================================  ===============  =============
+
+Power by group (``scripts/power_groups.py`` on the sign-off power table),
+in mW at SS on the workload:
+
+=========================  ===============  ==================  ==========
+Group                      Release 1.2, e1  t4, before the ECO  rel13b
+=========================  ===============  ==================  ==========
+Clock, dynamic             6.80             5.91                4.60
+Sequential, dynamic        4.18             3.87                3.93
+Combinational, dynamic     3.40             3.45                2.93
+Macros, own model          29.68            7.43                7.43
+Leakage, every group       2.44             2.45                1.74
+Macros, fixed addition     22.00            22.00               22.00
+Total                      68.49            45.11               42.62
+=========================  ===============  ==================  ==========
+
+The macros' part is an estimate on the typical-only model, which charges
+every clock edge; a macro that gated itself on its enable would save less
+than the gates do here. The clock group fell by 1.31 mW from t4, most of
+it from the tree buffers that the leakage recovery moved to LVT, and the
+leakage by 0.71 mW.
+
+Hold buffers by class (``make count-hold-buffers`` on rel13b's ECO
+database):
+
+==================  ===============  ==================  ==========
+Class               Release 1.2, e1  t4, before the ECO  rel13b
+==================  ===============  ==================  ==========
+Flop to macro       742              823                 672
+Port input          318              300                 306
+Flop to flop        5,626            1,478               671
+of which scan-in    5,274            1,330               459
+Port output         76               4                   7
+Other               16               2                   3
+Total               6,778            2,607               1,659
+==================  ===============  ==================  ==========
+
+9.5 Own checks
+--------------
+
+``make own-checks`` on rel13b's ECO database passed scan shift through all
+28 chains (6,134 flops, longest 227) in their order of the clock stage,
+capture (96 controller captures, two functional pulses in each and none in
+shift, 102 APB registers held through 48 captures), the four-state check
+after reset on the netlist, design figures (SLVT 2.38% of 41,201 cells,
+utilization 54.54%), the pulse gates in every mode and corner, scan_en
+into capture at SS, TT and FF, and the gates' activity (196 gates, 10
+macros clocked only on access). It failed two:
+
+* Clock tree: core_clk at SS in func and capture, insertion 358.4 ps
+  against 350 and skew 87.7 ps against 80. The latest sink is the core
+  controller's pulse counter (``u_occ_core.pulse_count_q[1]_reg``, 358.3
+  ps), on the controller branch that the clock stage builds in SLVT to
+  follow the tree; the leakage recovery moved it to LVT with the rest of
+  the tree. Shift (331.3 ps, 72.4 ps), TT and FF pass, and pix_clk passes
+  everywhere (192.7 ps, 27.2 ps at SS).
+* Four-state check on the RTL: Icarus stopped on the macro wrappers'
+  concurrent assertions (``|=>``, ``$past``, ``disable iff``). From the
+  commit after rel13b the check compiles an RTL copy without the one-line
+  concurrent assertions, which the bench runs under Verilator; it then
+  passed on the RTL (seeds 41, 53 and 67), and failed on a copy whose
+  assertion spans two lines.
+
+With the clock tree's buffers in LVT the cells' power goal is not counted
+as met: most of the clock group's fall from t4 (5.91 to 4.60 mW) came from
+them.
+
+9.6 What the next run needs
+---------------------------
+
+The leakage recovery must leave every cell of the clock network alone,
+found by tracing the clock nets rather than by slack. The locked slew limit
+and the hold and setup goals failed because the ECO repaired before it
+routed the whole block again. A trial second ECO pass
+on rel13b's ECO database (x4: no leakage recovery, 24 cells and 42 nets
+changed) again left held rounds unclean and was stopped in its routing of
+the whole block. The next attempt either repairs after the whole-block
+routing, on its own extraction, with a held routing of those few nets that
+converges, or makes the first held round converge so that no whole-block
+routing follows. The one invocation from an empty build folder and the
+``--release`` run follow that.
+

@@ -56,6 +56,16 @@ e89b73d on t3's
 stages to the tree
 (ECO stopped, see
 record)
+trial t5a, 5ce492c     5_1_grt      +125.6      0        +14.8     0           not    5,736
+on t3's placement                   (estimate)                                 run
+trial t5, 09a212d      5_1_grt      +126.2      0        +14.8     0           not    5,669
+on t3's placement                   (estimate)                                 run
+make signoff rel13,    6_final      +80.9       0        +6.9      0           0      not
+66a35cd, fresh clone                                                                  recorded
+(ECO stopped)
+rel13b, bd78496 on     7_eco        +13.5       0        +1.1      0           0      5,672
+rel13's stages to
+the final views
 =====================  ===========  ==========  =======  ========  ==========  =====  ==========
 
 From the routed trials on, WNS and hold are the flow's final report
@@ -69,7 +79,9 @@ are the flow's at global route after hold repair, whose setup estimate
 reads much worse than the extracted result on the frame banks' read paths. DRC is the router's count
 of violations left. t4's figures are the sign-off command's on its database
 before the ECO (``6_final``), and x1's slack is the clock stage's
-placement estimate.
+placement estimate. t5a's and t5's figures are the flow's at global route
+after hold repair, rel13's the flow's final report before the ECO, and
+rel13b's the sign-off command's over all modes and corners.
 
 Records:
 
@@ -87,10 +99,11 @@ Records:
   slew, hold and skew before and after, the ECO's routing, the shift
   constraints and pulse gates, scan enable into capture, and the release
   run.
-* ``2026-12-26_release_1_3_trials.rst``: release 1.3 trials t1 to t4, the
-  clock stage with the RTL gates, power before routing, hold at the scan
-  chains, the estimates and hold margins, and t4's sign-off before its
-  ECO.
+* ``2026-12-26_release_1_3_trials.rst``: release 1.3 trials t1 to t5 and
+  x1 to x4, the clock stage with the RTL gates, power before routing, hold
+  at the scan chains, the estimates and hold margins, t4's sign-off before
+  its ECO, the chain order by clock net, the ECO's leakage recovery and
+  routing, and runs rel13 and rel13b with rel13b's sign-off.
 * ``2026-12-25_release_1_1.rst``: release 1.1, the trial b3 and the clean
   run c3, skew and hold at their cause, spare cells, the worst paths of each
   mode, the DRC markers by rule, the LVS limits and the unproven compare

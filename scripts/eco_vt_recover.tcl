@@ -7,9 +7,14 @@
 # next higher threshold voltage of the same function and size: SLVT to LVT,
 # LVT to RVT. The kit's flavours of a cell share one layout (same size and
 # pin shapes, which the script compares for each pair before it swaps), so
-# the swap needs no placement or routing change. Clock network cells, clock
-# gates, flops and macros are left as they are: their pins carry no finite
-# data slack, or the script excludes them by name.
+# the swap needs no placement or routing change. Clock gates, flops, ties,
+# fill and macros are excluded by name. Clock tree buffers are not: their
+# pins carry the slack of the paths that their registers launch and
+# capture, so a buffer with that much slack to spare moves up like a logic
+# cell (in run rel13b, 886 of the 915 buffers named as clock tree cells went
+# from SLVT to LVT). The
+# tree's insertion and skew after the ECO are judged by the sign-off clock
+# checks and the block's own clock-tree check.
 #
 # Cells go in batches, highest slack first. After each batch, the cells of
 # this batch on any path below the floor go back, until no path is below

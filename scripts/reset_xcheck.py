@@ -322,6 +322,38 @@ def write_testbench(path, lengths, seed, observed, widths=None):
 # -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
+# Icarus cannot parse the macro wrappers' concurrent assertions (clock
+# edges of both senses, disable iff, $past and |=>), which the bench runs
+# under Verilator and which hold no state. The RTL copy that this check
+# compiles leaves out each one-line concurrent assertion and says how many;
+# one that spans lines fails the check.
+ASSERTION = re.compile(r"^\s*(\w+\s*:\s*)?assert\s+property\b.*;\s*$")
+
+
+def strip_concurrent_assertions(sources, work):
+    stripped = []
+    removed = 0
+    folder = os.path.join(work, "rtl")
+    os.makedirs(folder, exist_ok=True)
+    for source in sources:
+        lines = open(source).read().splitlines(keepends=True)
+        kept = []
+        for number, line in enumerate(lines, 1):
+            if ASSERTION.match(line):
+                removed += 1
+                kept.append("\n")
+            elif re.search(r"\bassert\s+property\b", line):
+                raise CheckError(f"{source}:{number}: a concurrent assertion over more than one line")
+            else:
+                kept.append(line)
+        copy = os.path.join(folder, os.path.basename(source))
+        with open(copy, "w") as file:
+            file.writelines(kept)
+        stripped.append(copy)
+    print(f"XCHECK: {removed} concurrent assertions left out of the RTL copy for Icarus")
+    return stripped
+
+
 def main():
     parser = argparse.ArgumentParser(description="Four-state simulation of the resets from an unknown start.")
     parser.add_argument("--design", default="design.json", help="RTL file list, used when no netlist is given")
@@ -350,6 +382,8 @@ def main():
     for source in sources:
         if not os.path.exists(source):
             raise CheckError(f"no source {source}")
+    if not args.netlist:
+        sources = strip_concurrent_assertions(sources, args.work)
     macro_models = sorted(glob.glob("tb/macros/*.sv"))
     if not macro_models:
         raise CheckError("no macro models in tb/macros")
