@@ -14,7 +14,9 @@
 # cell (in run rel13b, 886 of the 915 buffers named as clock tree cells went
 # from SLVT to LVT). The
 # tree's insertion and skew after the ECO are judged by the sign-off clock
-# checks and the block's own clock-tree check.
+# checks and the block's own clock-tree check, which failed core_clk at SS
+# on rel13b (insertion 358.4 ps, skew 87.7 ps): excluding the clock network
+# by tracing is open.
 #
 # Cells go in batches, highest slack first. After each batch, the cells of
 # this batch on any path below the floor go back, until no path is below
