@@ -143,22 +143,28 @@ the block's derates are already in them.
 The block has one supply and one ground, both on for the whole of
 operation. The supply figures are listed below. The power is that of the
 sign-off workload at the slow corner on the final views of run c3 (the
-clean ``make signoff`` at commit cfd6f02), and the drop limit is the
-specification's. The
-power and current rest on the SRAM models and are estimates (section 10).
+clean ``make signoff`` at commit cfd6f02, release 1.1) and of run rel13b
+(release 1.3's latest database, not signed off: see the README), and the
+drop limit is the specification's. The power and current rest on the SRAM
+models and are estimates (section 10).
 
-==========  ===========  ==================  ==========  ===================
-Net         Use          Voltage at SS       Current     Static drop limit
-==========  ===========  ==================  ==========  ===================
-VDD         power        0.63 V              109 mA      3% (18.9 mV)
-VSS         ground       0 V                 109 mA      3% (18.9 mV)
-==========  ===========  ==================  ==========  ===================
+==========  ===========  ==================  ==============  ==============  ===================
+Net         Use          Voltage at SS       Current, c3     Current,        Static drop limit
+                                                             rel13b
+==========  ===========  ==================  ==============  ==============  ===================
+VDD         power        0.63 V              109 mA          68 mA           3% (18.9 mV)
+VSS         ground       0 V                 109 mA          68 mA           3% (18.9 mV)
+==========  ===========  ==================  ==============  ==============  ===================
 
-The block dissipates 68.5 mW in that workload, of which 53.0 mW is in the
-ten SRAM macros. Averaged over the outline this is 1.25 W/mm2
-(1.98 uA/um2). The drop limit applies to the block's own grid, fed at the
-crossings of section 5. The drop in the die grid, its vias to the block and
-the bumps lies outside the block and must be budgeted by the die.
+The block dissipated 68.5 mW in that workload in releases 1.1 and 1.2, of
+which 53.0 mW was in the ten SRAM macros; averaged over the outline this is
+1.25 W/mm2 (1.98 uA/um2). On rel13b, with the macros and 184 register
+groups behind clock gates, it dissipates 42.6 mW, 30.7 mW of it in the
+macros (22.0 mW of that the specification's fixed addition), 0.78 W/mm2
+(1.23 uA/um2), and the block's own grid drops 1.09% (6.9 mV) at SS. The
+drop limit applies to the block's own grid, fed at the crossings of
+section 5. The drop in the die grid, its vias to the block and the bumps
+lies outside the block and must be budgeted by the die.
 
 3. Block power grid
 ===================
@@ -285,20 +291,28 @@ The signal pins are listed below in their order along each edge.
 The block has four clock inputs on M5 at its north edge. core_clk and
 pix_clk each pass an on-chip clock controller, and apb_clk a clock mux,
 ahead of their trees. The insertion delays below are those of the final
-views of run c3 (extracted, 5% OCV). For core_clk and
-pix_clk the latest register or macro clock pin is given, from the block's
+views of run c3 (release 1.1, extracted, 5% OCV) and of run rel13b
+(release 1.3's latest database, not signed off). For core_clk and pix_clk
+the latest register or macro clock pin is given, from the block's
 clock-tree check, and for every clock the mean arrival at the port
-registers, from the sign-off command's port-skew items.
+registers, from the sign-off command's port-skew items (func, and shift
+for scan_clk).
 
-==========  ======  ================  ==============  ================  ================
-Port        Period  Pin (x, y) um     Latest, SS/FF   Port registers,   Port registers,
-                                                      SS                FF
-==========  ======  ================  ==============  ================  ================
-core_clk    1.0 ns  141.180, 191.604  322.1 / 217.2   282.2 ps          191.2 ps
-pix_clk     2.0 ns  142.284, 191.604  153.9 / 103.0   135.6 ps          89.0 ps
-apb_clk     10 ns   143.388, 191.604  not measured    176.3 ps          119.6 ps
-scan_clk    10 ns   144.444, 191.604  not measured    262.4 ps (shift)  178.6 ps (shift)
-==========  ======  ================  ==============  ================  ================
+==========  ======  ================  ================  ================  ================
+Port        Period  Pin (x, y) um     Latest, SS/FF     Port registers,   Port registers,
+                                      c3; rel13b        SS, c3; rel13b    FF, c3; rel13b
+==========  ======  ================  ================  ================  ================
+core_clk    1.0 ns  141.180, 191.604  322.1 / 217.2;    282.2; 280.2 ps   191.2; 181.3 ps
+                                      358.4 / 221.2
+pix_clk     2.0 ns  142.284, 191.604  153.9 / 103.0;    135.6; 169.0 ps   89.0; 102.3 ps
+                                      192.7 / 115.3
+apb_clk     10 ns   143.388, 191.604  not measured      176.3; 222.7 ps   119.6; 140.6 ps
+scan_clk    10 ns   144.444, 191.604  not measured      262.4; 266.3 ps   178.6; 170.9 ps
+==========  ======  ================  ================  ================  ================
+
+On rel13b the core_clk figure at SS (358.4 ps, the core controller's pulse
+counter) is over the 350 ps budget, since the ECO moved the tree's buffers
+from SLVT to LVT; that database is not a release.
 
 The specification's budget for insertion delay is 350 ps and for skew 80 ps
 in every mode (section 15.3). The die's clock tree must allow for these
@@ -610,6 +624,15 @@ Capture insertion against func  equal at every corner: core_clk 322.1, 253.4
                                 and 217.2 ps, pix_clk 153.9, 120.1 and
                                 103.0 ps at SS, TT and FF
 ==============================  ===============================================
+
+On run rel13b (release 1.3's latest database, not signed off) the same
+checks gave 96 controller captures with two functional pulses in each and
+none in shift, scan_clk stopped low through every capture and the APB
+domain's 102 registers held through all 48 captures; the pulse gates' setup
+and hold met in shift and capture at SS, TT and FF; and capture insertion
+equal to func at every corner, core_clk 358.4, 262.6 and 221.2 ps and
+pix_clk 192.7, 141.1 and 115.3 ps at SS, TT and FF (core_clk at SS over the
+350 ps budget, see section 7).
 
 12. Spare cells
 ===============
