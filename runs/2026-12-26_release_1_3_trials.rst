@@ -599,6 +599,10 @@ macros clocked only on access). It failed two:
   passed on the RTL (seeds 41, 53 and 67), and failed on a copy whose
   assertion spans two lines.
 
+``make views`` then wrote the 17 hand-off views of rel13b's ECO database
+(``VIEWS PASS``), and ``make worst-paths`` listed setup +13.5 ps (func and
+capture, SS) and hold +1.1 ps (every mode, FF) as the worst endpoints.
+
 With the clock tree's buffers in LVT the cells' power goal is not counted
 as met: most of the clock group's fall from t4 (5.91 to 4.60 mW) came from
 them.
