@@ -12,9 +12,10 @@ CTS_INPUTS    := $(OPENROAD_INPUTS) flow/lib/cts.tcl flow/$(DESIGN)/clock.tcl \
 ROUTE_INPUTS  := $(OPENROAD_INPUTS) flow/lib/route.tcl flow/$(DESIGN)/clock.tcl \
                  flow/$(DESIGN)/route.tcl
 FINISH_INPUTS := $(OPENROAD_INPUTS) flow/lib/finish.tcl
-ECO_INPUTS    := $(OPENROAD_INPUTS) flow/lib/eco.tcl flow/lib/finish.tcl scripts/route_nets.py \
+ECO_INPUTS    := $(OPENROAD_INPUTS) flow/lib/eco.tcl flow/lib/eco_extract.tcl flow/lib/eco_vt.tcl \
+                 flow/lib/finish.tcl scripts/route_nets.py \
                  scripts/eco_vt_recover.tcl scripts/compare_wiring.py scripts/eco_fallback_route.tcl \
-                 flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/route.tcl
+                 flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/route.tcl flow/$(DESIGN)/eco.tcl
 
 $(STAMPS_DIR)/cts.md5: FORCE
 	$(call stamp,$(CTS_INPUTS),$(FLOW_SDC))
@@ -38,10 +39,37 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb $(STAMPS_DIR)/route.md5
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/5_route.odb $(STAMPS_DIR)/finish.md5
 	$(call run,$(OPENROAD) flow/lib/finish.tcl,6_final)
 
-# The ECO starts from the final database, with sign-off's parasitics where a
-# run has left them, and writes its own final views as 7_eco.
+# The ECO starts from the final database and its extraction. Each pass
+# (flow/lib/eco.tcl) repairs on its input's extraction and routes what it
+# changed; a pass that had to route the whole block again is followed by
+# another on the new wiring's extraction, up to ECO_PASSES. The leakage
+# recovery (flow/lib/eco_vt.tcl) then runs on the last pass's extraction,
+# and the stage writes its own final views as 7_eco.
+ECO_PASSES ?= 3
+
 $(BUILD_DIR)/7_eco.gds: $(BUILD_DIR)/6_final.gds $(STAMPS_DIR)/eco.md5
-	$(call run,$(OPENROAD) flow/lib/eco.tcl,7_eco_route)
+	@mkdir -p $(LOGS_DIR) $(REPORTS_DIR)
+	@rm -f $(BUILD_DIR)/7_eco_pass*.status $(BUILD_DIR)/7_eco_last.txt
+	@input=6_final; pass=1; \
+	while :; do \
+	  echo "FLOW: 7_eco_pass$$pass"; \
+	  ECO_PASS=$$pass ECO_INPUT=$$input $(OPENROAD) flow/lib/eco.tcl > $(LOGS_DIR)/7_eco_pass$$pass.log 2>&1 \
+	    || { tail -40 $(LOGS_DIR)/7_eco_pass$$pass.log; exit 1; }; \
+	  status=$$(cat $(BUILD_DIR)/7_eco_pass$$pass.status) || exit 1; \
+	  echo "FLOW: ECO pass $$pass: $$status"; \
+	  input=7_eco_pass$$pass; \
+	  echo "FLOW: 7_eco_extract$$pass"; \
+	  EXTRACT_INPUT=$$input $(OPENROAD) flow/lib/eco_extract.tcl > $(LOGS_DIR)/7_eco_extract$$pass.log 2>&1 \
+	    || { tail -40 $(LOGS_DIR)/7_eco_extract$$pass.log; exit 1; }; \
+	  case $$status in \
+	    clean|held) break ;; \
+	    whole) [ $$pass -lt $(ECO_PASSES) ] || { echo "FLOW: ECO pass $$pass routed the whole block, and it is the last"; break; } ;; \
+	    *) echo "FLOW: ECO pass $$pass wrote no status"; exit 1 ;; \
+	  esac; \
+	  pass=$$((pass + 1)); \
+	done; \
+	echo $$input > $(BUILD_DIR)/7_eco_last.txt
+	$(call run,ECO_INPUT=$$(cat $(BUILD_DIR)/7_eco_last.txt) $(OPENROAD) flow/lib/eco_vt.tcl,7_eco_route)
 	$(call run,FINISH_INPUT=7_eco_route FINISH_OUTPUT=7_eco $(OPENROAD) flow/lib/finish.tcl,7_eco)
 
 cts:    $(BUILD_DIR)/4_cts.odb

@@ -17,7 +17,7 @@
 # iteration).
 #
 # The nets whose wiring differs from the edited database's, other than the
-# changed ones, are listed in reports/eco_moved_nets.txt
+# changed ones, are listed in the file that the caller names
 # (scripts/compare_wiring.py), and their count is printed.
 
 proc eco_fallback_detailed_route {log} {
@@ -47,8 +47,8 @@ proc eco_fallback_clear {net_names} {
   return $cleared
 }
 
-proc eco_fallback_route {nets_file} {
-  write_def $::build_dir/7_eco_fallback_before.def
+proc eco_fallback_route {nets_file moved_file} {
+  write_def $::build_dir/eco_fallback_before.def
   set routed 0
   if {!$routed} {
     puts "ECO: every signal net's wiring is cleared and the whole block is routed again"
@@ -71,9 +71,9 @@ proc eco_fallback_route {nets_file} {
     }
   }
 
-  write_def $::build_dir/7_eco_fallback_after.def
-  exec python3 scripts/compare_wiring.py $::build_dir/7_eco_fallback_before.def \
-    $::build_dir/7_eco_fallback_after.def $nets_file \
-    $::reports_dir/eco_moved_nets.txt >@ stdout 2>@ stderr
-  file delete $::build_dir/7_eco_fallback_before.def $::build_dir/7_eco_fallback_after.def
+  write_def $::build_dir/eco_fallback_after.def
+  exec python3 scripts/compare_wiring.py $::build_dir/eco_fallback_before.def \
+    $::build_dir/eco_fallback_after.def $nets_file \
+    $moved_file >@ stdout 2>@ stderr
+  file delete $::build_dir/eco_fallback_before.def $::build_dir/eco_fallback_after.def
 }

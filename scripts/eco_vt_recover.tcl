@@ -8,22 +8,21 @@
 # LVT to RVT. The kit's flavours of a cell share one layout (same size and
 # pin shapes, which the script compares for each pair before it swaps), so
 # the swap needs no placement or routing change. Clock gates, flops, ties,
-# fill and macros are excluded by name. Clock tree buffers are not: their
-# pins carry the slack of the paths that their registers launch and
-# capture, so a buffer with that much slack to spare moves up like a logic
-# cell (in run rel13b, 886 of the 915 buffers named as clock tree cells went
-# from SLVT to LVT). The
-# tree's insertion and skew after the ECO are judged by the sign-off clock
-# checks and the block's own clock-tree check, which failed core_clk at SS
-# on rel13b (insertion 358.4 ps, skew 87.7 ps): excluding the clock network
-# by tracing is open.
+# fill and macros are excluded by name, and every cell of the clock network
+# by tracing: from each clock port through every cell that its nets reach,
+# clock gates by their clock pin only, up to the clock pins of registers,
+# latches, gates and macros. Slack alone does not keep the tree out: a clock
+# buffer's pins carry the slack of the paths that its registers launch and
+# capture, and in run rel13b, whose recovery had no tracing, 886 of the
+# tree's 915 buffers went from SLVT to LVT, and the own clock-tree check
+# failed core_clk at SS (insertion 358.4 ps, skew 87.7 ps).
 #
 # Cells go in batches, highest slack first. After each batch, the cells of
 # this batch on any path below the floor go back, until no path is below
 # it; a cell that went back is not tried again. Higher thresholds are
-# slower, so hold only gains; a cell whose net's slew at SS, at its output
-# or any load, would come near the limit is not tried. The ECO's electrical
-# repair runs after it.
+# slower, and no clock cell moves, so hold only gains; a cell whose net's
+# slew at SS, at its output or any load, would come near the limit is not
+# tried. It runs after the ECO's repair passes, on their last extraction.
 
 set ::vt_next {SL L L R R {}}
 set ::vt_exclude {^(SDF|DFF|ASYNC_DFF|DHL|DLL|ICG|TIE|FILLER|DECAP|TAP)}
@@ -63,6 +62,51 @@ proc vt_same_layout {first second} {
   return [expr {[llength [$first getMTerms]] == [llength [$second getMTerms]]}]
 }
 
+# Cells of the clock network, traced from the clock ports
+proc vt_clock_network {ports} {
+  set block [ord::get_db_block]
+  set cells [dict create]
+  set queue {}
+  foreach port $ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      error "VT: no clock port $port to trace"
+    }
+    lappend queue [$bterm getNet]
+  }
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set master_name [$master getName]
+      # registers, latches and macros end the trace; a clock gate passes
+      # its clock pin only
+      if {[$master isBlock] || [regexp {^(SDF|DFF|ASYNC_DFF|DHL|DLL)} $master_name]} {
+        continue
+      }
+      if {[regexp {^ICG} $master_name] && [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      dict set cells [$inst getName] $master_name
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend queue [$out getNet]
+        }
+      }
+    }
+  }
+  return $cells
+}
+
 proc vt_output_pin {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -80,11 +124,24 @@ proc vt_recover {threshold floor slew_limit batch} {
   set start_worst [expr {[sta::worst_slack_cmd max] * 1e12}]
   set floor [expr {min($floor, $start_worst - 0.5)}]
   set layout_memo [dict create]
+  set clock_cells [vt_clock_network {core_clk pix_clk apb_clk scan_clk}]
+  set clock_buffers 0
+  dict for {inst_name master_name} $clock_cells {
+    if {[regexp {^(BUF|INV|CKINV|HB)} $master_name]} {
+      incr clock_buffers
+    }
+  }
+  puts "VT: [dict size $clock_cells] cells on the clock network left alone,\
+    $clock_buffers of them buffers and inverters"
+  if {$clock_buffers == 0} {
+    error "VT: the clock trace found no buffer"
+  }
   set candidates {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
-    if {[regexp $::vt_exclude $name] || [$inst isDoNotTouch]} {
+    if {[regexp $::vt_exclude $name] || [$inst isDoNotTouch]
+        || [dict exists $clock_cells [$inst getName]]} {
       continue
     }
     set split [vt_split $name]

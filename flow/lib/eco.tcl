@@ -1,23 +1,51 @@
 # =============================================================================
-# eco.tcl : timing repair and incremental route on the routed database
+# eco.tcl : one pass of timing repair and routing on the routed database
 # =============================================================================
+#
+# The ECO stage runs this script in passes (flow/back_end.mk). A pass reads
+# a routed database and its extraction (ECO_INPUT: the final stage's for
+# the first pass, the last pass's after that), repairs slew, capacitance,
+# setup and hold on the extracted parasitics, and routes the nets that the
+# repair changed with every other wire held. Where that held routing is not
+# clean, the pass routes the whole block again, and the next pass repairs
+# what that moved on its own extraction. A pass writes 7_eco_passN.odb and,
+# in 7_eco_passN.status, one word: clean (nothing to repair, the input's
+# wiring stands), held (only the changed nets were routed) or whole (the
+# whole block was routed again). The leakage recovery runs after the last
+# pass (flow/lib/eco_vt.tcl).
 
 source flow/lib/common.tcl
 
+set eco_pass  [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "6_final"}]
+set eco_output 7_eco_pass$eco_pass
+set eco_status_file $::build_dir/$eco_output.status
+file delete -force $eco_status_file $::build_dir/$eco_output.odb
+
+proc eco_status {word} {
+  set handle [open $::eco_status_file w]
+  puts $handle $word
+  close $handle
+  puts "ECO: pass $::eco_pass ends $word"
+}
+
 set ::clock_tree_built 1
-flow_read_stage 6_final.odb
+flow_read_stage $eco_input.odb
 source flow/$::design/clock.tcl
 source flow/$::design/route.tcl
+source flow/$::design/eco.tcl
 route_setup
 
 # -----------------------------------------------------------------------------
 # Parasitics
 # -----------------------------------------------------------------------------
-# The final stage's extraction, read once for each corner
+# The input's extraction, read once for each corner. It is written by the
+# final stage, or by flow/lib/eco_extract.tcl in a session of its own, since
+# extraction drops the router's patches from the database in the session.
 foreach corner [dict keys $::corners] {
-  read_spef -corner $corner $::build_dir/6_final.spef
+  read_spef -corner $corner $::build_dir/$eco_input.spef
 }
-flow_report_timing eco_start
+flow_report_timing eco_pass${eco_pass}_start
 
 # -----------------------------------------------------------------------------
 # Repair
@@ -25,8 +53,8 @@ flow_report_timing eco_start
 # Every cell that is there now is noted with its master and place, and
 # every net with its pins, so that only new and resized cells move and
 # only nets whose pins changed are routed again.
-# A cell's master is noted without its threshold-voltage flavour, since the
-# leakage recovery below swaps flavours that share one layout, which needs
+# A cell's master is noted without its threshold-voltage flavour, since
+# flavours share one layout, and the repair's threshold-voltage swaps need
 # no placement or routing change.
 proc eco_master_layout {name} {
   return [regsub {_ASAP7_75t_(SL|L|R)$} $name {_ASAP7_75t}]
@@ -70,18 +98,6 @@ set nets_before [eco_net_state $cells_before]
 # keeps a little margin, and hold is repaired to a few ps, so that a later
 # rebuild with slightly different wiring does not tip either.
 remove_fillers
-
-# -----------------------------------------------------------------------------
-# Leakage recovery
-# -----------------------------------------------------------------------------
-# Logic cells with 60 ps of setup slack at SS move one threshold voltage up,
-# as long as no path falls below 30 ps (or the worst slack before, if that
-# is lower) and the slew at SS at its output and loads stays under 200 ps,
-# against the specification's 320 ps limit (scripts/eco_vt_recover.tcl). It runs ahead of
-# the repairs, which then see its slews and slack, and ahead of the incremental
-# global route, which would otherwise reroute every net of a swapped cell.
-source scripts/eco_vt_recover.tcl
-vt_recover 60.0 30.0 200.0 1000
 
 global_route -start_incremental
 
@@ -143,8 +159,11 @@ global_connect
 check_placement -verbose
 
 if {[llength $changed_nets] == 0} {
+  # The fill removed above is still in the input's database, which stands
+  # as this pass's output, with its extraction.
   puts "ECO: nothing to repair, the routed wiring stands"
-  flow_write_stage 7_eco_route
+  file copy -force $::build_dir/$eco_input.odb $::build_dir/$eco_output.odb
+  eco_status clean
   exit
 }
 
@@ -163,42 +182,43 @@ foreach name $changed_nets {
 }
 puts "ECO: wires of $cleared changed nets cleared, [expr {[llength $changed_nets] - $cleared}] had none"
 
-flow_write_stage 7_eco_edit
-write_def $::build_dir/7_eco_edit.def
-set handle [open $::build_dir/7_eco_nets.txt w]
+flow_write_stage ${eco_output}_edit
+write_def $::build_dir/${eco_output}_edit.def
+set handle [open $::build_dir/${eco_output}_nets.txt w]
 puts $handle [join $changed_nets \n]
 close $handle
-set handle [open $::build_dir/7_eco_cells.txt w]
+set handle [open $::build_dir/${eco_output}_cells.txt w]
 puts $handle [join $changed_cells \n]
 close $handle
 
 set ::env(ECO_LEFS) [join [concat [list $::tech_lef] $::cell_lefs $::macro_lefs]]
-set ::env(ECO_CELLS) $::build_dir/7_eco_cells.txt
+set ::env(ECO_CELLS) $::build_dir/${eco_output}_cells.txt
 set ::env(ECO_BOTTOM_LAYER) $::min_routing_layer
 set ::env(ECO_TOP_LAYER) $::max_routing_layer
 set ::env(ECO_ROUND) 1
-file delete -force $::build_dir/7_eco_route.odb
-set status [catch {exec openroad -python -exit -no_init scripts/route_nets.py $::build_dir/7_eco_edit.def \
-  $::build_dir/7_eco_edit.odb $::build_dir/7_eco_nets.txt $::build_dir/7_eco_route.odb \
+set ::env(ECO_ROUNDS) $::eco_held_rounds
+file delete -force $::build_dir/$eco_output.odb
+set status [catch {exec openroad -python -exit -no_init scripts/route_nets.py $::build_dir/${eco_output}_edit.def \
+  $::build_dir/${eco_output}_edit.odb $::build_dir/${eco_output}_nets.txt $::build_dir/$eco_output.odb \
   >@ stdout 2>@ stderr} message]
-if {$status == 0 && [file exists $::build_dir/7_eco_route.odb]} {
+if {$status == 0 && [file exists $::build_dir/$eco_output.odb]} {
   puts "ECO: the changed nets were routed with every other wire held"
-  puts "FLOW: wrote $::build_dir/7_eco_route.odb"
+  puts "FLOW: wrote $::build_dir/$eco_output.odb"
+  eco_status held
   exit
 }
 
 # -----------------------------------------------------------------------------
-# Fallback: the router on the edited database
+# Fallback: the whole block routed again
 # -----------------------------------------------------------------------------
 # Where the held routing leaves markers on the changed nets after its
-# rounds, the detailed router runs on the edited database itself, on the
-# global routes of the changed nets and with every other net's wiring in
-# place, and routes the whole block again if that does not finish clean
-# (scripts/eco_fallback_route.tcl). The nets whose wiring it moved are
-# counted and listed.
-file delete -force $::build_dir/7_eco_route.odb
+# rounds, the whole block is routed again (scripts/eco_fallback_route.tcl),
+# and the nets whose wiring moved are counted and listed. The next pass
+# repairs on the new wiring's extraction.
+file delete -force $::build_dir/$eco_output.odb
 puts "ECO: route_nets.py did not route the changed nets with every other wire held\
-  ([string range $message 0 300]); the detailed router runs on the edited database"
+  ([string range $message 0 300]); the whole block is routed again"
 source scripts/eco_fallback_route.tcl
-eco_fallback_route $::build_dir/7_eco_nets.txt
-flow_write_stage 7_eco_route
+eco_fallback_route $::build_dir/${eco_output}_nets.txt $::reports_dir/${eco_output}_moved_nets.txt
+flow_write_stage $eco_output
+eco_status whole

@@ -69,12 +69,3 @@ foreach vt $::vt_list {
 # The router reaches its last count of violations by the tenth iteration on
 # this block, and the stock 64 only repeat it for an hour.
 set ::route_end_iteration 24
-
-# =============================================================================
-# ECO
-# =============================================================================
-set ::eco_slew_margin_pct 5
-set ::eco_cap_margin_pct  5
-# Hold is repaired to the sign-off aim of 10 ps, which the route stage's
-# margins are sized to leave untouched.
-set ::eco_hold_margin_ps  10.0
