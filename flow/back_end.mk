@@ -41,11 +41,14 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/5_route.odb $(STAMPS_DIR)/finish.md5
 
 # The ECO starts from the final database and its extraction. Each pass
 # (flow/lib/eco.tcl) repairs on its input's extraction and routes what it
-# changed; a pass that had to route the whole block again is followed by
-# another on the new wiring's extraction, up to ECO_PASSES. The leakage
-# recovery (flow/lib/eco_vt.tcl) then runs on the last pass's extraction,
-# and the stage writes its own final views as 7_eco.
-ECO_PASSES ?= 3
+# changed; a pass that had to route the whole block again may be followed
+# by another on the new wiring's extraction, up to ECO_PASSES. A whole-block
+# routing takes about 50 minutes here and its timing moves by a few ps
+# (run rel13b), so a release runs one pass, and the threshold-voltage
+# repairs and leakage recovery (flow/lib/eco_vt.tcl), which change no wire,
+# then run on the last pass's extraction. The stage writes its own final
+# views as 7_eco.
+ECO_PASSES ?= 1
 
 $(BUILD_DIR)/7_eco.gds: $(BUILD_DIR)/6_final.gds $(STAMPS_DIR)/eco.md5
 	@mkdir -p $(LOGS_DIR) $(REPORTS_DIR)

@@ -107,6 +107,66 @@ proc vt_clock_network {ports} {
   return $cells
 }
 
+# The clock network's cells, traced once a session
+proc vt_clock_cells {} {
+  if {![info exists ::vt_clock_cells]} {
+    set ::vt_clock_cells [vt_clock_network {core_clk pix_clk apb_clk scan_clk}]
+    set clock_buffers 0
+    dict for {inst_name master_name} $::vt_clock_cells {
+      if {[regexp {^(BUF|INV|CKINV|HB)} $master_name]} {
+        incr clock_buffers
+      }
+    }
+    puts "VT: [dict size $::vt_clock_cells] cells on the clock network left alone,\
+      $clock_buffers of them buffers and inverters"
+    if {$clock_buffers == 0} {
+      error "VT: the clock trace found no buffer"
+    }
+  }
+  return $::vt_clock_cells
+}
+
+# The master one threshold voltage up (up 1) or down (up 0) from an
+# instance's, with the same layout, or "" where there is none or the
+# instance may not move: flops, gates, ties, fill, macros, dont-touch cells
+# and the clock network.
+set ::vt_previous {R L L SL SL {}}
+proc vt_neighbour {inst up {exclude ""}} {
+  if {$exclude eq ""} {
+    set exclude $::vt_exclude
+  }
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[regexp $exclude $name] || [$inst isDoNotTouch]
+      || [dict exists [vt_clock_cells] [$inst getName]]} {
+    return ""
+  }
+  set split [vt_split $name]
+  if {$split eq ""} {
+    return ""
+  }
+  lassign $split base vt
+  set next [dict get [expr {$up ? $::vt_next : $::vt_previous}] $vt]
+  if {$next eq ""} {
+    return ""
+  }
+  set target [[ord::get_db] findMaster ${base}_ASAP7_75t_$next]
+  if {$target eq "NULL"} {
+    return ""
+  }
+  set key "$name $up"
+  if {![info exists ::vt_layout_memo]} {
+    set ::vt_layout_memo [dict create]
+  }
+  if {![dict exists $::vt_layout_memo $key]} {
+    dict set ::vt_layout_memo $key [vt_same_layout $master $target]
+  }
+  if {![dict get $::vt_layout_memo $key]} {
+    return ""
+  }
+  return $target
+}
+
 proc vt_output_pin {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -124,18 +184,7 @@ proc vt_recover {threshold floor slew_limit batch} {
   set start_worst [expr {[sta::worst_slack_cmd max] * 1e12}]
   set floor [expr {min($floor, $start_worst - 0.5)}]
   set layout_memo [dict create]
-  set clock_cells [vt_clock_network {core_clk pix_clk apb_clk scan_clk}]
-  set clock_buffers 0
-  dict for {inst_name master_name} $clock_cells {
-    if {[regexp {^(BUF|INV|CKINV|HB)} $master_name]} {
-      incr clock_buffers
-    }
-  }
-  puts "VT: [dict size $clock_cells] cells on the clock network left alone,\
-    $clock_buffers of them buffers and inverters"
-  if {$clock_buffers == 0} {
-    error "VT: the clock trace found no buffer"
-  }
+  set clock_cells [vt_clock_cells]
   set candidates {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -177,7 +226,7 @@ proc vt_recover {threshold floor slew_limit batch} {
     # at the output
     set slew [get_property $pin slew_max]
     set net [get_nets -quiet -of_objects $pin]
-    if {$net ne ""} {
+    if {$net ne "" && $net ne "NULL"} {
       foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
         set slew [expr {max($slew, [get_property $load slew_max])}]
       }
@@ -222,7 +271,7 @@ proc vt_recover {threshold floor slew_limit batch} {
           lappend names [get_full_name $cell]
           foreach cell_pin [get_pins -quiet -of_objects $cell] {
             set net [get_nets -quiet -of_objects $cell_pin]
-            if {$net ne ""} {
+            if {$net ne "" && $net ne "NULL"} {
               foreach other [get_pins -quiet -of_objects $net] {
                 lappend names [get_full_name [get_cells -of_objects $other]]
               }
@@ -266,4 +315,187 @@ proc vt_recover {threshold floor slew_limit batch} {
     error "VT: worst slack $end_worst ps is below the floor $floor ps"
   }
   return $kept
+}
+
+# =============================================================================
+# Repairs by threshold-voltage swap
+# =============================================================================
+# After the ECO's last routing, slew and hold are repaired on its extraction
+# by swaps on the same layout only, so that no wire moves and the
+# extraction stays valid: a driver whose net's slew at any corner, at its
+# output or a load, is over the limit moves one threshold voltage down
+# (stronger), and the cells on a path whose hold slack is under the target
+# move one up (slower), unless that takes a path's setup slack under the
+# floor, in which case those cells go back.
+
+# Worst slew over the corners at an output pin and its net's loads, in ps
+proc vt_net_slew {pin} {
+  set slew [get_property $pin slew_max]
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne "" && $net ne "NULL"} {
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set slew [expr {max($slew, [get_property $load slew_max])}]
+    }
+  }
+  if {![string is double -strict $slew]} {
+    error "VT: no slew at [get_full_name $pin]: $slew"
+  }
+  return $slew
+}
+
+proc vt_slew_over {limit} {
+  set over {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(FILLER|DECAP|TAP)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [vt_output_pin $inst]
+    if {$pin eq ""} {
+      continue
+    }
+    set slew [vt_net_slew $pin]
+    if {$slew > $limit} {
+      lappend over [list $inst $slew]
+    }
+  }
+  return $over
+}
+
+# limit: the slew in ps that no pin may exceed after the repair
+proc vt_repair_slew {limit} {
+  for {set round 1} {$round <= 3} {incr round} {
+    set over [vt_slew_over $limit]
+    if {[llength $over] == 0} {
+      break
+    }
+    set swapped 0
+    set stuck {}
+    foreach item $over {
+      lassign $item inst slew
+      set target [vt_neighbour $inst 0]
+      if {$target eq ""} {
+        lappend stuck "[$inst getName] ([[$inst getMaster] getName], [format %.1f $slew] ps)"
+        continue
+      }
+      $inst swapMaster $target
+      incr swapped
+    }
+    puts "VT: slew round $round: [llength $over] drivers over [format %.0f $limit] ps,\
+      $swapped moved one threshold voltage down"
+    if {[llength $stuck] > 0} {
+      puts "VT: no lower threshold voltage for [join [lrange $stuck 0 9] {, }]"
+    }
+    if {$swapped == 0} {
+      break
+    }
+  }
+  set over [vt_slew_over $limit]
+  puts "VT: [llength $over] drivers left over [format %.0f $limit] ps"
+  return [llength $over]
+}
+
+# The hold repair leaves the registers alone, as the leakage recovery does:
+# in trial x6, swapping a launching flop's master in the session stopped
+# the timer on an assertion. A round after which the worst hold slack is
+# lower than before it goes back whole.
+set ::vt_hold_exclude $::vt_exclude
+
+# The instance of a pin on a path, or "" for a port
+proc vt_path_inst {pin} {
+  set cell [get_cells -quiet -of_objects $pin]
+  if {$cell eq "" || $cell eq "NULL"} {
+    return ""
+  }
+  set inst_name [get_full_name $cell]
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [string map {\\ ""} $inst_name]]
+  }
+  return [expr {$inst eq "NULL" ? "" : $inst}]
+}
+
+# target: the hold slack in ps that every path should reach; floor: the
+# setup slack in ps that no path may fall below; slew_limit: a cell whose
+# net's slew in ps is above it is not slowed.
+proc vt_repair_hold {target floor slew_limit} {
+  set start_worst [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set floor [expr {min($floor, $start_worst - 0.5)}]
+  set kept 0
+  set reverted 0
+  set tried [dict create]
+  for {set round 1} {$round <= 8} {incr round} {
+    set paths [find_timing_paths -path_delay min -slack_max $target \
+      -group_path_count 5000 -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+      break
+    }
+    set hold_before [expr {[sta::worst_slack_cmd min] * 1e12}]
+    set swapped [dict create]
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        set inst [vt_path_inst $pin]
+        if {$inst eq ""} {
+          continue
+        }
+        set inst_name [$inst getName]
+        if {[dict exists $swapped $inst_name] || [dict exists $tried $inst_name]} {
+          continue
+        }
+        set target_master [vt_neighbour $inst 1 $::vt_hold_exclude]
+        if {$target_master eq "" || [vt_net_slew $pin] > $slew_limit} {
+          continue
+        }
+        dict set swapped $inst_name [list $inst [$inst getMaster]]
+        $inst swapMaster $target_master
+      }
+    }
+    if {[dict size $swapped] == 0} {
+      break
+    }
+    # cells of this round on a path under the setup floor go back
+    set back 0
+    foreach path [find_timing_paths -path_delay max -slack_max $floor \
+                    -group_path_count 10000 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set inst [vt_path_inst [get_property $point pin]]
+        if {$inst eq ""} {
+          continue
+        }
+        set inst_name [$inst getName]
+        if {[dict exists $swapped $inst_name]} {
+          lassign [dict get $swapped $inst_name] inst master
+          $inst swapMaster $master
+          dict unset swapped $inst_name
+          dict set tried $inst_name 1
+          incr back
+        }
+      }
+    }
+    set hold_after [expr {[sta::worst_slack_cmd min] * 1e12}]
+    if {$hold_after < $hold_before - 0.05} {
+      dict for {inst_name item} $swapped {
+        lassign $item inst master
+        $inst swapMaster $master
+        dict set tried $inst_name 1
+      }
+      puts [format "VT: hold round %d made the worst hold %.1f ps from %.1f ps, and went back" \
+        $round $hold_after $hold_before]
+      break
+    }
+    incr kept [dict size $swapped]
+    incr reverted $back
+    puts [format "VT: hold round %d: %d paths under %.1f ps, %d cells moved up, %d put back for setup,\
+      worst hold %.1f ps, worst setup %.1f ps" $round [llength $paths] $target \
+      [expr {[dict size $swapped] + $back}] $back \
+      [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::worst_slack_cmd max] * 1e12}]]
+  }
+  set left [llength [find_timing_paths -path_delay min -slack_max $target \
+    -group_path_count 5000 -endpoint_path_count 1]]
+  puts [format "VT: hold repair moved %d cells up, %d put back; %d endpoints left under %.1f ps, worst hold %.1f ps" \
+    $kept $reverted $left $target [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  return $left
 }

@@ -9,10 +9,10 @@
 # repair changed with every other wire held. Where that held routing is not
 # clean, the pass routes the whole block again, and the next pass repairs
 # what that moved on its own extraction. A pass writes 7_eco_passN.odb and,
-# in 7_eco_passN.status, one word: clean (nothing to repair, the input's
-# wiring stands), held (only the changed nets were routed) or whole (the
-# whole block was routed again). The leakage recovery runs after the last
-# pass (flow/lib/eco_vt.tcl).
+# in 7_eco_passN.status, one word: clean (no cell added or resized, the
+# input's wiring stands), held (only the changed nets were routed) or whole
+# (the whole block was routed again). Threshold-voltage repairs and the
+# leakage recovery run after the last pass (flow/lib/eco_vt.tcl).
 
 source flow/lib/common.tcl
 
@@ -94,9 +94,15 @@ proc eco_net_state {cells} {
 set cells_before [eco_cell_state]
 set nets_before [eco_net_state $cells_before]
 
-# The parasitics here are extracted, as sign-off's are. Electrical repair
-# keeps a little margin, and hold is repaired to a few ps, so that a later
-# rebuild with slightly different wiring does not tip either.
+# The parasitics here are extracted, as sign-off's are. Slew and hold are
+# first repaired by threshold-voltage swaps on the same layout, which need
+# no routing (scripts/eco_vt_recover.tcl), and what is left by the
+# resizer's repairs, whose new and resized cells are then routed. The
+# electrical repair keeps a margin from the limits.
+source scripts/eco_vt_recover.tcl
+vt_repair_slew $::eco_vt_slew_limit_ps
+vt_repair_hold $::eco_hold_margin_ps $::eco_vt_floor_ps $::eco_vt_hold_slew_ps
+
 remove_fillers
 
 global_route -start_incremental
@@ -159,10 +165,10 @@ global_connect
 check_placement -verbose
 
 if {[llength $changed_nets] == 0} {
-  # The fill removed above is still in the input's database, which stands
-  # as this pass's output, with its extraction.
-  puts "ECO: nothing to repair, the routed wiring stands"
-  file copy -force $::build_dir/$eco_input.odb $::build_dir/$eco_output.odb
+  # Only threshold-voltage swaps, if any: every wire stands, and the fill
+  # is in again.
+  puts "ECO: nothing for the resizer to repair, the routed wiring stands"
+  flow_write_stage $eco_output
   eco_status clean
   exit
 }

@@ -12,10 +12,19 @@ set ::eco_cap_margin_pct  10
 # Hold is repaired to the sign-off aim of 10 ps, which the route stage's
 # margins are sized to leave untouched.
 set ::eco_hold_margin_ps  10.0
-# Held routing rounds: the second clears the held nets at the first round's
-# markers and routes them with the changed nets (scripts/route_nets.py).
-set ::eco_held_rounds 2
-# Leakage recovery after the last pass (scripts/eco_vt_recover.tcl): a
+# Held routing rounds (scripts/route_nets.py). In trial x5 on rel13's final
+# database, a second round that cleared the one held net at round 1's
+# marker left 32 corner-spacing and spacing markers on the changed nets,
+# so one round is taken.
+set ::eco_held_rounds 1
+# Repairs by threshold-voltage swap, ahead of the resizer's in each pass and
+# again after the last pass, on its extraction: no pin over 310 ps of slew (3% under the specification's
+# 320 ps limit, for the difference between this extraction and sign-off's),
+# and hold to the same 10 ps target through cells whose slew is under
+# 250 ps, with setup kept at the floor below.
+set ::eco_vt_slew_limit_ps 310.0
+set ::eco_vt_hold_slew_ps  250.0
+# Leakage recovery after the repairs (scripts/eco_vt_recover.tcl): a
 # cell is tried with 60 ps of setup slack at SS and an output slew under
 # 200 ps, and no path may fall below 32 ps, which the goal of +20 ps at
 # sign-off leaves room for on the same extraction.
