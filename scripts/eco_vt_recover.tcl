@@ -263,8 +263,12 @@ proc vt_recover {threshold floor slew_limit batch} {
       # input it drives (by its slew). The cells on the path, every cell on
       # the path's nets and the drivers of the path cells' other inputs go
       # back.
+      # Every path's cells are read before any cell goes back: a swap
+      # rebuilds the cell's timing arcs, and a path found before it then
+      # points at arcs that are gone (in trial x6 the timer stopped on an
+      # assertion when it expanded such a path).
+      set names {}
       foreach path $paths {
-        set names {}
         foreach point [get_property $path points] {
           set pin [get_property $point pin]
           set cell [get_cells -of_objects $pin]
@@ -278,13 +282,13 @@ proc vt_recover {threshold floor slew_limit batch} {
             }
           }
         }
-        foreach inst_name [lsort -unique $names] {
-          if {[dict exists $swapped $inst_name]} {
-            lassign [dict get $swapped $inst_name] inst master
-            $inst swapMaster $master
-            dict unset swapped $inst_name
-            incr back
-          }
+      }
+      foreach inst_name [lsort -unique $names] {
+        if {[dict exists $swapped $inst_name]} {
+          lassign [dict get $swapped $inst_name] inst master
+          $inst swapMaster $master
+          dict unset swapped $inst_name
+          incr back
         }
       }
       incr reverted $back
@@ -430,49 +434,64 @@ proc vt_repair_hold {target floor slew_limit} {
       break
     }
     set hold_before [expr {[sta::worst_slack_cmd min] * 1e12}]
-    set swapped [dict create]
+    # Every path's output pins are read before any cell is swapped, since a
+    # swap rebuilds the cell's timing arcs and leaves the paths found
+    # before it pointing at arcs that are gone.
+    set outputs {}
     foreach path $paths {
       foreach point [get_property $path points] {
         set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output"} {
-          continue
+        if {[get_property $pin direction] eq "output"} {
+          lappend outputs $pin
         }
-        set inst [vt_path_inst $pin]
-        if {$inst eq ""} {
-          continue
-        }
-        set inst_name [$inst getName]
-        if {[dict exists $swapped $inst_name] || [dict exists $tried $inst_name]} {
-          continue
-        }
-        set target_master [vt_neighbour $inst 1 $::vt_hold_exclude]
-        if {$target_master eq "" || [vt_net_slew $pin] > $slew_limit} {
-          continue
-        }
-        dict set swapped $inst_name [list $inst [$inst getMaster]]
-        $inst swapMaster $target_master
       }
+    }
+    set moves {}
+    set chosen [dict create]
+    foreach pin $outputs {
+      set inst [vt_path_inst $pin]
+      if {$inst eq ""} {
+        continue
+      }
+      set inst_name [$inst getName]
+      if {[dict exists $chosen $inst_name] || [dict exists $tried $inst_name]} {
+        continue
+      }
+      set target_master [vt_neighbour $inst 1 $::vt_hold_exclude]
+      if {$target_master eq "" || [vt_net_slew $pin] > $slew_limit} {
+        continue
+      }
+      dict set chosen $inst_name 1
+      lappend moves [list $inst $target_master]
+    }
+    set swapped [dict create]
+    foreach move $moves {
+      lassign $move inst target_master
+      dict set swapped [$inst getName] [list $inst [$inst getMaster]]
+      $inst swapMaster $target_master
     }
     if {[dict size $swapped] == 0} {
       break
     }
     # cells of this round on a path under the setup floor go back
     set back 0
+    set names {}
     foreach path [find_timing_paths -path_delay max -slack_max $floor \
                     -group_path_count 10000 -endpoint_path_count 1] {
       foreach point [get_property $path points] {
         set inst [vt_path_inst [get_property $point pin]]
-        if {$inst eq ""} {
-          continue
+        if {$inst ne ""} {
+          lappend names [$inst getName]
         }
-        set inst_name [$inst getName]
-        if {[dict exists $swapped $inst_name]} {
-          lassign [dict get $swapped $inst_name] inst master
-          $inst swapMaster $master
-          dict unset swapped $inst_name
-          dict set tried $inst_name 1
-          incr back
-        }
+      }
+    }
+    foreach inst_name [lsort -unique $names] {
+      if {[dict exists $swapped $inst_name]} {
+        lassign [dict get $swapped $inst_name] inst master
+        $inst swapMaster $master
+        dict unset swapped $inst_name
+        dict set tried $inst_name 1
+        incr back
       }
     }
     set hold_after [expr {[sta::worst_slack_cmd min] * 1e12}]
