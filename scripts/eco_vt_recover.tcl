@@ -518,3 +518,56 @@ proc vt_repair_hold {target floor slew_limit} {
     $kept $reverted $left $target [expr {[sta::worst_slack_cmd min] * 1e12}]]
   return $left
 }
+
+# =============================================================================
+# Clock tree leaves
+# =============================================================================
+# The buffers and inverters of the clock network that drive only register,
+# latch and clock-gate clock pins move from SLVT to LVT, all of them alike,
+# so that those sinks' clocks arrive a few ps later and the tree's balance
+# stays as built. Leaves that drive a macro's clock pin keep SLVT: the
+# macros' clock pins then keep their place ahead of the registers that
+# feed them (specification, section 16.4), which holds the bank inputs'
+# hold. The rest of the tree keeps SLVT: with every tree buffer in LVT,
+# core_clk's insertion at SS rose to 358.4 ps on run rel13b. On run rel13's
+# final database, 505 of the 917 tree buffers are leaves, and with all of
+# them in LVT core_clk's insertion at SS in func went from 323.4 to 327.9 ps
+# and its skew from 54.1 to 56.6 ps (trial x6). Returns the number moved.
+proc vt_clock_leaves {} {
+  set clock_cells [vt_clock_cells]
+  set moved 0
+  set block [ord::get_db_block]
+  dict for {inst_name master_name} $clock_cells {
+    if {![regexp {^(BUF|INV|CKINV)[^_]*_ASAP7_75t_SL$} $master_name]} {
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    set leaf 1
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set load_master [[$load getInst] getMaster]
+        if {[regexp {^(SDF|DFF|ASYNC_DFF|DHL|DLL|ICG)} [$load_master getName]]} {
+          continue
+        }
+        set leaf 0
+      }
+    }
+    if {!$leaf} {
+      continue
+    }
+    set target [[ord::get_db] findMaster [regsub {_SL$} $master_name {_L}]]
+    if {$target eq "NULL" || ![vt_same_layout [$inst getMaster] $target]} {
+      continue
+    }
+    $inst swapMaster $target
+    incr moved
+  }
+  puts "VT: $moved clock tree leaf buffers and inverters moved from SLVT to LVT"
+  return $moved
+}

@@ -100,6 +100,12 @@ set nets_before [eco_net_state $cells_before]
 # resizer's repairs, whose new and resized cells are then routed. The
 # electrical repair keeps a margin from the limits.
 source scripts/eco_vt_recover.tcl
+# The first pass also moves the clock tree's leaf buffers from SLVT to LVT
+# for their power (scripts/eco_vt_recover.tcl), ahead of every repair,
+# which then sees their later clocks.
+if {$eco_pass == 1 && $::eco_clock_leaves_lvt} {
+  vt_clock_leaves
+}
 vt_repair_slew $::eco_vt_slew_limit_ps
 vt_repair_hold $::eco_hold_margin_ps $::eco_vt_floor_ps $::eco_vt_hold_slew_ps
 
