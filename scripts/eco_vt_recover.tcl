@@ -525,14 +525,14 @@ proc vt_repair_hold {target floor slew_limit} {
 # The buffers and inverters of the clock network that drive only register,
 # latch and clock-gate clock pins move from SLVT to LVT, all of them alike,
 # so that those sinks' clocks arrive a few ps later and the tree's balance
-# stays as built. Leaves that drive a macro's clock pin keep SLVT: the
-# macros' clock pins then keep their place ahead of the registers that
-# feed them (specification, section 16.4), which holds the bank inputs'
-# hold. The rest of the tree keeps SLVT: with every tree buffer in LVT,
-# core_clk's insertion at SS rose to 358.4 ps on run rel13b. On run rel13's
-# final database, 505 of the 917 tree buffers are leaves, and with all of
-# them in LVT core_clk's insertion at SS in func went from 323.4 to 327.9 ps
-# and its skew from 54.1 to 56.6 ps (trial x6). Returns the number moved.
+# stays as built. Leaves that drive a macro's clock pin directly keep SLVT.
+# The rest of the tree keeps SLVT: with every tree buffer in LVT, core_clk's
+# insertion at SS rose to 358.4 ps on run rel13b. On run rel13's final
+# database (trial x6), 493 of the 917 tree buffers are such leaves, and with
+# them in LVT core_clk at SS in func went from 323.4 to 327.9 ps of
+# insertion and from 54.1 to 56.6 ps of skew; the registers' mean arrival
+# rose by 2.9 ps and the macros' by 6.6 ps, since the bank gates' clock
+# pins are among the leaves' sinks. Returns the number moved.
 proc vt_clock_leaves {} {
   set clock_cells [vt_clock_cells]
   set moved 0

@@ -32,5 +32,5 @@ set ::eco_vt_threshold_ps 60.0
 set ::eco_vt_floor_ps     32.0
 set ::eco_vt_slew_ps      200.0
 # Clock tree leaves from SLVT to LVT in the first pass (the cells' power
-# goal; see scripts/eco_vt_recover.tcl for the figures of trial x6)
+# goal; scripts/eco_vt_recover.tcl gives the figures of trial x6)
 set ::eco_clock_leaves_lvt 1
