@@ -977,41 +977,77 @@ Port input                  7.4 ps           17.5 ps    8.5 ps           18.5 ps
 Flop to flop                3.2 ps           13.5 ps    4.8 ps           14.8 ps
 ==========================  ===============  =========  ===============  =========
 
-The ECO stage repairs hold on extracted parasitics to +10 ps at FF and
-setup to 0, and routes only the nets that it changed, with every other
-wire held, in one round of 8 router iterations. The result is taken when
-the router reports no violation on the changed nets and its check finds
-on them only end-of-line markers, no more than the held nets carry in the
-same boxes: the route stage's own databases carry that kind (on run t4's
-final database, 43 in a 60 x 60 um box), and the sign-off routing check
-did not flag it in trial x3, while it flagged each corner-spacing marker
-on the changed nets. Otherwise the whole block is routed again from the
-ECO's edited database, and the nets whose wiring moved are counted and
-listed in the stage's report. Two ways to keep the held wiring were tried
-in trial x3 and left out. Further rounds, each clearing the held nets at
-the last round's markers and routing them again with the changed nets,
-rippled outwards (8, 20, 2 and 25 held nets cleared in rounds 1 to 4, with
-new corner-spacing markers after each); held shapes grown at
-corner-spacing markers left the router 5 markers it could not clear. The
-router on the edited database with the other wiring in place stopped at a
-pin with no access point, and once that net was cleared it set out to mend
-the about 900 markers that its check reads on the routed block, 15
-minutes an iteration.
+The ECO stage works on the routed database and its extraction, in this
+order (``flow/lib/eco.tcl``, ``flow/lib/eco_vt.tcl``,
+``scripts/eco_vt_recover.tcl``):
 
-From release 1.3 on, the ECO stage also recovers leakage: a logic cell
-with 60 ps of setup slack at SS on the extracted parasitics moves one
-threshold voltage up (SLVT to LVT, LVT to RVT), as long as no path falls
-below 30 ps of setup and its slew at SS, at its output and loads, stays under 200 ps. The
-kit's flavours of a cell share one layout, which the stage compares pin by
-pin for each pair, so the swap moves no cell and no wire. Clock gates
-and flops keep their flavour. Clock tree buffers are not excluded:
-in the timer their pins carry the slack of the paths that their registers
-launch and capture, so on run rel13b 886 of the 915 buffers named as
-clock tree cells moved from SLVT to LVT. The block's own clock-tree check then failed core_clk at
-SS (insertion 358.4 ps, skew 87.7 ps, on the controller branch), so the
-recovery must leave the clock network alone, found by tracing the clock
-nets; this is open. Hold only gains on data paths, since the
-higher thresholds are slower.
+1. Clock tree leaves. The tree's buffers that drive only register and
+   clock-gate clock pins, not a macro's, move from SLVT to LVT, all alike,
+   for their power. Their sinks' clocks arrive a few ps later and the
+   tree's balance stays as built: on run rel13's final database (trial
+   x6) 493 of the 917 tree buffers moved, and core_clk at SS in func went
+   from 323.4 to 327.9 ps of insertion and from 54.1 to 56.6 ps of skew,
+   with the registers' mean arrival 2.9 ps later and the macros' 6.6 ps
+   (the bank gates' clock pins are among the leaves' sinks). With every
+   tree buffer in LVT, run rel13b had reached 358.4 ps and 87.7 ps.
+2. Repairs by threshold-voltage swap. The kit's flavours of a cell share
+   one layout, which the stage compares pin by pin for each pair, so a
+   swap moves no cell and no wire. A driver whose net's slew, at any
+   corner, at its output or a load, is over 310 ps (3% under the 320 ps
+   limit, for the difference between the flow's extraction and
+   sign-off's) moves one threshold voltage down. The cells on a path whose
+   hold slack at FF is under 10 ps move one up, unless that takes a path
+   under 32 ps of setup, and then they go back. Registers, clock gates and
+   the rest of the clock network keep their flavour.
+3. The resizer's repairs for what is left: slew and capacitance with 10%
+   margin, setup to 0 and hold to +10 ps at FF.
+4. Routing of the nets whose cells the resizer added, resized or moved,
+   with every other wire held, in one round of 8 router iterations. The
+   result is taken when the router reports no violation on the changed
+   nets and its check finds on them only end-of-line markers, no more than
+   the held nets carry in the same boxes: the route stage's own databases
+   carry that kind (on run t4's final database, 43 in a 60 x 60 um box),
+   and the sign-off routing check did not flag it in trial x3, while it
+   flagged each corner-spacing marker on the changed nets. Otherwise the
+   whole block is routed again from the ECO's edited database, and the
+   nets whose wiring moved are counted and listed in the stage's report.
+5. A new extraction, and on it the repairs of step 2 again, for what the
+   routing changed, followed by the leakage recovery: a logic cell with
+   60 ps of setup slack at SS moves one threshold voltage up (SLVT to LVT,
+   LVT to RVT), as long as no path falls below 32 ps of setup and its slew
+   at SS, at its output and loads, stays under 200 ps. Higher thresholds
+   are slower, so hold only gains on data paths. Since nothing here moves
+   a wire, the extraction stays that of the final database.
+
+The make file can run steps 2 to 4 again on each whole-block routing's
+extraction (``ECO_PASSES``); a release runs them once, since each
+whole-block routing takes about 50 minutes on this block and moves timing
+by a few ps again.
+
+The clock network is found by tracing: from each clock port through every
+cell that its nets reach, clock gates by their clock pin only, up to the
+clock pins of registers, latches, gates and macros (1,192 cells, 917 of
+them buffers and inverters, on run rel13b's ECO database). Slack alone did
+not keep it out: a clock buffer's pins carry the slack of the paths that
+its registers launch and capture, and on run rel13b, whose leakage
+recovery had no tracing, 886 of the 915 buffers named as clock tree cells
+moved from SLVT to LVT, and the block's own clock-tree check failed
+core_clk at SS (insertion 358.4 ps, skew 87.7 ps).
+
+Three ways to keep the held wiring were tried and left out (trials x3 and
+x5). Further rounds, each clearing the held nets at the last round's
+markers and routing them again with the changed nets, rippled outwards:
+8, 20, 2 and 25 held nets cleared in rounds 1 to 4 in trial x3, and in
+trial x5 a second round that cleared the one held net at round 1's marker
+left 32 corner-spacing and spacing markers on the changed nets. The router
+keeps the corner spacing among regular nets, not towards the special
+wiring that holds the other nets, and held shapes grown at corner-spacing
+markers left the router 5 markers that it could not clear. The router on
+the edited database with the other wiring in place stopped at a pin with
+no access point, and once that net was cleared it set out to mend the
+about 900 markers that its check reads on the routed block, 15 minutes an
+iteration. Swapping a register's flavour in the hold repair stopped the
+timer on an assertion in trial x6, so registers stay out of it.
 
 The global-route estimate takes layer resistance and capacitance fitted to
 the extraction of release 1.2 (31,040 signal nets). The platform's values

@@ -302,16 +302,22 @@ recover power and area.
   breaks (design review, G4).
 * The flow repairs hold at global route by endpoint class, with margins
   measured on release 1.3's own routes, swaps scan flops that launch a
-  short chain step to RVT, fits the global-route estimate to extraction,
-  and its ECO routes only the nets that it changed, with the router on the
-  edited database as a fallback whose moved nets are listed
+  short chain step to RVT and fits the global-route estimate to
+  extraction (specification, section 16.8).
+* The ECO stage repairs slew and hold first by threshold-voltage swaps on
+  the same layout, then by the resizer, whose changed nets it routes with
+  every other wire held, or routes the whole block again, listing the
+  nets that moved, where that held round is not clean; after its routing
+  it repairs slew and hold again by swaps on the new extraction
   (specification, section 16.8).
 * The clock stage orders each scan chain again by the clock net and clock
   arrival of its flops, which took the scan-in hold buffers at global
   route from 1,396 to 457 on the same placement (specification, section
   15.5). Chain membership, domains and lengths are unchanged.
 * The ECO stage recovers leakage by moving logic cells with setup slack to
-  spare one threshold voltage up, on the same layout (specification,
+  spare one threshold voltage up, on the same layout, after its routing,
+  and moves the clock tree's leaf buffers from SLVT to LVT; the rest of the
+  clock network, found by tracing, keeps its flavour (specification,
   section 16.8).
 
 4.2 State
