@@ -1039,14 +1039,14 @@ x5). Further rounds, each clearing the held nets at the last round's
 markers and routing them again with the changed nets, rippled outwards:
 8, 20, 2 and 25 held nets cleared in rounds 1 to 4 in trial x3, and in
 trial x5 a second round that cleared the one held net at round 1's marker
-left 32 corner-spacing and spacing markers on the changed nets. The router
-keeps the corner spacing among regular nets, not towards the special
-wiring that holds the other nets, and held shapes grown at corner-spacing
-markers left the router 5 markers that it could not clear. The router on
-the edited database with the other wiring in place stopped at a pin with
-no access point, and once that net was cleared it set out to mend the
-about 900 markers that its check reads on the routed block, 15 minutes an
-iteration. Swapping a register's flavour in the hold repair stopped the
+left 32 markers on the changed nets (29 corner spacing, 3 end of line).
+The router keeps the corner spacing among regular nets, not towards the
+special wiring that holds the other nets, and held shapes grown at
+corner-spacing markers left the router 5 markers that it could not clear.
+The router on the edited database with the other wiring in place stopped
+at a pin with no access point, and once that net was cleared it set out
+to mend the about 900 markers that its check reads on the routed block,
+15 minutes an iteration. Swapping a register's flavour in the hold repair stopped the
 timer on an assertion in trial x6, so registers stay out of it.
 
 The global-route estimate takes layer resistance and capacitance fitted to

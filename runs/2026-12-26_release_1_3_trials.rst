@@ -32,6 +32,8 @@ x3      844eccc   t4's final database, ECO stage by hand   ECO routing
 rel13   66a35cd   fresh clone, empty build folder          ECO, stopped
 rel13b  bd78496   rel13's stages to the final views        sign-off and own checks
 x4      bd78496   rel13b's ECO database, second ECO pass   ECO routing (trial)
+x5      6f6dcc9   rel13's stages to the final views        ECO routing, stopped
+x6      ca3c248   rel13's and rel13b's databases, by hand  ECO steps (trials)
 ======  ========  =======================================  ======================
 
 2. The clock stage of t1
@@ -622,3 +624,74 @@ converges, or makes the first held round converge so that no whole-block
 routing follows. The one invocation from an empty build folder and the
 ``--release`` run follow that.
 
+10. Third attempt: the ECO's repairs by threshold-voltage swap
+=============================================================
+
+10.1 Held routing again (x5)
+----------------------------
+
+x5 ran the ECO of commit 6f6dcc9 on rel13's stages (a clone whose route
+settings equal rel13's, so that make found every stage before the ECO
+unchanged). Its first pass repaired 14 slew violations with 20 buffers and
+7 hold endpoints with 7 buffers on the final extraction (27 cells and 48
+nets changed). The held round left one router marker (metal spacing on M2
+between the changed net ``_20776_`` and a held net); the second round,
+which cleared that held net and routed it with the changed nets, left no
+router violation, but the router's check then read 238 markers in the
+changed nets' boxes, 32 of them on changed nets (29 corner spacing on M2
+and M3, 3 end-of-line). The stage then routed the whole block again and x5
+was stopped in that routing: a second held round does not converge here,
+and each whole-block routing takes about 50 minutes.
+
+10.2 Repairs that move no wire (x6)
+-----------------------------------
+
+The slew and hold that the whole-block routing leaves can be repaired by
+swapping threshold voltages on the same layout, which needs no routing and
+keeps the extraction valid. x6 tried the swaps by hand on two databases:
+
+* rel13b's ECO database (hold +1.1 ps and 7 pins over the slew limit at
+  sign-off). Four drivers read over 310 ps on the flow's extraction; all
+  four moved one threshold voltage down, and one, a BUFx10 in SLVT driving
+  96 loads, still read 318.4 ps. The hold repair moved 3 cells up in two
+  rounds and took the flow's worst hold from +1.1 to +5.9 ps, with 8
+  endpoints left under +10 ps: most cells on those paths are flops, clock
+  cells or RVT already. The leakage recovery that follows kept the flow's
+  setup at +15.3 ps (its floor follows the worst slack when that is lower).
+* rel13's final database before any ECO. Four drivers over 310 ps have no
+  lower threshold voltage (up to 418 ps, BUFx10 in SLVT), which the
+  resizer must repair; the hold repair moved 7 cells and left 5 endpoints
+  under +10 ps (worst +6.9 ps).
+
+Allowing the hold repair to slow a path's launching flop stopped the timer
+on an assertion in the session (a flop's master swapped under the timer),
+and so did expanding a path that was found before a swap of one of its
+cells; the stage reads every path's cells before it swaps any, and leaves
+registers alone.
+
+10.3 Clock tree leaves in LVT (x6)
+----------------------------------
+
+The leakage recovery of rel13b had moved every tree buffer to LVT, which
+broke core_clk's insertion and skew. Moving only the leaves, the buffers
+that drive register and gate clock pins, keeps the tree's balance. On
+rel13's final database with its extraction, at SS (own clock-tree check,
+one mode a session):
+
+==============================  ==========  ==================  ===================
+core_clk at SS                  As built    Every leaf in LVT   Leaves to macros
+                                                                kept in SLVT
+==============================  ==========  ==================  ===================
+Buffers moved                   0           505                 493
+Insertion, func and capture     323.4 ps    327.9 ps            327.9 ps
+Skew, func and capture          54.1 ps     56.6 ps             56.6 ps
+Insertion, shift                307.2 ps    311.6 ps            311.6 ps
+Registers' mean arrival, func   286.4 ps    289.3 ps            289.3 ps
+Macros' mean arrival, func      285.0 ps    296.6 ps            291.6 ps
+==============================  ==========  ==================  ===================
+
+pix_clk went from 161.2 to 164.6 ps of insertion with every leaf in LVT,
+and its skew from 19.7 to 18.3 ps. The ECO's first pass takes the third
+column (commit 3b7fd4b): the macros' clocks still move 6.6 ps, since the
+bank gates' clock pins are among the leaves' sinks, against 2.9 ps for the
+registers.
