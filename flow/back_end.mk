@@ -41,19 +41,31 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/5_route.odb $(STAMPS_DIR)/finish.md5
 
 # The ECO starts from the final database and its extraction. Each pass
 # (flow/lib/eco.tcl) repairs on its input's extraction and routes what it
-# changed; a pass that had to route the whole block again may be followed
-# by another on the new wiring's extraction, up to ECO_PASSES. A whole-block
-# routing takes about 50 minutes here and its timing moves by a few ps
-# (run rel13b), so a release runs one pass, and the threshold-voltage
-# repairs and leakage recovery (flow/lib/eco_vt.tcl), which change no wire,
-# then run on the last pass's extraction. The stage writes its own final
-# views as 7_eco.
-ECO_PASSES ?= 1
+# changed; a pass that had to route the whole block again is followed by
+# another on the new wiring's extraction, up to ECO_PASSES. On run rel14 the
+# first pass's whole-block routing took a 96-load net from 257 to 368 ps of
+# slew, which only a new buffer mends, so a second pass repairs on that
+# routing's extraction. The threshold-voltage repairs and the leakage
+# recovery (flow/lib/eco_vt.tcl), which change no wire, then run on the
+# last pass's extraction. The stage writes its own final views as 7_eco.
+# ECO_START_PASS resumes the stage at a later pass, on the database and
+# extraction that the pass before it left in the build folder.
+ECO_PASSES     ?= 2
+ECO_START_PASS ?= 1
 
 $(BUILD_DIR)/7_eco.gds: $(BUILD_DIR)/6_final.gds $(STAMPS_DIR)/eco.md5
 	@mkdir -p $(LOGS_DIR) $(REPORTS_DIR)
-	@rm -f $(BUILD_DIR)/7_eco_pass*.status $(BUILD_DIR)/7_eco_last.txt
-	@input=6_final; pass=1; \
+	@rm -f $(BUILD_DIR)/7_eco_last.txt
+	@pass=$(ECO_START_PASS); \
+	if [ $$pass -eq 1 ]; then input=6_final; else input=7_eco_pass$$((pass - 1)); fi; \
+	for file in $(BUILD_DIR)/$$input.odb $(BUILD_DIR)/$$input.spef; do \
+	  [ -f $$file ] || { echo "FLOW: ECO pass $$pass needs $$file"; exit 1; }; \
+	done; \
+	if [ $$pass -gt 1 ]; then \
+	  echo "FLOW: ECO resumed at pass $$pass on $$input ($$(cat $(BUILD_DIR)/$$input.status))"; \
+	  [ "$$(cat $(BUILD_DIR)/$$input.status)" = whole ] || { echo "FLOW: $$input did not route the whole block"; exit 1; }; \
+	fi; \
+	rm -f $(BUILD_DIR)/7_eco_pass$$pass*.status; \
 	while :; do \
 	  echo "FLOW: 7_eco_pass$$pass"; \
 	  ECO_PASS=$$pass ECO_INPUT=$$input $(OPENROAD) flow/lib/eco.tcl > $(LOGS_DIR)/7_eco_pass$$pass.log 2>&1 \

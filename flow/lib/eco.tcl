@@ -113,7 +113,8 @@ remove_fillers
 
 global_route -start_incremental
 
-repair_design -slew_margin $::eco_slew_margin_pct -cap_margin $::eco_cap_margin_pct
+set slew_margin [expr {$eco_pass == 1 ? $::eco_slew_margin_pct : $::eco_slew_margin_late_pct}]
+repair_design -slew_margin $slew_margin -cap_margin $::eco_cap_margin_pct
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin $::eco_hold_margin_ps -setup_margin 0
 

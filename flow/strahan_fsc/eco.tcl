@@ -9,6 +9,11 @@
 # left seven pins 1 ps over the slew limit after the block was routed again.
 set ::eco_slew_margin_pct 10
 set ::eco_cap_margin_pct  10
+# Passes after a whole-block routing keep 20%: the resizer judges slew at
+# the slow corner, where the loads' pin capacitance is lowest, and on run
+# rel14 the nets over the limit after that routing read their worst slew at
+# FF (a 96-load net: 49 to 67 fF of pins at SS, 59 to 80 fF at FF).
+set ::eco_slew_margin_late_pct 20
 # Hold is repaired to the sign-off aim of 10 ps, which the route stage's
 # margins are sized to leave untouched.
 set ::eco_hold_margin_ps  10.0
