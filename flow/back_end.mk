@@ -41,16 +41,19 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/5_route.odb $(STAMPS_DIR)/finish.md5
 
 # The ECO starts from the final database and its extraction. Each pass
 # (flow/lib/eco.tcl) repairs on its input's extraction and routes what it
-# changed; a pass that had to route the whole block again is followed by
-# another on the new wiring's extraction, up to ECO_PASSES. On run rel14 the
-# first pass's whole-block routing took a 96-load net from 257 to 368 ps of
-# slew, which only a new buffer mends, so a second pass repairs on that
-# routing's extraction. The threshold-voltage repairs and the leakage
-# recovery (flow/lib/eco_vt.tcl), which change no wire, then run on the
-# last pass's extraction. The stage writes its own final views as 7_eco.
-# ECO_START_PASS resumes the stage at a later pass, on the database and
-# extraction that the pass before it left in the build folder.
-ECO_PASSES     ?= 2
+# changed; a pass that had to route the whole block again may be followed
+# by another on the new wiring's extraction, up to ECO_PASSES. On run rel14
+# the first pass's whole-block routing took a 96-load net from 257 to
+# 368 ps of slew, which only a new buffer mends; but the second pass of
+# run rel15b, resumed on rel15's first, also failed its held round (six
+# shorts on M2 between new buffers' nets and held nets) and routed
+# the whole block again, so one pass stays the default. The
+# threshold-voltage repairs and the leakage recovery (flow/lib/eco_vt.tcl),
+# which change no wire, then run on the last pass's extraction. The stage
+# writes its own final views as 7_eco. ECO_START_PASS resumes the stage at
+# a later pass, on the database and extraction that the pass before it
+# left in the build folder.
+ECO_PASSES     ?= 1
 ECO_START_PASS ?= 1
 
 $(BUILD_DIR)/7_eco.gds: $(BUILD_DIR)/6_final.gds $(STAMPS_DIR)/eco.md5
