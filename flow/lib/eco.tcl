@@ -113,6 +113,7 @@ remove_fillers
 
 global_route -start_incremental
 
+set_max_fanout $::eco_max_fanout [current_design]
 set slew_margin [expr {$eco_pass == 1 ? $::eco_slew_margin_pct : $::eco_slew_margin_late_pct}]
 repair_design -slew_margin $slew_margin -cap_margin $::eco_cap_margin_pct
 repair_timing -setup -setup_margin 0 -repair_tns 100

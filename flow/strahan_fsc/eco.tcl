@@ -9,6 +9,12 @@
 # left seven pins 1 ps over the slew limit after the block was routed again.
 set ::eco_slew_margin_pct 10
 set ::eco_cap_margin_pct  10
+# No net is left with more than 48 loads: the route stage's placement
+# buffers leave 124 nets above that (up to 112 loads), and on run rel14 the
+# whole-block routing took two of them, with 96 and 68 loads, over the
+# slew limit on all their loads (0.356 ns at FF at sign-off; one of them
+# had read 257 ps before that routing), which no swap can mend.
+set ::eco_max_fanout 48
 # Passes after a whole-block routing keep 20%: the resizer judges slew at
 # the slow corner, where the loads' pin capacitance is lowest, and on run
 # rel14 the nets over the limit after that routing read their worst slew at
