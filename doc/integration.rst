@@ -143,25 +143,26 @@ the block's derates are already in them.
 The block has one supply and one ground, both on for the whole of
 operation. The supply figures are listed below. The power is that of the
 sign-off workload at the slow corner on the final views of run c3 (the
-clean ``make signoff`` at commit cfd6f02, release 1.1) and of run rel13b
-(release 1.3's latest database, not signed off: see the README), and the
-drop limit is the specification's. The power and current rest on the SRAM
+clean ``make signoff`` at commit cfd6f02, release 1.1) and of run rel15
+(release 1.3's release invocation at commit 3b7fd4b, not signed off: see
+the README), and the drop limit is the specification's. The power and current rest on the SRAM
 models and are estimates (section 10).
 
 ==========  ===========  ==================  ==============  ==============  ===================
 Net         Use          Voltage at SS       Current, c3     Current,        Static drop limit
-                                                             rel13b
+                                                             rel15
 ==========  ===========  ==================  ==============  ==============  ===================
-VDD         power        0.63 V              109 mA          68 mA           3% (18.9 mV)
-VSS         ground       0 V                 109 mA          68 mA           3% (18.9 mV)
+VDD         power        0.63 V              109 mA          69 mA           3% (18.9 mV)
+VSS         ground       0 V                 109 mA          69 mA           3% (18.9 mV)
 ==========  ===========  ==================  ==============  ==============  ===================
 
 The block dissipated 68.5 mW in that workload in releases 1.1 and 1.2, of
 which 53.0 mW was in the ten SRAM macros; averaged over the outline this is
-1.25 W/mm2 (1.98 uA/um2). On rel13b, with the macros and 184 register
-groups behind clock gates, it dissipates 42.6 mW, 30.7 mW of it in the
-macros (22.0 mW of that the specification's fixed addition), 0.78 W/mm2
-(1.23 uA/um2), and the block's own grid drops 1.09% (6.9 mV) at SS. The
+1.25 W/mm2 (1.98 uA/um2). On rel15, with the macros and 184 register
+groups behind clock gates, it dissipates 43.4 mW, 30.7 mW of it in the
+macros (22.0 mW of that the specification's fixed addition), 0.79 W/mm2
+(1.26 uA/um2), and the block's own grid drops 1.03% (6.5 mV) on VDD and
+1.09% (6.9 mV) on VSS at SS. The
 drop limit applies to the block's own grid, fed at the crossings of
 section 5. The drop in the die grid, its vias to the block and the bumps
 lies outside the block and must be budgeted by the die.
@@ -291,8 +292,8 @@ The signal pins are listed below in their order along each edge.
 The block has four clock inputs on M5 at its north edge. core_clk and
 pix_clk each pass an on-chip clock controller, and apb_clk a clock mux,
 ahead of their trees. The insertion delays below are those of the final
-views of run c3 (release 1.1, extracted, 5% OCV) and of run rel13b
-(release 1.3's latest database, not signed off). For core_clk and pix_clk
+views of run c3 (release 1.1, extracted, 5% OCV) and of run rel15
+(release 1.3's release invocation, not signed off). For core_clk and pix_clk
 the latest register or macro clock pin is given, from the block's
 clock-tree check, and for every clock the mean arrival at the port
 registers, from the sign-off command's port-skew items (func, and shift
@@ -300,19 +301,20 @@ for scan_clk).
 
 ==========  ======  ================  ================  ================  ================
 Port        Period  Pin (x, y) um     Latest, SS/FF     Port registers,   Port registers,
-                                      c3; rel13b        SS, c3; rel13b    FF, c3; rel13b
+                                      c3; rel15         SS, c3; rel15     FF, c3; rel15
 ==========  ======  ================  ================  ================  ================
-core_clk    1.0 ns  141.180, 191.604  322.1 / 217.2;    282.2; 280.2 ps   191.2; 181.3 ps
-                                      358.4 / 221.2
-pix_clk     2.0 ns  142.284, 191.604  153.9 / 103.0;    135.6; 169.0 ps   89.0; 102.3 ps
-                                      192.7 / 115.3
-apb_clk     10 ns   143.388, 191.604  not measured      176.3; 222.7 ps   119.6; 140.6 ps
-scan_clk    10 ns   144.444, 191.604  not measured      262.4; 266.3 ps   178.6; 170.9 ps
+core_clk    1.0 ns  141.180, 191.604  322.1 / 217.2;    282.2; 267.9 ps   191.2; 177.8 ps
+                                      330.4 / 222.7
+pix_clk     2.0 ns  142.284, 191.604  153.9 / 103.0;    135.6; 148.2 ps   89.0; 96.0 ps
+                                      165.1 / 108.3
+apb_clk     10 ns   143.388, 191.604  not measured      176.3; 197.0 ps   119.6; 132.7 ps
+scan_clk    10 ns   144.444, 191.604  not measured      262.4; 249.5 ps   178.6; 166.2 ps
 ==========  ======  ================  ================  ================  ================
 
-On rel13b the core_clk figure at SS (358.4 ps, the core controller's pulse
-counter) is over the 350 ps budget, since the ECO moved the tree's buffers
-from SLVT to LVT; that database is not a release.
+On rel15 the tree's leaf buffers are LVT and the rest SLVT; core_clk's
+latest sink at SS is ``u_allocator.oldest_slot[3]_reg`` (330.4 ps) and
+its skew 59.0 ps. An earlier database of 1.3 (rel13b), with every tree
+buffer in LVT, read 358.4 ps, over the budget.
 
 The specification's budget for insertion delay is 350 ps and for skew 80 ps
 in every mode (section 15.3). The die's clock tree must allow for these
@@ -625,14 +627,14 @@ Capture insertion against func  equal at every corner: core_clk 322.1, 253.4
                                 103.0 ps at SS, TT and FF
 ==============================  ===============================================
 
-On run rel13b (release 1.3's latest database, not signed off) the same
-checks gave 96 controller captures with two functional pulses in each and
-none in shift, scan_clk stopped low through every capture and the APB
-domain's 102 registers held through all 48 captures; the pulse gates' setup
-and hold met in shift and capture at SS, TT and FF; and capture insertion
-equal to func at every corner, core_clk 358.4, 262.6 and 221.2 ps and
-pix_clk 192.7, 141.1 and 115.3 ps at SS, TT and FF (core_clk at SS over the
-350 ps budget, see section 7).
+On run rel15 (release 1.3's release invocation at commit 3b7fd4b, not
+signed off) the same checks gave 96 controller captures with two
+functional pulses in each and none in shift, scan_clk stopped low through
+every capture and the APB domain's 102 registers held through all 48
+captures; the pulse gates' setup and hold met in shift and capture at SS,
+TT and FF; and capture insertion equal to func at every corner, core_clk
+330.4, 259.2 and 222.7 ps and pix_clk 165.1, 127.8 and 108.3 ps at SS, TT
+and FF.
 
 12. Spare cells
 ===============

@@ -323,24 +323,18 @@ recover power and area.
 4.2 State
 ---------
 
-Release 1.3 is not yet signed off. Run rel13b is the latest 1.3 database:
-run rel13, ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a fresh
-clone of commit 66a35cd, built every stage to the final views, and rel13b
-resumed those stages in a clone of bd78496 from the ECO on. The sign-off
-command on rel13b ended in ``SIGNOFF FAIL strahan_fsc (not signed off): 25
-passed; failed: electrical, goals``. Seven data pins are up to 1 ps over
-the 0.32 ns slew limit (3 at SS, 4 at FF), and hold at FF (+1.1 ps) and
-setup at SS (+13.5 ps) miss the project's goals of +8 and +20 ps: the ECO
-repaired them on the extraction before its routing, and routed the whole
-block again when its one held round left a router marker. The goals for
-power (42.6 mW against 55.0), cell area (5,671.8 um2 against 5,750),
-placed cells (41,201 against 42,000) and hold buffers (1,659 against
-2,000) are met. The cells' power reads 11.9 mW against 13.2, but most of
-the saving came from the ECO's leakage recovery moving the clock tree's
-buffers to LVT, which broke core_clk's insertion (358.4 ps) and skew
-(87.7 ps) limits at SS in the block's own clock-tree check, so that goal is
-not counted as met. ``make signoff``
-has not run in one invocation from an empty build folder at a 1.3 commit,
-and the ``--release`` run has not been made. The figures are in the README
-and the run record ``runs/2026-12-26_release_1_3_trials.rst``, and the open
-items in ``signoff/pending``.
+Release 1.3 is not signed off. Its release invocation is run rel15:
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in one invocation, in a
+fresh clone of commit 3b7fd4b with an empty build folder. Every stage ran,
+and the sign-off command ended in ``SIGNOFF FAIL strahan_fsc (not signed
+off): 25 passed; failed: goals; open: electrical``. The ECO's held routing
+left four router shorts, so it routed the whole block again, and that
+routing took two nets of 68 and 96 loads over the 0.32 ns slew limit (23
+data pins at SS, 37 at FF, worst 0.3725 ns), and hold at FF (+4.86 ps)
+misses the project's goal of +8 ps. The goals for power (43.4 mW against
+55.0), the cells' part (12.7 mW against 13.2), cell area (5,671.6 um2
+against 5,750), placed cells (41,192 against 42,000), hold buffers (1,650
+against 2,000) and setup (+37.8 ps against +20) are met, and every own
+check passed, the clock tree's included. The figures are in the README and
+the run record ``runs/2026-12-26_release_1_3.rst``, and the open items in
+``signoff/pending``.

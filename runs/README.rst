@@ -66,6 +66,12 @@ make signoff rel13,    6_final      +80.9       0        +6.9      0           0
 rel13b, bd78496 on     7_eco        +13.5       0        +1.1      0           0      5,672
 rel13's stages to
 the final views
+make signoff rel14,    7_eco        +41.0       0        +7.4      0           0      5,672
+662633b, fresh clone
+(own checks stopped)
+make signoff rel15,    7_eco        +37.8       0        +4.9      0           0      5,672
+3b7fd4b, fresh clone
+(release invocation)
 =====================  ===========  ==========  =======  ========  ==========  =====  ==========
 
 From the routed trials on, WNS and hold are the flow's final report
@@ -81,7 +87,8 @@ of violations left. t4's figures are the sign-off command's on its database
 before the ECO (``6_final``), and x1's slack is the clock stage's
 placement estimate. t5a's and t5's figures are the flow's at global route
 after hold repair, rel13's the flow's final report before the ECO, and
-rel13b's the sign-off command's over all modes and corners.
+rel13b's, rel14's and rel15's the sign-off command's over all modes and
+corners.
 
 Records:
 
@@ -103,7 +110,13 @@ Records:
   x1 to x4, the clock stage with the RTL gates, power before routing, hold
   at the scan chains, the estimates and hold margins, t4's sign-off before
   its ECO, the chain order by clock net, the ECO's leakage recovery and
-  routing, and runs rel13 and rel13b with rel13b's sign-off.
+  routing, runs rel13 and rel13b with rel13b's sign-off, and the trials
+  x5 and x6 of the ECO's held rounds, repairs by threshold-voltage swap
+  and clock tree leaves in LVT.
+* ``2026-12-26_release_1_3.rst``: release 1.3's release invocation rel15
+  and rel14 beside it, their ECO and sign-off, power by group, hold
+  buffers by class, the clock tree in every mode and corner, the gates'
+  enable duty, and the ECO runs resumed on rel15's stages.
 * ``2026-12-25_release_1_1.rst``: release 1.1, the trial b3 and the clean
   run c3, skew and hold at their cause, spare cells, the worst paths of each
   mode, the DRC markers by rule, the LVS limits and the unproven compare

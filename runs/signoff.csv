@@ -3,20 +3,21 @@ strahan_fsc,bench_frames_held,48
 strahan_fsc,bench_lanes,4
 strahan_fsc,bench_tile_cycles,1026
 strahan_fsc,bench_worst_tile_cycles,1026
-strahan_fsc,cell_area_um2,6063.75
+strahan_fsc,cell_area_um2,5671.58
+strahan_fsc,cell_power_mw,12.7048
 strahan_fsc,core_area_um2,52717.5
 strahan_fsc,die_area_um2,54761
-strahan_fsc,excepted_endpoints,558
+strahan_fsc,excepted_endpoints,570
 strahan_fsc,exceptions,29
-strahan_fsc,hold_slack_ns,0.00818
+strahan_fsc,hold_slack_ns,0.00486
 strahan_fsc,max_delays_ns,1
 strahan_fsc,period_ns,1
-strahan_fsc,power_mw,68.4936
-strahan_fsc,setup_slack_ns,0.047728
-strahan_fsc,synth_cells,36596
+strahan_fsc,power_mw,43.4288
+strahan_fsc,setup_slack_ns,0.037804
+strahan_fsc,synth_cells,36754
 strahan_fsc,tile_cycles_at_4_lanes,1026
-strahan_fsc,timed_endpoints,44721
-strahan_fsc,wire_length_um,551197
+strahan_fsc,timed_endpoints,44772
+strahan_fsc,wire_length_um,530054
 strahan_fsc_eco1,bench_frames_held,48
 strahan_fsc_eco1,bench_lanes,4
 strahan_fsc_eco1,bench_tile_cycles,1026
