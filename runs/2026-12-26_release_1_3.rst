@@ -216,3 +216,71 @@ controller captures), the four-state check after reset on the netlist and
 the RTL, design figures (SLVT 3.76% of 41,192 cells, utilization 54.54%),
 the pulse gates in every mode and corner, and scan_en into capture at SS,
 TT and FF (``CHECKS PASS: every own check of build/strahan_fsc/7_eco``).
+
+6. Worst paths and hand-off views of rel15
+==========================================
+
+``make worst-paths`` (five endpoints of each check, mode and corner, in
+sessions of one corner) on rel15's ECO database:
+
+=======  ======  =====  ========  ==================================  ==================================
+Mode     Corner  Check  Slack     Startpoint                          Endpoint
+=======  ======  =====  ========  ==================================  ==================================
+func     SS      setup  +37.8 ps  ``u_readout.pend_bank_q[1]_reg``    ``u_readout.word_q[238]_reg/D``
+func     FF      hold   +4.9 ps   ``u_allocator.bank_wdata_east       ``u_frame_bank_4.u_mem/wd_in[229]``
+                                  [229]_reg``
+shift    SS      setup  +544.1    ``u_occ_core.pulse_count_q[1]_reg`` ``u_occ_core.u_gate.u_icg/ENA``
+shift    FF      hold   +4.9 ps   ``u_allocator.bank_wdata_east       ``u_frame_bank_4.u_mem/wd_in[229]``
+                                  [229]_reg``
+capture  SS      setup  +37.8 ps  as func                             as func
+capture  FF      hold   +4.9 ps   as func                             as func
+=======  ======  =====  ========  ==================================  ==================================
+
+The worst hold is a bank write into frame bank 4, whose clock pin is
+behind its gate among the leaves that moved to LVT: the macro's hold
+requirement is 50 ps and its clock now arrives later than on rel14, whose
+worst hold was +7.4 ps. The next hold endpoints at FF are scan-in steps
+between strip-reader and lane registers, +7.8 to +11.0 ps.
+
+``make views`` wrote the 17 hand-off views of rel15's ECO database (GDS,
+LEF, netlist, SPEF, three Liberty models, nine mode SDCs and the pin
+table) and ended in ``VIEWS PASS``: in a plain OpenSTA session the
+written mode constraints gave the same worst setup and hold as the
+project's in each mode (func: +37.80 and +22.70 ps at SS, +279.53 and
++4.86 ps at FF), and the LEF carries 297 signal pins and the supply pins
+on M7. ``make views-top`` was
+not run on rel15.
+
+7. After the release invocation
+===============================
+
+* rel15b resumed rel15's ECO at its second pass (commit c9a6d17,
+  ``ECO_START_PASS=2``, 20% slew margin): the swaps left 2 drivers over
+  310 ps and 4 hold endpoints under +10 ps, and the resizer repaired 28
+  slew nets (33 buffers) and 2 hold endpoints, 64 nets changed. Its held
+  round left six router shorts on M2, each between a new buffer's net and
+  a held net, and it began to route the whole block again; it was stopped
+  there, since another whole-block routing moves the wiring once more.
+* rel15c ran the ECO again from its first pass on rel15's stages (commit
+  102b1df), with every net of more than 48 loads buffered ahead of the
+  routing: the resizer found 124 fanout and 12 slew violations and
+  inserted 171 buffers in 132 nets (174 cells and 309 nets changed). Its
+  held round left router shorts too, and it was routing the whole block
+  again when this record was written; its result is not part of it.
+* A ``make picture-routed`` in the project checkout, whose build folder
+  pointed at rel15's, found the ECO's inputs changed since commit 3b7fd4b
+  and started the ECO again in rel15's build folder; it was stopped after
+  20 minutes, in its first pass. rel15's final views (``7_eco.*``), its
+  sign-off folder and its checks were not touched, but that pass
+  overwrote the first pass's intermediate files and log, whose figures
+  are in section 2 as read before. The pictures were then drawn by the
+  scripts themselves from rel15's final DEF.
+
+8. What failed or went unchecked
+================================
+
+* The slew limit on the loads of two nets (section 3), and the hold goal.
+* The ECO's held routing, on every database (section 2 and 7).
+* ``make views-top`` was not run on rel15's views; DRC ran on the
+  sign-off command's sample of windows, and LVS extracted no device, as
+  in every release.
