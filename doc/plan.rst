@@ -1000,7 +1000,11 @@ order (``flow/lib/eco.tcl``, ``flow/lib/eco_vt.tcl``,
    under 32 ps of setup, and then they go back. Registers, clock gates and
    the rest of the clock network keep their flavour.
 3. The resizer's repairs for what is left: slew and capacitance with 10%
-   margin, setup to 0 and hold to +10 ps at FF.
+   margin (20% in a pass after a whole-block routing, since the resizer
+   judges slew at the slow corner and the loads' pins are larger at FF),
+   no net with more than 48 loads, setup to 0 and hold to +10 ps at FF.
+   The fanout bound came after run rel15, whose whole-block routing took
+   two placement-buffered nets of 68 and 96 loads over the slew limit.
 4. Routing of the nets whose cells the resizer added, resized or moved,
    with every other wire held, in one round of 8 router iterations. The
    result is taken when the router reports no violation on the changed

@@ -335,6 +335,9 @@ misses the project's goal of +8 ps. The goals for power (43.4 mW against
 55.0), the cells' part (12.7 mW against 13.2), cell area (5,671.6 um2
 against 5,750), placed cells (41,192 against 42,000), hold buffers (1,650
 against 2,000) and setup (+37.8 ps against +20) are met, and every own
-check passed, the clock tree's included. The figures are in the README and
-the run record ``runs/2026-12-26_release_1_3.rst``, and the open items in
+check passed, the clock tree's included. The ``--release`` run in the
+project checkout on rel15's build folder ended in ``SIGNOFF FAIL
+strahan_fsc (not signed off): 27 passed; failed: electrical, goals``, with
+the lock and the record passing. The figures are in the README and the run
+record ``runs/2026-12-26_release_1_3.rst``, and the open items in
 ``signoff/pending``.

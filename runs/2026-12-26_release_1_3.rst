@@ -276,7 +276,19 @@ not run on rel15.
   are in section 2 as read before. The pictures were then drawn by the
   scripts themselves from rel15's final DEF.
 
-8. What failed or went unchecked
+8. The release run
+==================
+
+``signoff run signoff/strahan_fsc.toml --release``, in the project
+checkout with its build folder pointing at rel15's and the lock compared
+against the locked copies, ended in ``SIGNOFF FAIL strahan_fsc (not signed
+off): 27 passed; failed: electrical, goals; not applicable: frozen,
+antenna, rebuilt, levels, faults``. The lock (testbench, test cases,
+limits and pending list) and the record of rel15's figures
+(``runs/signoff.csv``) passed; the release bars take no pending row, so
+the slew limit and the hold goal fail there as listed in section 3.
+
+9. What failed or went unchecked
 ================================
 
 * The slew limit on the loads of two nets (section 3), and the hold goal.
