@@ -100,9 +100,11 @@ set_output_delay {*}$apb_outside -min 0    $apb_outputs
 # =============================================================================
 # Resets
 # =============================================================================
-# The reset ports are asynchronous. Here they reach only the reset
-# synchronizers' asynchronous pins, so the delay is bounded and removal is
-# left to the synchronizers.
+# The reset ports are asynchronous. Here they reach the asynchronous clear of
+# their own domain's synchronizer and of the copies in the domains that share
+# a crossing with them, past the test_mode bypass that case analysis holds
+# off. Each path is bounded, and the skew between two paths of one reset is
+# not: no crossing depends on the order in which the copies assert.
 set_max_delay 1000 -ignore_clock_latency -from $reset_ports
 # Each synchronizer retimes the release on its own clock, so removal at
 # their asynchronous pins is left unchecked.

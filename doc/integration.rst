@@ -405,8 +405,13 @@ func and capture, and every other output with 5 fF. In shift every output
 carries the tester's 5 fF. scan_out is not timed in capture, because the
 tester strobes it only in shift.
 
-In func the resets reach only the reset synchronizers, which retime their
-release, so removal at their asynchronous pins is not checked. In shift and
+In func each reset reaches the asynchronous clear of its own domain's
+synchronizer, and ``core_rst_n`` and ``pix_rst_n`` also those of their copies
+in the domains that share a crossing with them. The synchronizers retime the
+release, so removal at their pins is not checked. Each path is bounded at
+1.0 ns, but the skew between two paths of one reset is not, and the
+crossings are built so that their outcome does not depend on it
+(specification, section 3.1). In shift and
 capture ``test_mode`` takes the reset ports past the synchronizers to the
 synchronous reset of every register. The tester holds the three resets
 inactive from the first shift to the last capture (section 9.3), and the

@@ -132,8 +132,10 @@ release 1.1 bit 5 reads 0 and ID reads 0x4653_4301.
 An access to a core register is carried by a request toggle with held
 address, write data and direction, synchronized into core_clk. The core
 performs the access, holds the read data and answers with an acknowledge
-toggle synchronized back into apb_clk. The held values do not change until
-the acknowledge has arrived.
+toggle synchronized back into apb_clk, together with an error flag that is
+set when the request met the core's reset. The held values do not change
+until the acknowledge has arrived, and a new request is sent only after it.
+Neither toggle moves with a reset of one domain alone.
 
 5. Requests that meet
 =====================
@@ -147,12 +149,19 @@ Case                                           Outcome
 APB access to a core register while            completes with ``apb_pslverr`` high, read
 ``core_rst_n`` is asserted or its copy has     data 0, no effect
 not yet released in the APB domain
-``core_rst_n`` asserts while an access waits   completes with ``apb_pslverr`` high; a write
-for the acknowledge                            may or may not have taken effect, and is
-                                               cleared by the reset in any case
+``core_rst_n`` asserts while an access waits   completes with ``apb_pslverr`` high and
+for the acknowledge                            read data 0 if its request met the core's
+                                               reset, or normally if the core performed
+                                               it before; a write is then cleared by the
+                                               reset
 ``apb_rst_n`` asserts during a transfer        the transfer is abandoned without
-                                               ``apb_pready``; a core write may or may not
-                                               have taken effect
+                                               ``apb_pready``; a core access is performed
+                                               exactly once, or not at all if the reset
+                                               came before its request was sent
+Access to a core register after ``apb_rst_n``  completes with ``apb_pslverr`` high, read
+while an abandoned access is still in flight   data 0, no effect
+``apb_rst_n`` alone after a completed          no effect in the core
+transfer
 APB access while ``apb_rst_n`` is asserted     not accepted, ``apb_pready`` low
 Access in the first apb_clk cycle after the    accepted; a core register completes with
 APB domain leaves reset                        ``apb_pslverr`` until the core copy of
@@ -188,6 +197,9 @@ CMD.RELEASE while ABORTED is set               ABORTED unchanged
                                                and, unless the ring is frozen, counted,
                                                which sets ABORTED; otherwise ABORTED is
                                                unchanged
+``pix_rst_n`` while a trigger is pending       the trigger stays pending, and the frames
+                                               after the reset count on from the frames
+                                               before it (specification, section 12.3)
 ``core_rst_n`` during a readout                ``rd_valid`` falls at the next core_clk
                                                edge, the table is emptied
 ``pix_rst_n`` during a readout                 no effect on the readout

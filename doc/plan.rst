@@ -143,9 +143,9 @@ has a synchronous reset, because the kit's scan flops have no reset pin. In
 ``test_mode`` every synchronizer is bypassed and the port drives the domain's
 reset directly.
 
-A crossing is reset from both ends. Each reset is also synchronized into every
-domain that shares a crossing with it, where it clears only that domain's end
-of the crossing. A copied reset passes two more flops after its synchronizer,
+``core_rst_n`` and ``pix_rst_n`` are also synchronized into every domain that
+shares a crossing with theirs, where they clear only that domain's end of the
+crossing. A copied reset passes two more flops after its synchronizer,
 so that it asserts synchronously as well, since the receiving domain keeps
 running. The copies are listed below.
 
@@ -153,13 +153,40 @@ running. The copies are listed below.
 Copy            Domain          Clears
 ==============  ==============  ===========================================
 pix_rst_n_core  core            strip reader pointers and synchronizer,
-                                frame in progress (aborted)
-apb_rst_n_core  core            request synchronizer, acknowledge toggle
+                                frame in progress (aborted), and starts a
+                                new frame-number epoch (section 12.3)
 core_rst_n_pix  pix             row write pointer, release synchronizer,
                                 frame acceptance state
-core_rst_n_apb  apb             request toggle, acknowledge synchronizer,
-                                transfer waiting for the core
+core_rst_n_apb  apb             request toggle and acknowledge
+                                synchronizer
 ==============  ==============  ===========================================
+
+A reset copy reaches its domain through a different path from the crossing
+signals that the same reset clears at the far end, so the two can arrive at
+the same edge, and the order then depends on the skew between the reset
+paths, which no constraint bounds. Each crossing is therefore built so that
+its outcome does not depend on that order.
+
+* Register handshake. ``apb_rst_n`` moves neither end of the handshake, so
+  it needs no copy in the core. The core side's synchronizer and
+  acknowledge are never cleared, and the acknowledge follows every request.
+  A request that meets the core's reset is answered with an error flag and
+  read data 0, which travel with the acknowledge, so a completion never
+  comes from a reset alone, and a transfer in flight ends only with that
+  answer. The copy of ``core_rst_n`` clears the request toggle and the APB
+  side's acknowledge synchronizer. The cleared toggle reaches the core
+  within three apb_clk edges and three core_clk edges after ``core_rst_n``
+  falls (about 34 ns), while the core is still held in reset for the minimum
+  length of section 3.3, and is answered with an error. An APB request is
+  sent only while no acknowledge is outstanding.
+* Row pointers. A reset of one end clears its pointer, and the far end can
+  see the cleared pointer up to one edge before its own copy asserts. In
+  the core, the strip reader may then start a fetch, which takes two edges
+  (``MARK_COUNT``) before the row's start mark is used, and the copy clears
+  the fetch first. In the pix domain, the writer may take a cleared read
+  pointer for free rows, which it can use only for the words of the copy's
+  own latency, and the copy then clears the write pointer and the frame
+  acceptance state. In both cases no state outlives the copy.
 
 3.2 Reset of one domain alone
 -----------------------------
@@ -169,18 +196,21 @@ rate controller, the frame table (held frames are lost), the readout and the
 core registers, which return to their reset values. In the pix domain the
 write pointer returns to 0 and the writer discards words until the next
 ``pix_sof``. The frame counter of the pix domain keeps counting. In the APB
-domain an access to a core register completes with ``apb_pslverr`` while the
-copy is asserted.
+domain an access to a core register completes with ``apb_pslverr`` and read
+data 0 while the copy is asserted, and so does an access whose request meets
+the core's reset.
 
 ``pix_rst_n`` alone clears the pix domain, including the frame counter, and
 discards words until the first ``pix_sof``. In the core domain the strip
 reader aborts the frame in progress (its words are removed from the ring,
 section 12) and both pointers return to 0. Held frames are kept.
 
-``apb_rst_n`` alone clears the APB side. The core side clears its request
-synchronizer and acknowledge toggle. An access to a core register that was in
-flight may or may not have taken effect in the core. Core registers keep
-their values.
+``apb_rst_n`` alone clears the APB side. The request toggle, the held
+address, data and direction, and both ends' acknowledge state are kept, so
+an access to a core register that was in flight is performed in the core
+exactly once, and no other access is. Its acknowledge is ignored, and an
+access to a core register that arrives before that acknowledge completes
+with ``apb_pslverr``. Core registers keep their values.
 
 From release 1.2, STATUS.ABORTED is a core register. ``core_rst_n`` clears
 it, ``apb_rst_n`` alone leaves it as it is, and ``pix_rst_n`` alone sets it
@@ -211,7 +241,6 @@ pix_rst_n    16 ns       16 cycles    8 cycles    n/a         core copy and pix
                                                               pipeline: 3 + 1
                                                               pix edges, doubled
 apb_rst_n    30 ns       30 cycles    15 cycles   3 cycles    APB own release
-                                                              and core copy
 ===========  ==========  ===========  ==========  ==========  =================
 
 After release, the own domain leaves reset two edges after the port rises,
@@ -503,23 +532,53 @@ takes the HDR cycle.
 The rate controller sets the step ``q_s`` of strip ``s`` (0 to 7) for all eight
 blocks of the strip. ``B`` is the frame budget in code bits (``BUDGET``), and
 ``C_s`` is the number of code bits of strip ``s`` (headers and padding are not
-counted).
+counted). ``B`` is the value that the frame took at its header, and
+``S = floor(B / 8)`` is a strip's share.
 
 * With rate control off (``CTRL.RATE_EN = 0``), ``q_s = QINIT`` for every strip.
+* The carry ``K`` is the error of the frames before. A frame that ends with
+  rate control on sets it for the next frame to
+  ``K' = K + C_0 + ... + C_7 - 8 S``, held within ``-4 S`` and ``4 S``, with
+  that frame's ``S``. ``K = 0`` for the first frame after core reset, after
+  a frame that was aborted and after a frame coded with rate control off.
+* Each strip's target is ``T = S - floor(K / 8)``, which lies between
+  ``S / 2`` and ``3 S / 2``.
 * The step update is ``U(q, s) = q + 1`` if ``E_s > floor(B / 32)`` and
   ``q < 7``, ``q - 1`` if ``E_s < -floor(B / 32)`` and ``q > 0``, else ``q``,
-  with ``E_s = C_0 + ... + C_(s-1) - s * floor(B / 8)``.
-* ``q_0`` is ``QINIT`` for the first frame after core reset and after a frame
-  that was aborted. Otherwise ``q_0 = U(q_0', 7)``, where ``q_0'`` and ``E_7``
-  are those of the previous frame.
+  with ``E_s = C_0 + ... + C_(s-1) - s T``.
+* ``q_0`` is ``QINIT`` for the first frame after core reset, after a frame
+  that was aborted and after a frame coded with rate control off. Otherwise
+  ``q_0 = U(q_0', 7)``, where ``q_0'`` and ``E_7`` are those of the previous
+  frame, with that frame's ``B`` and ``K``.
 * ``q_1 = q_0``.
 * For ``s`` = 1 to 6, ``q_(s+1) = U(q_s, s)``.
 
-The in-frame updates correct a frame that runs over or under its budget,
-and the first step of each frame integrates the error of the frames before.
-Taking the previous frame's last step instead makes successive frames swing
-between high and low steps, and at 2.5 bits per pixel only 37 frames were
-then held in the model, against 48 with the rule above.
+The in-frame updates correct a frame that runs over or under its target,
+and the first step integrates the error of the frames before. The carry
+makes the targets pay back what earlier frames overspent, strip 7 included,
+so the code bits per frame follow ``B`` over many frames whatever the strips'
+content. ``C_7`` is complete only at the end of the frame, after the next
+frame's ``q_0`` has been chosen (design review, P1), so it enters through
+``K`` one frame late. Spreading ``K`` over the eight targets, rather than
+adding it to each ``E_s``, keeps the loop from swinging between frames of
+high and low steps, and the bound on ``K`` limits what a run of frames that
+no step brings within budget leaves to the frames after it.
+
+The rule was measured on the reference model at ``B`` = 10,240 and
+``QINIT`` = 3, with 75 frames back to back and the trigger on the last one
+(run record of release 1.3, rate control). The table gives the frames held
+and the mean code bits per held frame.
+
+=====================================  ==============  ===================
+Content                                Frames held     Code bits per frame
+=====================================  ==============  ===================
+Moving disc on a gradient, noise +-4   48 (42)         10,192 (11,676)
+Flat 500, noise +-4                    48 (43)         10,228 (11,313)
+Flat 500, noise +-16                   47 (50)         10,249 (9,617)
+=====================================  ==============  ===================
+
+The figures in parentheses are those of the rule of releases 1.1 and 1.2,
+whose next first step saw strips 0 to 6 only.
 
 11.2 Timing
 -----------
@@ -530,7 +589,12 @@ is ready long before strip ``s + 1`` starts (128 cycles with four lanes). In
 the same way the next frame's ``U(q_0, 7)`` is computed when strip 7 reaches
 the end of the pipeline. Whether the previous frame ended or was aborted is
 known to the strip reader when it issues HDR, so the reader makes the choice
-between ``QINIT`` and the rate controller's value.
+between ``QINIT`` and the rate controller's value. ``K'`` is formed in the
+two cycles after the frame's END reaches the end of the pipeline, and the
+strip target follows it a cycle later, long before the next frame's strip 1.
+``CTRL`` and ``BUDGET`` are shadowed, so each frame sees one ``RATE_EN`` and
+one ``B`` throughout. A frame dropped whole in the pix domain is never coded
+and leaves ``K`` and ``q_0`` as they were.
 
 12. Allocator
 =============
@@ -560,10 +624,22 @@ A frame whose header carries the trigger mark sets the trigger frame number
 pending and the ring is not frozen, and loads the post-trigger count ``N``
 from ``POST``. The trigger stays taken if that frame is later aborted. The
 trigger is pending from then until the ring freezes. Later trigger marks are
-ignored until the ring is released. When a frame with number ``f`` is appended
-and ``(f - T) mod 2^16 >= N``, the ring freezes. While frozen, coding
-continues so that the strip buffers drain, but words, ends and aborts are
-discarded and the table is unchanged.
+ignored until the ring is released.
+
+The allocator counts the frames after the trigger frame. The trigger frame's
+own first word sets the count to its age. At the first word of each later
+frame the count grows by the step in frame number from the previous frame
+whose first word was written, so frames that were dropped in the pix domain
+or aborted after the trigger frame count as well. Frame numbers restart at
+0 with ``pix_rst_n`` (section 4.2), and each such reset starts a new epoch in
+the strip reader, which travels with every frame begun after it. The first
+frame of a new epoch adds its number plus 1, so the frames since the reset
+count, while frames that the pix domain dropped between the last frame
+written and the reset do not. The epoch is three bits wide, so a
+multiple of eight ``pix_rst_n`` pulses with no frame written between them
+would be taken for none. When a frame is appended with a count of at least ``N``, the ring
+freezes. While frozen, coding continues so that the strip buffers drain, but
+words, ends and aborts are discarded and the table is unchanged.
 
 12.4 Release
 ------------

@@ -147,6 +147,7 @@ class FrameInfo:
     trigger: bool = False
     age: int = 0
     drop: bool = False
+    epoch: int = 0
 
 
 def frame_header(info, lanes):
@@ -273,8 +274,14 @@ class CoderConfig:
     qinit: int = 0
 
 
-def next_step(q, spent, strip, budget):
-    excess = spent - strip * (budget // 8)
+def strip_share(budget):
+    return budget // 8
+
+
+# The carry takes an eighth of itself off each strip's share, with floor
+# division as the hardware's arithmetic shift gives.
+def next_step(q, carry, spent, strip, budget):
+    excess = spent - strip * (strip_share(budget) - carry // 8)
     margin = budget // 32
     if excess > margin and q < Q_MAX:
         return q + 1
@@ -284,17 +291,26 @@ def next_step(q, spent, strip, budget):
 
 
 def frame_step(coded, config):
-    # next frame's first step, from this frame's first step and its first
-    # seven strips, which the rate controller has seen before strip 7 starts
-    return next_step(coded.steps[0], sum(coded.code_bits[:STRIPS - 1]), STRIPS - 1, config.budget)
+    # next frame's first step, from this frame's first step, its carry and its
+    # first seven strips, which the rate controller has seen before strip 7 starts
+    return next_step(coded.steps[0], coded.carry, sum(coded.code_bits[:STRIPS - 1]),
+                     STRIPS - 1, config.budget)
 
 
-def strip_step(strip, steps, code_bits, config):
+# Strip 7 is counted only at the frame's end, so it reaches the next frame's
+# steps through the carry and the first step of the frame after that.
+def frame_carry(coded, config):
+    share = strip_share(config.budget)
+    error = coded.carry + sum(coded.code_bits) - STRIPS * share
+    return min(max(error, -4 * share), 4 * share)
+
+
+def strip_step(strip, steps, code_bits, carry, config):
     if not config.rate_en:
         return config.qinit
     if strip == 1:
         return steps[0]
-    return next_step(steps[-1], sum(code_bits[:strip - 1]), strip - 1, config.budget)
+    return next_step(steps[-1], carry, sum(code_bits[:strip - 1]), strip - 1, config.budget)
 
 
 # =============================================================================
@@ -309,6 +325,7 @@ class CodedFrame:
     start_k: list
     code_bits: list
     recon: list
+    carry: int = 0
 
 
 def code_block(values, q, k):
@@ -355,7 +372,7 @@ def code_block(values, q, k):
     return codes, recon, k
 
 
-def encode_frame(pixels, info, q0, config):
+def encode_frame(pixels, info, q0, config, carry=0):
     order = strip_order(config.lanes)
     writer = BitWriter()
     writer.put(frame_header(info, config.lanes), FRAME_HDR_W)
@@ -366,7 +383,7 @@ def encode_frame(pixels, info, q0, config):
     code_bits = []
 
     for strip in range(STRIPS):
-        q = q0 if strip == 0 else strip_step(strip, steps, code_bits, config)
+        q = q0 if strip == 0 else strip_step(strip, steps, code_bits, carry, config)
         steps.append(q)
         start_k.append(list(k_state))
 
@@ -388,7 +405,7 @@ def encode_frame(pixels, info, q0, config):
         code_bits.append(strip_bits)
 
     bits = writer.position
-    return CodedFrame(info, writer.finish(), bits, steps, start_k, code_bits, recon)
+    return CodedFrame(info, writer.finish(), bits, steps, start_k, code_bits, recon, carry)
 
 
 def replace_header(words, info, lanes):
@@ -536,6 +553,9 @@ class Allocator:
         self.trigger_pending = False
         self.trigger_number = 0
         self.post_count = 0
+        self.frames_after = 0
+        self.last_number = 0
+        self.last_epoch = 0
         self.frozen = False
         self.appended = 0
         self.aborted = 0
@@ -551,12 +571,22 @@ class Allocator:
         self.frame_length = 0
         self.frame_number = info.number
 
-    # the trigger mark is taken with the frame's first word
+    # The trigger mark is taken with the frame's first word, where the frames
+    # after the trigger frame are also counted. A frame of a new epoch (after
+    # pix_rst_n) counts its number plus 1, since numbers restart at 0.
     def take_trigger(self, info):
+        if info.epoch != self.last_epoch:
+            step = info.number + 1
+        else:
+            step = info.number - self.last_number
+        self.frames_after = (self.frames_after + step) & FRAME_NO_MASK
+        self.last_number = info.number
+        self.last_epoch = info.epoch
         if info.trigger and not self.trigger_pending:
             self.trigger_pending = True
             self.trigger_number = (info.number - info.age) & FRAME_NO_MASK
             self.post_count = self.post
+            self.frames_after = info.age
 
     def write(self, word):
         if self.frozen:
@@ -576,8 +606,7 @@ class Allocator:
             self.table.popleft()
         self.table.append(HeldFrame(self.frame_start, self.frame_length, self.frame_number))
         self.appended += 1
-        since_trigger = (self.frame_number - self.trigger_number) & FRAME_NO_MASK
-        if self.trigger_pending and since_trigger >= self.post_count:
+        if self.trigger_pending and self.frames_after >= self.post_count:
             self.frozen = True
 
     # clear is a write of 1 to STATUS bit 5 that takes effect in the counting cycle
@@ -645,16 +674,23 @@ class Slice:
         self.config = config
         self.allocator = Allocator(post)
         self.last_step = None
+        self.carry = 0
 
     def first_step(self):
         if not self.config.rate_en or self.last_step is None:
             return self.config.qinit
         return self.last_step
 
+    # config may be replaced between frames, as a register write would be
     def code(self, event, pixels):
-        coded = encode_frame(pixels, event.info, self.first_step(), self.config)
+        coded = encode_frame(pixels, event.info, self.first_step(), self.config, self.carry)
         self.store(event, coded.words)
-        self.last_step = frame_step(coded, self.config) if event.abort_after is None else None
+        if event.abort_after is None and self.config.rate_en:
+            self.last_step = frame_step(coded, self.config)
+            self.carry = frame_carry(coded, self.config)
+        else:
+            self.last_step = None
+            self.carry = 0
         return coded
 
     def store(self, event, words):

@@ -27,6 +27,7 @@ module fsc_regs_apb
   output logic [REG_DATA_W-1:0] req_wdata,
   output logic                  req_write,
   input  logic                  ack_toggle,
+  input  logic                  ack_error,
   input  logic [REG_DATA_W-1:0] ack_rdata
 );
 
@@ -92,18 +93,14 @@ module fsc_regs_apb
   // ===========================================================================
   // Handshake
   // ===========================================================================
-  logic ack_sync;
-  logic sync_rst_n;
-
-  assign sync_rst_n = rst_n & core_rst_n;
-
-  fsc_sync #(.WIDTH(1)) u_ack_sync (
-    .clk   (clk),
-    .rst_n (sync_rst_n),
-    .d     (ack_toggle),
-    .q     (ack_sync)
-  );
-
+  // The toggle and the acknowledge synchronizer keep their state through
+  // apb_rst_n, because the core learns of no APB reset and would take a
+  // cleared toggle for a request. The core's reset clears them here, and the
+  // core, still in reset when the cleared toggle arrives, answers it with an
+  // error.
+  logic                  ack_sync;
+  logic                  link_rst_n;
+  logic                  idle;
   logic                  waiting_q;
   logic                  req_toggle_q;
   logic [5:2]            req_addr_q;
@@ -111,12 +108,23 @@ module fsc_regs_apb
   logic                  req_write_q;
   logic                  send;
 
-  assign send = setup & is_core & core_rst_n;
+  assign link_rst_n = core_rst_n;
 
-  // A core reset clears the toggle, as the core's reset clears its
-  // synchronizer and acknowledge, so that both ends restart in step.
+  fsc_sync #(.WIDTH(1)) u_ack_sync (
+    .clk   (clk),
+    .rst_n (link_rst_n),
+    .d     (ack_toggle),
+    .q     (ack_sync)
+  );
+
+  assign idle = (ack_sync == req_toggle_q);
+
+  // A transfer that an APB reset abandoned may still be in flight, and a
+  // new request waits for its acknowledge.
+  assign send = setup & is_core & core_rst_n & idle;
+
   always_ff @(posedge clk) begin
-    if (!sync_rst_n) begin
+    if (!link_rst_n) begin
       req_toggle_q <= 1'b0;
     end else if (send) begin
       req_toggle_q <= ~req_toggle_q;
@@ -148,8 +156,9 @@ module fsc_regs_apb
   // ===========================================================================
   // Response
   // ===========================================================================
-  // A core reset has priority over the acknowledge: the acknowledge toggle
-  // may have fallen with the reset.
+  // A transfer in flight ends only with the core's answer, which carries an
+  // error when the request met the core's reset, so the order in which that
+  // answer and the reset copy arrive does not matter.
   logic                  pready_q;
   logic                  pslverr_q;
   logic [REG_DATA_W-1:0] prdata_q;
@@ -158,8 +167,8 @@ module fsc_regs_apb
   logic                  reply_ack;
 
   assign reply_local = setup & ~is_core;
-  assign reply_error = (setup & is_core & ~core_rst_n) | (waiting_q & ~core_rst_n);
-  assign reply_ack   = waiting_q & core_rst_n & (ack_sync == req_toggle_q);
+  assign reply_error = setup & is_core & ~(core_rst_n & idle);
+  assign reply_ack   = waiting_q & idle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -169,7 +178,7 @@ module fsc_regs_apb
     end else begin
       waiting_q <= send | (waiting_q & ~reply_error & ~reply_ack);
       pready_q  <= reply_local | reply_error | reply_ack;
-      pslverr_q <= (reply_local & ~is_id & ~is_param) | reply_error;
+      pslverr_q <= (reply_local & ~is_id & ~is_param) | reply_error | (reply_ack & ack_error);
     end
   end
 

@@ -7,7 +7,6 @@ module fsc_regs_core
 (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic                  apb_rst_n,
   input  logic                  scan_en,
 
   // handshake: word address bits 5:2 of a core register (0x010 to 0x02C)
@@ -19,6 +18,7 @@ module fsc_regs_core
   // verilator lint_on UNUSEDSIGNAL
   input  logic                  req_write,
   output logic                  ack_toggle,
+  output logic                  ack_error,
   output logic [REG_DATA_W-1:0] ack_rdata,
 
   // configuration
@@ -46,32 +46,27 @@ module fsc_regs_core
   // ===========================================================================
   // Handshake
   // ===========================================================================
-  // A request is pending while the synchronized toggle differs from the
-  // acknowledge. apb_rst_n also gates the access itself: its copy asserts
-  // in the same cycle as a toggle that the APB reset has cleared can first
-  // be seen here.
-  logic sync_rst_n;
+  // Neither the synchronizer nor the acknowledge is cleared by a reset. The
+  // acknowledge follows every request, and a request that meets the core's
+  // reset is answered with an error and read data 0, so an answer never
+  // comes from a reset alone.
   logic req_sync;
   logic ack_q;
+  logic pending;
   logic access;
-
-  assign sync_rst_n = rst_n & apb_rst_n;
 
   fsc_sync #(.WIDTH(1)) u_req_sync (
     .clk   (clk),
-    .rst_n (sync_rst_n),
+    .rst_n (1'b1),
     .d     (req_toggle),
     .q     (req_sync)
   );
 
-  assign access = (req_sync != ack_q) & apb_rst_n;
+  assign pending = (req_sync != ack_q);
+  assign access  = pending & rst_n;
 
   always_ff @(posedge clk) begin
-    if (!sync_rst_n) begin
-      ack_q <= 1'b0;
-    end else if (access) begin
-      ack_q <= req_sync;
-    end
+    ack_q <= req_sync;
   end
 
   assign ack_toggle = ack_q;
@@ -274,20 +269,23 @@ module fsc_regs_core
     endcase
   end
 
-  // held for the APB side until the next access
+  // held for the APB side until the next request
   logic ack_rdata_clk;
+  logic ack_error_q;
 
   fsc_clock_gate u_clock_gate_ack_rdata (
     .clk         (clk),
-    .enable      (access),
+    .enable      (pending),
     .test_enable (scan_en),
     .gclk        (ack_rdata_clk)
   );
 
   always_ff @(posedge ack_rdata_clk) begin
-    ack_rdata_q <= rdata;
+    ack_error_q <= ~rst_n;
+    ack_rdata_q <= rst_n ? rdata : '0;
   end
 
+  assign ack_error = ack_error_q;
   assign ack_rdata = ack_rdata_q;
 
 endmodule

@@ -170,7 +170,8 @@ module fsc_strip_reader
   assign strip_first = row_start & (row_y == 3'd0);
 
   // The rate controller holds U(q_0, 7) of the last frame from its strip 7
-  // until strip 1 of the next, so it serves as q_0 after a frame that ended.
+  // until strip 1 of the next, so it serves as q_0 after a frame that ended
+  // with rate control on.
   always_comb begin
     if (row_strip == 3'd0) begin
       strip_step = (rate_en & last_ended_q) ? q_next : q_init;
@@ -296,10 +297,28 @@ module fsc_strip_reader
     end
   end
 
+  // Frame numbers restart at each pix_rst_n. The epoch counts those resets,
+  // so that the allocator can count frames across them.
+  logic               chan_up_q;
+  logic [EPOCH_W-1:0] epoch_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chan_up_q <= 1'b0;
+      epoch_q   <= '0;
+    end else begin
+      chan_up_q <= chan_rst_n;
+      if (chan_up_q && !chan_rst_n) begin
+        epoch_q <= epoch_q + EPOCH_W'(1);
+      end
+    end
+  end
+
   always_ff @(posedge info_clk) begin
     if (!rst_n) begin
       info_q <= '0;
     end else begin
+      info_q.epoch    <= epoch_q;
       info_q.frame_no <= buf_rdata1[SB1_FNO_LSB +: FRAME_NO_W];
       info_q.trig     <= buf_rdata0[SB0_TRIG];
       info_q.trig_age <= buf_rdata0[SB0_AGE_LSB +: TRIG_AGE_W];
@@ -344,7 +363,7 @@ module fsc_strip_reader
     end else begin
       step_q <= step;
       if (end_issue) begin
-        last_ended_q <= 1'b1;
+        last_ended_q <= rate_en;
       end
       if (abort_issue) begin
         last_ended_q <= 1'b0;

@@ -84,7 +84,6 @@ module strahan_fsc
   // the receiving domain keeps running.
   logic core_rst_n_core;
   logic pix_rst_n_core;
-  logic apb_rst_n_core;
   logic pix_rst_n_pix;
   logic core_rst_n_pix;
   logic apb_rst_n_apb;
@@ -95,9 +94,6 @@ module strahan_fsc
   );
   fsc_reset_sync #(.SYNC_ASSERT(1)) u_pix_rst_core (
     .clk (core_clk_g), .rst_n_in (pix_rst_n), .test_mode (test_mode), .rst_n_out (pix_rst_n_core)
-  );
-  fsc_reset_sync #(.SYNC_ASSERT(1)) u_apb_rst_core (
-    .clk (core_clk_g), .rst_n_in (apb_rst_n), .test_mode (test_mode), .rst_n_out (apb_rst_n_core)
   );
   fsc_reset_sync #(.SYNC_ASSERT(0)) u_pix_rst_pix (
     .clk (pix_clk_g), .rst_n_in (pix_rst_n), .test_mode (test_mode), .rst_n_out (pix_rst_n_pix)
@@ -248,6 +244,7 @@ module strahan_fsc
     .scan_en (scan_en),
     .ctl_in  (coder_ctl[0]),
     .len_in  (coder_len),
+    .rate_en (cfg_rate_en),
     .budget  (cfg_budget),
     .q_next  (q_next)
   );
@@ -389,6 +386,7 @@ module strahan_fsc
   logic [31:0]            req_wdata;
   logic                   req_write;
   logic                   ack_toggle;
+  logic                   ack_error;
   logic [31:0]            ack_rdata;
 
   fsc_regs_apb u_regs_apb (
@@ -409,19 +407,20 @@ module strahan_fsc
     .req_wdata   (req_wdata),
     .req_write   (req_write),
     .ack_toggle  (ack_toggle),
+    .ack_error   (ack_error),
     .ack_rdata   (ack_rdata)
   );
 
   fsc_regs_core u_regs_core (
     .clk              (core_clk_g),
     .rst_n            (core_rst_n_core),
-    .apb_rst_n        (apb_rst_n_core),
     .scan_en          (scan_en),
     .req_toggle       (req_toggle),
     .req_addr         (req_addr),
     .req_wdata        (req_wdata),
     .req_write        (req_write),
     .ack_toggle       (ack_toggle),
+    .ack_error        (ack_error),
     .ack_rdata        (ack_rdata),
     .frame_begin      (frame_begin),
     .rate_en          (cfg_rate_en),

@@ -34,7 +34,6 @@ OBSERVED = [
     ("u_occ_pix.gated_clk", "dut.u_occ_pix.gated_clk"),
     ("core_rst_n_core", "dut.core_rst_n_core"),
     ("pix_rst_n_core", "dut.pix_rst_n_core"),
-    ("apb_rst_n_core", "dut.apb_rst_n_core"),
     ("pix_rst_n_pix", "dut.pix_rst_n_pix"),
     ("core_rst_n_pix", "dut.core_rst_n_pix"),
     ("apb_rst_n_apb", "dut.apb_rst_n_apb"),

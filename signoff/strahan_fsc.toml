@@ -83,16 +83,16 @@ reason = "acknowledge toggle, core to apb"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_regs_core.ack_rdata*"]
-to     = ["u_regs_apb.*prdata*"]
-reason = "read data held from the acknowledge toggle until the next request"
+from   = ["u_regs_core.ack_rdata*", "u_regs_core.ack_error*"]
+to     = ["u_regs_apb.*prdata*", "u_regs_apb.*pslverr*"]
+reason = "read data and error flag held from the acknowledge toggle until the next request"
 
 # resets
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "pix_rst_n", "apb_rst_n"]
 modes  = ["func"]
-reason = "each reset is synchronized into its own domain and into every domain that shares a crossing with it"
+reason = "each reset is synchronized into its own domain, and core_rst_n and pix_rst_n into every domain that shares a crossing with theirs; the crossings do not depend on the order in which the copies of one reset assert (specification, section 3.1)"
 
 # In shift and capture the tester holds the resets inactive, and the mode
 # constraints hold them so by case analysis.

@@ -49,8 +49,8 @@ def strip_starts(code_bits):
     return starts
 
 
-def rate_rule(q, spent, strip, budget):
-    excess = spent - strip * (budget // 8)
+def rate_rule(q, spent, strip, budget, carry=0):
+    excess = spent - strip * (budget // 8 - carry // 8)
     if excess > budget // 32:
         return min(q + 1, 7)
     if excess < -(budget // 32):
@@ -299,11 +299,18 @@ def test_decoder_rejects_bad_frames():
 # =============================================================================
 # Rate control
 # =============================================================================
+def next_carry(carry, code_bits, budget):
+    share = budget // 8
+    return min(max(carry + sum(code_bits) - 8 * share, -4 * share), 4 * share)
+
+
 def test_rate_steps_follow_rule():
     config = coder(rate_en=True, budget=10240, qinit=2)
-    _, coded = run_frames(config, 6)
+    _, coded = run_frames(config, 8)
     expected_first = 2
+    carry = 0
     moves = set()
+    carries = []
     for frame in coded:
         decoded = model.decode_frame(frame.words)
         steps = [row[0] for row in decoded.block_steps]
@@ -312,10 +319,67 @@ def test_rate_steps_follow_rule():
         assert steps[1] == steps[0]
         for strip in range(1, 7):
             spent = sum(decoded.code_bits[:strip])
-            assert steps[strip + 1] == rate_rule(steps[strip], spent, strip, 10240)
+            assert steps[strip + 1] == rate_rule(steps[strip], spent, strip, 10240, carry)
             moves.add(steps[strip + 1] - steps[strip])
-        expected_first = rate_rule(steps[0], sum(decoded.code_bits[:7]), 7, 10240)
+        expected_first = rate_rule(steps[0], sum(decoded.code_bits[:7]), 7, 10240, carry)
+        carry = next_carry(carry, decoded.code_bits, 10240)
+        carries.append(carry)
     assert moves == {-1, 0, 1}
+    assert any(carry != 0 for carry in carries)
+
+
+# Strip 7 is charged through the carry: a frame whose strip 7 alone runs
+# over moves the next frame's targets.
+def test_rate_carry_charges_strip_7():
+    config = coder(rate_en=True, budget=10240, qinit=3)
+    core = model.Slice(config)
+    events = list(model.port_events(2))
+    flat = [[500] * model.TILE for _ in range(model.TILE)]
+    busy = [row[:] for row in flat]
+    for row in range(56, 64):
+        busy[row] = [500 + ((column * 37 + row * 11) % 97) - 48 for column in range(model.TILE)]
+    first = core.code(events[0], busy)
+    share = 10240 // 8
+    assert first.code_bits[7] > 2 * share
+    carry = next_carry(0, first.code_bits, 10240)
+    assert core.carry == carry
+    assert carry > sum(first.code_bits[:7]) - 7 * share
+
+    # the next frame's targets are lowered by an eighth of the carry
+    second = core.code(events[1], flat)
+    decoded = model.decode_frame(second.words)
+    steps = [row[0] for row in decoded.block_steps]
+    assert steps[0] == rate_rule(first.steps[0], sum(first.code_bits[:7]), 7, 10240)
+    for strip in range(1, 7):
+        spent = sum(decoded.code_bits[:strip])
+        assert steps[strip + 1] == rate_rule(steps[strip], spent, strip, 10240, carry)
+
+
+def test_rate_restart_after_rate_off():
+    on = coder(rate_en=True, budget=10240, qinit=5)
+    off = coder(rate_en=False, budget=10240, qinit=5)
+    core = model.Slice(on)
+    coded = []
+    for index, event in enumerate(model.port_events(4)):
+        core.config = off if index == 2 else on
+        coded.append(core.code(event, model.frame_pixels(7, 0, 4, event.index)))
+    assert coded[2].steps == [5] * 8
+    assert coded[3].steps[0] == 5
+    assert coded[3].carry == 0
+    assert coded[1].carry != 0
+
+
+# Code bits per frame follow BUDGET over many frames on unlike contents,
+# and the ring holds at least 45 frames at 2.5 bits per pixel (R11).
+def test_rate_follows_budget():
+    sys.path.insert(0, str(REPO / "model"))
+    import rate_study
+    for name, content in rate_study.CONTENTS.items():
+        coded, held = rate_study.run(content)
+        result = rate_study.summary(coded, held)
+        mean = sum(result["held_bits"]) / len(result["held_bits"])
+        assert result["held"] >= 45, f"{name}: {result['held']} frames held"
+        assert abs(mean - 10240) < 0.03 * 10240, f"{name}: {mean:.0f} code bits per held frame"
 
 
 def test_rate_limits_and_modes():
@@ -354,8 +418,8 @@ def test_port_marks():
 # =============================================================================
 # Allocator
 # =============================================================================
-def store(allocator, number, length, trigger=False, age=0, abort_after=None):
-    allocator.begin(model.FrameInfo(number, trigger, age))
+def store(allocator, number, length, trigger=False, age=0, abort_after=None, epoch=0):
+    allocator.begin(model.FrameInfo(number, trigger, age, epoch=epoch))
     count = length if abort_after is None else abort_after
     for offset in range(count):
         allocator.write(number << 16 | offset)
@@ -446,6 +510,27 @@ def test_trigger_and_freeze():
     store(allocator, 0xFFFF, 5)
     store(allocator, 1, 5, trigger=True, age=3)
     assert allocator.trigger_number == 0xFFFE and allocator.frozen
+
+
+# Frame numbers restart at pix_rst_n, and the frames after the trigger frame
+# count on through it: frames 3 and 4, then frames 0 to 5 of the new epoch.
+def test_trigger_count_across_pix_reset():
+    allocator = model.Allocator(post=8)
+    for number in range(5):
+        store(allocator, number, 5, trigger=number == 2)
+    assert allocator.trigger_pending and not allocator.frozen
+    for number in range(10):
+        store(allocator, number, 5, epoch=1)
+        assert allocator.frozen == (number >= 5)
+    assert [held.number for held in allocator.table] == [0, 1, 2, 3, 4, 0, 1, 2, 3, 4, 5]
+
+    # frames dropped after the reset count by their numbers, and a frame
+    # aborted after the trigger frame counts as well
+    allocator = model.Allocator(post=4)
+    store(allocator, 7, 5, trigger=True)
+    store(allocator, 8, 5, abort_after=2)
+    store(allocator, 2, 5, epoch=1)
+    assert allocator.frames_after == 4 and allocator.frozen
 
 
 def test_readout_beats():
