@@ -1457,6 +1457,100 @@ module strahan_fsc_tb;
   endtask
 
   // ===========================================================================
+  // Rate control over many frames
+  // ===========================================================================
+  localparam int RATE_HELD_MIN = 45;
+  localparam int HEADER_BITS   = 64 + 8 * 64;
+
+  // A frame of C code bits fills (HEADER_BITS + C) / 256 words rounded up,
+  // since padding is shorter than a word. K stays within -4S and 4S, so n
+  // frames coded in a row take between (n - 1) 8S and (n + 1) 8S code bits.
+  function automatic void check_rate(input string what, input int budget, input int held);
+    int frames;
+    int words;
+    int share;
+    int lower;
+    int upper;
+    frames = 0;
+    for (int i = 0; i < beat_count; i++) begin
+      if (beat_log[i][64]) frames++;
+    end
+    words = beat_count / 4;
+    share = budget / 8;
+    lower = (held * HEADER_BITS + (held - 1) * 8 * share + 255) / 256;
+    upper = (held * (HEADER_BITS + 255) + (held + 1) * 8 * share) / 256;
+    if (frames != held) fail($sformatf("%s: %0d frames read out, STATUS gives %0d", what, frames, held));
+    report("rate", $sformatf("%s: %0d frames held in %0d words (%0.2f a frame), %0d to %0d words at BUDGET %0d",
+                             what, held, words, real'(words) / held, lower, upper, budget));
+    if (held < RATE_HELD_MIN) fail($sformatf("%s: %0d frames held at BUDGET %0d, at least %0d expected", what, held, budget, RATE_HELD_MIN));
+    if (words < lower || words > upper) begin
+      fail($sformatf("%s: %0d frames held fill %0d words, BUDGET %0d allows %0d to %0d", what, held, words, budget, lower, upper));
+    end
+    check_count++;
+  endfunction
+
+  // Headers of a readout of the last frames sent, numbered from 0 after a
+  // reset, with the trigger on the last and no drop.
+  function automatic void check_rate_headers(input string what, input int last_number, input int held);
+    int          first;
+    int          frame;
+    int          number;
+    logic [63:0] header;
+    first = 0;
+    frame = 0;
+    for (int i = 0; i < beat_count; i++) begin
+      if (!beat_log[i][64]) continue;
+      number = last_number - held + 1 + frame;
+      header = beat_log[first][63:0];
+      if ((i + 1 - first) % 4 != 0) fail($sformatf("%s: held frame %0d has %0d beats", what, frame, i + 1 - first));
+      if (!header_ok(header) || int'(header[23:8]) != number || header[27] != (number == last_number) || header[34:28] != 0) begin
+        fail($sformatf("%s: held frame %0d has header 0x%016h, expected frame number %0d", what, frame, header, number));
+      end
+      if (padding_word(first, (i + 1 - first) / 4)) fail($sformatf("%s: held frame %0d ends with a padding word", what, frame));
+      frame++;
+      first = i + 1;
+    end
+    if (first != beat_count) fail($sformatf("%s: %0d beats after the last rd_last", what, beat_count - first));
+    check_count++;
+  endfunction
+
+  // The capacity image with two noise bits, from QINIT 3, then the capacity
+  // case. On the first content the steps fall strip by strip, and strip 7 at
+  // the finest step takes about twice its share, so its frames stay within
+  // BUDGET only if strip 7 is charged.
+  task automatic run_capacity();
+    logic [31:0] status;
+    int          frames;
+    real         limit;
+
+    load_case("capacity", 1'b1);
+    image_noise = 2;
+    frames      = 75;
+    limit       = frames * 516 * pix_period + 20000.0;
+    watchdog_ns = $realtime + limit + 100000.0;
+    reset_all();
+    frame_count = 0;
+    data_count  = 0;
+    program_core(1, 10240, 3, 0);
+    q_expected      = -1;
+    overflow_banned = 1'b1;
+    ready_mode      = READY_HIGH;
+    send_burst(frames, 516, frames - 1);
+    wait_status(32'h1, 32'h1, limit, "freeze on the last frame");
+    read_status(status);
+    apb_check(ADDR_TRIGGER, {15'd0, 1'b1, 16'(frames - 1)}, "TRIGGER on the last frame");
+    apb_check(ADDR_FRAMES, 32'(frames), "FRAMES at the freeze on the last frame");
+    readout(-1, 40000.0);
+    check_rate_headers("low noise", frames - 1, int'(status[14:8]));
+    $display("FIGURE low_noise_frames_held %0d", status[14:8]);
+    check_rate("low noise", 10240, int'(status[14:8]));
+
+    run_exact("capacity", 1'b0, READY_RANDOM);
+    read_status(status);
+    check_rate("capacity", int'(param_word[6]), int'(status[14:8]));
+  endtask
+
+  // ===========================================================================
   // Frames below the minimum period
   // ===========================================================================
   // A period shorter than the 512 words of a frame is given in nominal
@@ -2215,6 +2309,50 @@ module strahan_fsc_tb;
     if (held_total != 1 || held_frame[0] != index || !held_header[0][34]) fail($sformatf("held frames%s", held_list()));
     report("pix reset", $sformatf("%0d words flagged during it and %0d after it, then frame 0 accepted whole with the drop mark",
                                   reset_words, discard_words));
+
+    // pix_rst_n between frames with a trigger pending
+    reset_all();
+    program_core(0, 10240, 4, 8);
+    q_expected = 4;
+    base = frame_count;
+    for (int i = 0; i < 5; i++) begin
+      send_frame((i == 2) ? 0 : -1);
+      pix_idle(530 - FRAME_WORDS);
+    end
+    pix_stop();
+    wait_frames(32'd5, 3000.0, "five frames before the pix reset");
+    read_status(status);
+    if ((status & 32'h7F03) != 32'h0502) fail($sformatf("STATUS 0x%08h before the pix reset", status));
+    apb_check(ADDR_TRIGGER, 32'h1_0002, "TRIGGER before the pix reset");
+
+    @(negedge pix_clk);
+    #(0.3);
+    pix_rst_n = 1'b0;
+    #(20.0);
+    pix_rst_n = 1'b1;
+    pix_idle(10);
+    for (int i = 0; i < 10; i++) begin
+      send_frame();
+      pix_idle(530 - FRAME_WORDS);
+    end
+    pix_stop();
+    #(TILE_CYCLES * core_period + 200.0);
+
+    // frames 3 and 4 count 1 and 2, the frames after the reset 3 to 8
+    expect_freeze(base + 2, 11, 3000.0, "pix reset with a trigger pending");
+    apb_check(ADDR_TRIGGER, 32'h1_0002, "TRIGGER after the pix reset");
+    apb_check(ADDR_FRAMES, 32'd11, "FRAMES after the pix reset with a trigger pending");
+    if (frame_number[base + 4] != 4 || frame_number[base + 5] != 0 || frame_number[base + 10] != 5) begin
+      fail($sformatf("frame numbers %0d, %0d and %0d around the pix reset", frame_number[base + 4],
+                     frame_number[base + 5], frame_number[base + 10]));
+    end
+    readout(-1, 10000.0);
+    check_held_frames("pix reset with a trigger pending");
+    if (held_total != 11) fail($sformatf("pix reset with a trigger pending: held frames%s", held_list()));
+    for (int i = 0; i < held_total; i++) begin
+      if (held_frame[i] != base + i) fail($sformatf("pix reset with a trigger pending: held frames%s", held_list()));
+    end
+    report("pix reset", "a pending trigger counts on across it, the ring froze at the sixth frame after it");
   endtask
 
   // ===========================================================================
@@ -2953,8 +3091,16 @@ module strahan_fsc_tb;
 
   initial begin : exact_runs
     #(0.1);
-    if (test_name == "workload" || test_name == "capacity" || test_name == "min_period" || test_name == "ring") begin
-      run_exact(test_name, test_name == "workload", (test_name == "capacity" || test_name == "ring") ? READY_RANDOM : READY_HIGH);
+    if (test_name == "workload" || test_name == "min_period" || test_name == "ring") begin
+      run_exact(test_name, test_name == "workload", (test_name == "ring") ? READY_RANDOM : READY_HIGH);
+      finish_run();
+    end
+  end
+
+  initial begin : capacity_run
+    #(0.1);
+    if (test_name == "capacity") begin
+      run_capacity();
       finish_run();
     end
   end
