@@ -111,12 +111,15 @@ clean-flow:
 # =============================================================================
 # The sign-off groups that need no layout, the flow through scan stitching
 # with its gates, and the early sign-off run on that database.
-.PHONY: ci ci-model ci-signoff ci-early picture picture-routed picture-floorplan
+.PHONY: ci ci-model ci-unit ci-signoff ci-early picture picture-routed picture-floorplan
 
-ci: ci-model ci-signoff ci-gates ci-flow ci-early
+ci: ci-model ci-unit ci-signoff ci-gates ci-flow ci-early
 
 ci-model:
 	python3 -m pytest -q tests/test_model.py
+
+# Register handshake and row pointers with each reset path delayed
+ci-unit: unit
 
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_function
@@ -153,3 +156,4 @@ include flow/checks.mk
 include flow/views.mk
 include flow/report.mk
 include formal/formal.mk
+include tests/unit/unit.mk

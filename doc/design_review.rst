@@ -282,9 +282,13 @@ Bench runs are named by their ``+test`` argument (testbench test plan).
        strip reader has started the next frame, so it cannot choose the
        next frame's first step in time.
      - medium
-     - The strip reader chooses ``q_0`` itself, from the previous frame's
-       ``q_7`` and whether that frame ended or was aborted.
-     - ``workload`` and ``capacity`` (exact bitstreams with rate control)
+     - The rate controller forms the next frame's ``q_0`` at the start of
+       strip 7, and the strip reader takes it or ``QINIT`` by whether the
+       previous frame ended with rate control on. Strip 7's code bits,
+       complete only at the frame's end, reach the following frames through
+       the carry ``K`` of the strip targets (specification, section 11.1).
+     - ``workload`` and ``capacity`` (exact bitstreams with rate control);
+       the model's rate tests on three contents
    * - P2
      - The kit's strip-buffer model has ports that differ from its LEF, and
        both shipped models OR a write into the stored word.

@@ -155,9 +155,11 @@ for the acknowledge                            read data 0 if its request met th
                                                it before; a write is then cleared by the
                                                reset
 ``apb_rst_n`` asserts during a transfer        the transfer is abandoned without
-                                               ``apb_pready``; a core access is performed
-                                               exactly once, or not at all if the reset
-                                               came before its request was sent
+                                               ``apb_pready``; a core access whose request
+                                               was sent, which can still happen at the
+                                               first apb_clk edge after the reset falls,
+                                               is performed exactly once, and one whose
+                                               request was not sent is not performed
 Access to a core register after ``apb_rst_n``  completes with ``apb_pslverr`` high, read
 while an abandoned access is still in flight   data 0, no effect
 ``apb_rst_n`` alone after a completed          no effect in the core

@@ -164,8 +164,8 @@ core_rst_n_apb  apb             request toggle and acknowledge
 A reset copy reaches its domain through a different path from the crossing
 signals that the same reset clears at the far end, so the two can arrive at
 the same edge, and the order then depends on the skew between the reset
-paths, which no constraint bounds. Each crossing is therefore built so that
-its outcome does not depend on that order.
+paths, which only the 1.0 ns bound on each path limits. Each crossing is
+therefore built so that its outcome does not depend on that order.
 
 * Register handshake. ``apb_rst_n`` moves neither end of the handshake, so
   it needs no copy in the core. The core side's synchronizer and
@@ -179,14 +179,17 @@ its outcome does not depend on that order.
   falls (about 34 ns), while the core is still held in reset for the minimum
   length of section 3.3, and is answered with an error. An APB request is
   sent only while no acknowledge is outstanding.
-* Row pointers. A reset of one end clears its pointer, and the far end can
-  see the cleared pointer up to one edge before its own copy asserts. In
-  the core, the strip reader may then start a fetch, which takes two edges
-  (``MARK_COUNT``) before the row's start mark is used, and the copy clears
-  the fetch first. In the pix domain, the writer may take a cleared read
-  pointer for free rows, which it can use only for the words of the copy's
-  own latency, and the copy then clears the write pointer and the frame
-  acceptance state. In both cases no state outlives the copy.
+* Row pointers. The pix domain's copy of ``core_rst_n`` stops the writer
+  within three pix_clk edges of the reset's fall, about 7 ns with the
+  1.0 ns bound on each reset path. The core clears its read pointer only
+  after eight core_clk edges of its reset, and the cleared pointer needs two
+  more pix_clk edges to reach the writer, so the writer never takes it for
+  free rows, which could accept a frame start whose frame the reset then
+  discards, with a held trigger. ``pix_rst_n`` clears the write pointer at
+  once, and the core can see the cleared pointer up to one edge before its
+  own copy asserts. The strip reader may then start a fetch, which takes
+  two edges (``MARK_COUNT``) before the row's start mark is used, and the
+  copy clears the fetch first, so no state outlives the copy.
 
 3.2 Reset of one domain alone
 -----------------------------

@@ -176,6 +176,21 @@ and what the models' adjustment means.
   RTL comparison, ``u_regs_apb.req_addr[11:6]``, rest on random cycles.
 * The lane's redundant correction and three unreachable mutant survivors
   are kept (review table, P3, P4, P5).
+* Rate control never charges strip 7. The next frame's first step is taken
+  from strips 0 to 6 alone, so content that makes the in-frame steps fall
+  towards strip 7 overruns the budget. At BUDGET 10,240 the reference
+  model holds 42 frames of a moving disc on a gradient (11,676 code bits a
+  frame) and 43 of flat content with noise of +-4, against the 45 required.
+* A trigger that is pending when ``pix_rst_n`` is asserted freezes the ring
+  at the first frame after the reset, because the frame number restarts at
+  0 and is compared with a trigger frame number taken before the reset.
+* Two ends of the register handshake are cleared by one reset through
+  copies that can arrive at the same edge. An ``apb_rst_n`` alone shortly
+  after a completed transfer can make the core perform that transfer again
+  (a second CMD.RELEASE empties the frame table), and a ``core_rst_n`` just
+  before a read's request can complete the read with the held data of the
+  previous read and no ``apb_pslverr``. Which happens depends on the skew
+  between the reset paths, which no constraint bounds.
 
 3. Release 1.2
 ==============
@@ -244,7 +259,8 @@ checks. The netlist, SPEF, GDS and timing models are new.
 * The flag's flop is a spare with no scan twin, so scan can neither control
   nor observe it, and its four next-state gates are not tested by scan
   (integration note, section 9.2).
-* The limitations of release 1.1 (section 2.4) stand. Hold at FF is still
+* The limitations of release 1.1 (section 2.4) stand, the three defects of
+  the function among them. Hold at FF is still
   +8.2 ps, at the same pixel-port registers. The 1.1 ECO stage still
   reroutes the whole block after a change, while the 1.2 ECO routes only
   the nets whose pins changed.
@@ -255,10 +271,12 @@ checks. The netlist, SPEF, GDS and timing models are new.
 3.6 Rebuilding releases 1.1 and 1.2
 -----------------------------------
 
-From release 1.3 on, main holds the 1.2 function as ordinary RTL and no
-longer carries the ECO of 1.2 (its patch, edit script, make file and
-configuration). Both earlier releases are rebuilt from their own commits,
-in a fresh clone with an empty build folder:
+From release 1.3 on, main holds the 1.2 function as ordinary RTL and builds
+no ECO of 1.2. Its patch, edit script, make file and configuration are kept
+in ``eco/release_1_2``, outside the build and CI, and run only at commit
+3568c05, where they sit at their own paths. Both earlier releases are
+rebuilt from their own commits, in a fresh clone with an empty build
+folder:
 
 ==========  ========  ===================================================
 Release     Commit    Command
@@ -287,7 +305,7 @@ recover power and area.
 * The 1.2 change is ordinary RTL. STATUS.ABORTED is a core register with
   the synchronous core reset, on a scan chain, and ID keeps 0x4653_4302,
   because the register function is unchanged (specification, section 14).
-  Main carries no ECO configuration of 1.2 (section 3.6).
+  Main builds no ECO of 1.2 (section 3.6).
 * Each frame bank and each strip-buffer read port is clocked through a
   clock gate enabled by the memory's own enable, and each wrapper asserts
   in simulation that its gated clock rises in exactly the cycles of that
@@ -297,6 +315,14 @@ recover power and area.
   than half of the workload's cycles, and the 173 gates that synthesis
   inferred in 1.2 are gone (specification, section 16.3).
 * The register request from the APB side carries address bits 5:2 only.
+* The three defects of the function listed in section 2.4 are mended. Rate
+  control carries each frame's error, strip 7 included, to the next
+  frame's strip targets (specification, section 11.1). The frames after a
+  trigger frame are counted across ``pix_rst_n`` (specification, section
+  12.3). The register handshake moves with no reset of one domain alone,
+  and the core answers a request that meets its reset with an error, so
+  no outcome depends on the order in which reset copies assert
+  (specification, section 3.1). The core copy of ``apb_rst_n`` is gone.
 * The lane's correction by the low bits of the prediction stays: its
   planned removal rested on an invariant that a saturated reconstruction
   breaks (design review, G4).

@@ -192,8 +192,18 @@ module fsc_strip_reader
   // gate's enable, so that the reset reaches it while the load is idle.
   logic read_row_en;
   logic read_row_clk;
+  logic [7:0] reset_age_q;
+  logic       pointer_rst_n;
 
-  assign read_row_en = ~sync_rst_n | fetch_last;
+  // core_rst_n clears the read pointer only after eight cycles. By then the
+  // pix domain's copy has stopped the writer, which would otherwise take the
+  // cleared pointer for free rows and accept a frame start.
+  always_ff @(posedge clk) begin
+    reset_age_q <= rst_n ? '0 : {reset_age_q[6:0], 1'b1};
+  end
+
+  assign pointer_rst_n = chan_rst_n & ~reset_age_q[7];
+  assign read_row_en   = ~pointer_rst_n | fetch_last;
 
   fsc_clock_gate u_clock_gate_read_row (
     .clk         (clk),
@@ -221,7 +231,7 @@ module fsc_strip_reader
 
   // release the row at its last read
   always_ff @(posedge read_row_clk) begin
-    if (!sync_rst_n) begin
+    if (!pointer_rst_n) begin
       read_row_q  <= '0;
       rptr_gray_q <= '0;
     end else begin
