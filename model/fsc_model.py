@@ -279,9 +279,9 @@ def strip_share(budget):
 
 
 # The carry takes an eighth of itself off each strip's share, with floor
-# division as the hardware's arithmetic shift gives.
+# division as the hardware's arithmetic shift gives, down to a target of 0.
 def next_step(q, carry, spent, strip, budget):
-    excess = spent - strip * (strip_share(budget) - carry // 8)
+    excess = spent - strip * max(strip_share(budget) - carry // 8, 0)
     margin = budget // 32
     if excess > margin and q < Q_MAX:
         return q + 1
@@ -723,14 +723,19 @@ class CaseConfig:
     readout: bool = True
     lanes: int = 4
     fixed: bool = False
+    budget_from: dict = None
     purpose: str = ""
 
     @classmethod
     def from_json(cls, values):
         return cls(**values)
 
-    def coder(self):
-        return CoderConfig(self.lanes, bool(self.rate_en), self.budget, self.qinit)
+    # the second BUDGET applies from frame budget_from["frame"] on
+    def coder(self, index=0):
+        budget = self.budget
+        if self.budget_from is not None and index >= self.budget_from["frame"]:
+            budget = self.budget_from["budget"]
+        return CoderConfig(self.lanes, bool(self.rate_en), budget, self.qinit)
 
     def fixed_coder(self):
         return CoderConfig(self.lanes, False, self.budget, self.qinit)
@@ -756,6 +761,7 @@ def run_case(config):
     # exact sequence
     for event in port_events(config.frames, triggers):
         pixels = frame_pixels(config.seed, config.pattern, config.noise_bits, event.index)
+        core.config = config.coder(event.index)
         coded = core.code(event, pixels)
         result.frames.append(coded)
         if config.fixed:

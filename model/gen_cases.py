@@ -46,6 +46,8 @@ def params_lines(result):
         NONE32 if result.trigger_number is None else result.trigger_number,
         result.appended & fsc_model.FRAME_NO_MASK,
     ]
+    if config.budget_from is not None:
+        values += [config.budget_from["frame"], config.budget_from["budget"]]
     return [f"{value & NONE32:08x}" for value in values]
 
 

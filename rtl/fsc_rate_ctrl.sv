@@ -114,9 +114,15 @@ module fsc_rate_ctrl
     end
   end
 
-  // K settles three cycles after the frame's end, long before strip 1
+  // K settles three cycles after the frame's end, long before strip 1. A K
+  // formed with a larger BUDGET can exceed eight shares, and the target then
+  // stops at 0.
+  logic [SHARE_W+1:0] strip_difference;
+
+  assign strip_difference = {2'b00, share} - (SHARE_W+2)'($signed(carry_q) >>> 3);
+
   always_ff @(posedge clk) begin
-    strip_target_q <= (SHARE_W+1)'(share) - (SHARE_W+1)'($signed(carry_q) >>> 3);
+    strip_target_q <= strip_difference[SHARE_W+1] ? '0 : strip_difference[SHARE_W:0];
   end
 
   always_ff @(posedge clk) begin

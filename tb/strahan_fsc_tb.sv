@@ -242,12 +242,14 @@ module strahan_fsc_tb;
   // Case files
   // ===========================================================================
   string        case_dir       = "";
-  logic [31:0]  param_word     [0:15];
+  logic [31:0]  param_word     [0:16];
   logic [64:0]  expected_beat  [0:MAX_BEATS-1];
   logic [255:0] fixed_word     [0:MAX_WORDS-1];
   logic [31:0]  fixed_index    [0:MAX_FRAMES-1];
   int           fixed_frames   = 0;
   int           fixed_q        = -1;
+  int           budget_frame   = -1;
+  int           budget_next    = 0;
 
   task automatic load_case(input string name, input bit exact);
     int          beats;
@@ -265,6 +267,17 @@ module strahan_fsc_tb;
     image_pattern = param_word[1];
     image_noise   = param_word[2];
     if (image_pattern > 2 || image_noise > 9) fail($sformatf("%sparams.hex: unknown image", case_dir));
+
+    // BUDGET change, only in cases that give lines 15 and 16
+    budget_frame = -1;
+    if (param_word[15] !== UNSET || param_word[16] !== UNSET) begin
+      if (param_word[15] === UNSET || param_word[16] === UNSET) fail($sformatf("%sparams.hex gives only one of lines 15 and 16", case_dir));
+      budget_frame = int'(param_word[15]);
+      budget_next  = int'(param_word[16]);
+      if (budget_frame < 2 || budget_frame >= int'(param_word[3])) begin
+        fail($sformatf("%sparams.hex: BUDGET change at frame %0d", case_dir, budget_frame));
+      end
+    end
 
     if (exact) begin
       beats = int'(param_word[12]);
@@ -919,8 +932,10 @@ module strahan_fsc_tb;
     forever begin
       read_status(status);
       if (status[ST_DONE] && !status[ST_BUSY] && (readout_expected < 0 || beat_count >= readout_expected)) break;
+      // A readout that ends short of the expected beats is left to the
+      // caller's comparison, which names the first beat that differs.
       if ($realtime > deadline) begin
-        fail($sformatf("readout not done: STATUS 0x%08h after %0d beats", status, beat_count));
+        if (!status[ST_DONE] || status[ST_BUSY]) fail($sformatf("readout not done: STATUS 0x%08h after %0d beats", status, beat_count));
         break;
       end
     end
@@ -958,6 +973,7 @@ module strahan_fsc_tb;
       if (beat_log[i] !== expected_beat[i]) begin
         fail($sformatf("beat %0d (held frame %0d) is 0x%017h, expected 0x%017h",
                        i, frame, beat_log[i], expected_beat[i]));
+        return;
       end
       if (beat_log[i][64]) begin
         if (padding_word(first, (i + 1 - first) / 4)) fail($sformatf("held frame %0d ends with a padding word", frame));
@@ -1327,6 +1343,42 @@ module strahan_fsc_tb;
   endtask
 
   // ===========================================================================
+  // BUDGET change between back-to-back frames
+  // ===========================================================================
+  // The new BUDGET must be loaded at frame J's header and not at J - 1's. At
+  // period 512 the coder never waits, so J - 1's header follows J - 2's END at
+  // once and comes before FRAMES counts J - 2, and J's header follows a tile
+  // time after J - 1's. The write is therefore set up within half a tile of
+  // the last read that missed J - 2, which leaves half a tile for the latency
+  // from END to the append.
+  task automatic write_budget_in_frame(input int frame, input int budget, input real limit_ns);
+    logic [31:0] data;
+    longint      missed;
+    longint      written;
+    real         deadline;
+
+    deadline = $realtime + limit_ns;
+    apb_read(ADDR_FRAMES, data);
+    if (int'(data[15:0]) >= frame - 1) fail($sformatf("FRAMES at %0d before the BUDGET change for frame %0d", data[15:0], frame));
+    do begin
+      missed = apb_setup_edge;
+      apb_read(ADDR_FRAMES, data);
+      if ($realtime > deadline) fail($sformatf("FRAMES stayed at %0d, expected %0d", data[15:0], frame - 1));
+    end while (int'(data[15:0]) < frame - 1);
+    if (int'(data[15:0]) != frame - 1) fail($sformatf("FRAMES passed %0d before the BUDGET change", frame - 1));
+
+    apb_write(ADDR_BUDGET, 32'(budget));
+    written = apb_setup_edge;
+    if (written - missed >= TILE_CYCLES / 2) begin
+      fail($sformatf("BUDGET written %0d core_clk cycles after the last read before frame %0d was appended, not within frame %0d",
+                     written - missed, frame - 2, frame - 1));
+    end
+    apb_check(ADDR_BUDGET, 32'(budget), "BUDGET after the change");
+    report("budget", $sformatf("BUDGET %0d written during frame %0d, %0d core_clk cycles after the last read before frame %0d was appended",
+                               budget, frame - 1, written - missed, frame - 2));
+  endtask
+
+  // ===========================================================================
   // Runs on the exact sequence of a case
   // ===========================================================================
   task automatic run_exact(input string name, input bit measure, input int policy);
@@ -1363,6 +1415,11 @@ module strahan_fsc_tb;
       send_burst(frames, period, trigger);
     join_none
     #1;
+
+    if (budget_frame >= 0) begin
+      if (measure || period != FRAME_WORDS) fail("a BUDGET change needs period 512 and no tile count");
+      write_budget_in_frame(budget_frame, budget_next, limit);
+    end
 
     if (measure) begin
       if (int'(param_word[14]) - 5 < 12) fail("too few frames to measure the tile time");
@@ -3093,6 +3150,7 @@ module strahan_fsc_tb;
     #(0.1);
     if (test_name == "workload" || test_name == "min_period" || test_name == "ring") begin
       run_exact(test_name, test_name == "workload", (test_name == "ring") ? READY_RANDOM : READY_HIGH);
+      if (test_name == "workload") run_exact("budget_step", 1'b0, READY_HIGH);
       finish_run();
     end
   end

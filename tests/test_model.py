@@ -50,7 +50,7 @@ def strip_starts(code_bits):
 
 
 def rate_rule(q, spent, strip, budget, carry=0):
-    excess = spent - strip * (budget // 8 - carry // 8)
+    excess = spent - strip * max(budget // 8 - carry // 8, 0)
     if excess > budget // 32:
         return min(q + 1, 7)
     if excess < -(budget // 32):
@@ -355,6 +355,14 @@ def test_rate_carry_charges_strip_7():
         assert steps[strip + 1] == rate_rule(steps[strip], spent, strip, 10240, carry)
 
 
+# A carry formed at a larger BUDGET can exceed eight of the new shares, and
+# the strip target then stops at 0 rather than turning negative.
+def test_rate_target_floor():
+    assert model.next_step(3, 4 * 1280, 0, 2, 2048) == 3
+    assert model.next_step(3, 4 * 1280, 65, 2, 2048) == 4
+    assert model.next_step(3, -4 * 1280, 0, 2, 2048) == 2
+
+
 def test_rate_restart_after_rate_off():
     on = coder(rate_en=True, budget=10240, qinit=5)
     off = coder(rate_en=False, budget=10240, qinit=5)
@@ -394,6 +402,46 @@ def test_rate_limits_and_modes():
     events = model.port_events(3, partial={1: 4})
     _, coded = run_frames(coder(rate_en=True, budget=64, qinit=4), 3, events=events)
     assert [frame.steps[0] for frame in coded] == [4, 5, 4]
+
+
+# BUDGET written during frame J - 1 applies from frame J's header, so J - 1
+# forms its carry with its own share and J targets the new one.
+def test_rate_budget_change_between_frames():
+    config = load_case("budget_step")
+    change = config.budget_from["frame"]
+    old_budget = config.budget
+    new_budget = config.budget_from["budget"]
+    assert config.rate_en and old_budget != new_budget and change >= 2
+    frames = model.run_case(config).frames
+    last_old = frames[change - 1]
+    first_new = frames[change]
+
+    # frame J - 1 at the old budget throughout
+    decoded = model.decode_frame(last_old.words)
+    steps = [row[0] for row in decoded.block_steps]
+    for strip in range(1, 7):
+        spent = sum(decoded.code_bits[:strip])
+        assert steps[strip + 1] == rate_rule(steps[strip], spent, strip, old_budget, last_old.carry)
+
+    # carry left by frame J - 1
+    carry = next_carry(last_old.carry, last_old.code_bits, old_budget)
+    wrong = next_carry(last_old.carry, last_old.code_bits, new_budget)
+    assert first_new.carry == carry
+    assert carry != wrong
+
+    # frame J: first step from J - 1, targets of the new share
+    decoded = model.decode_frame(first_new.words)
+    steps = [row[0] for row in decoded.block_steps]
+    assert steps[0] == rate_rule(last_old.steps[0], sum(last_old.code_bits[:7]), 7, old_budget, last_old.carry)
+    for strip in range(1, 7):
+        spent = sum(decoded.code_bits[:strip])
+        assert steps[strip + 1] == rate_rule(steps[strip], spent, strip, new_budget, carry)
+    assert frames[change + 1].carry == next_carry(carry, first_new.code_bits, new_budget)
+
+    # the case shows the difference: J's steps move with the wrong carry
+    pixels = model.frame_pixels(config.seed, config.pattern, config.noise_bits, change)
+    recoded = model.encode_frame(pixels, first_new.info, steps[0], config.coder(change), wrong)
+    assert recoded.steps != first_new.steps
 
 
 # =============================================================================
