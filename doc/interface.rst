@@ -79,9 +79,10 @@ with a setup cycle (``apb_psel`` high, ``apb_penable`` low) and its access phase
 lasts until ``apb_pready`` is high. ``apb_paddr[1:0]`` are ignored.
 ``apb_pslverr`` and ``apb_prdata`` are valid in the cycle with ``apb_pready``
 high. ``apb_prdata`` then holds that value, 0 after an error, until the next
-transfer completes. Registers of the APB domain complete in the second access cycle. Core
-registers complete when the core acknowledges the request, after about four
-apb_clk cycles.
+transfer completes. After a write, ``apb_prdata`` is free. Registers of the
+APB domain complete in the second access cycle. Core registers complete when
+the core acknowledges the request, in the fifth access cycle at the rated
+clocks.
 
 4.2 Register map
 ----------------
@@ -107,12 +108,15 @@ Offset   Name        Access  Domain  Fields
 0x024    STATUS      RO/W1C  core    0 FROZEN, 1 TRIG_PENDING, 2 RO_BUSY, 3 RO_DONE,
                                      4 CMD_ERROR (write 1 to clear), 5 ABORTED (write 1
                                      to clear, release 1.2 and later), 14:8 frames held
-0x028    TRIGGER     RO      core    15:0 trigger frame number, 16 TRIG_VALID
+0x028    TRIGGER     RO      core    15:0 trigger frame number, valid only while
+                                     TRIG_VALID is 1, 16 TRIG_VALID
 0x02C    FRAMES      RO      core    15:0 frames appended, 31:16 frames aborted, both
                                      since core reset and wrapping
 =======  ==========  ======  ======  ===================================================
 
-Reads of a shadowed register return the last value written. The coder uses
+Bits outside the listed fields read 0, and writes to them are ignored. A CMD
+write with neither bit set has no effect. Reads of a shadowed register return
+the last value written. The coder uses
 the value loaded at the last frame header, and a write in the cycle of that
 load applies from the following frame. Writes to read-only registers complete
 without error and have no effect. RO_DONE stays set until the next readout
@@ -151,9 +155,11 @@ APB access to a core register while            completes with ``apb_pslverr`` hi
 not yet released in the APB domain
 ``core_rst_n`` asserts while an access waits   completes with ``apb_pslverr`` high and
 for the acknowledge                            read data 0 if its request met the core's
-                                               reset, or normally if the core performed
-                                               it before; a write is then cleared by the
-                                               reset
+                                               reset, or without error, with the value
+                                               read, if the core answered before its
+                                               reset; a write may or may not have taken
+                                               effect, and is cleared by the reset in any
+                                               case
 ``apb_rst_n`` asserts during a transfer        the transfer is abandoned without
                                                ``apb_pready``; a core access whose request
                                                was sent, which can still happen at the
@@ -186,6 +192,8 @@ Frame aborted (start mark inside a frame, or   write address returns to the fram
 ``pix_rst_n``)                                 start; frames removed meanwhile stay
                                                removed
 Frames coded while frozen                      discarded, the table is unchanged
+Frame that started while frozen, aborted       discarded, counted in FRAMES 31:16 and
+after CMD.RELEASE                              sets ABORTED
 Frame aborted while the ring is not frozen     counted in FRAMES 31:16 and sets ABORTED
                                                on the same core_clk edge
 Frame aborted while frozen                     discarded and not counted, ABORTED
@@ -205,7 +213,11 @@ CMD.RELEASE while ABORTED is set               ABORTED unchanged
 ``core_rst_n`` during a readout                ``rd_valid`` falls at the next core_clk
                                                edge, the table is emptied
 ``pix_rst_n`` during a readout                 no effect on the readout
-Words while ``core_rst_n`` is asserted         dropped, ``pix_overflow`` high
+Words while ``core_rst_n`` is asserted         dropped, ``pix_overflow`` high, from the
+                                               word on the port at the third pix_clk
+                                               edge after ``core_rst_n`` falls; words at
+                                               the first two edges may be accepted, and
+                                               are lost with the frame in progress
 Word while the strip buffers are full          dropped with the rest of its frame,
                                                ``pix_overflow`` high for each
 =============================================  ==========================================

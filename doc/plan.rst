@@ -156,7 +156,8 @@ pix_rst_n_core  core            strip reader pointers and synchronizer,
                                 frame in progress (aborted), and starts a
                                 new frame-number epoch (section 12.3)
 core_rst_n_pix  pix             row write pointer, release synchronizer,
-                                frame acceptance state
+                                frame acceptance state (a held trigger
+                                and the frame counter are kept)
 core_rst_n_apb  apb             request toggle and acknowledge
                                 synchronizer
 ==============  ==============  ===========================================
@@ -219,8 +220,9 @@ From release 1.2, STATUS.ABORTED is a core register. ``core_rst_n`` clears
 it, ``apb_rst_n`` alone leaves it as it is, and ``pix_rst_n`` alone sets it
 only through the abort of a frame in progress while the ring is not frozen.
 
-While either end of a crossing is in reset, the pixel port drops words and
-flags them on ``pix_overflow``, the readout port holds ``rd_valid`` low, and an
+While either end of a crossing is in reset, as its domain's copy shows it
+(section 3.3), the pixel port drops words and flags them on
+``pix_overflow``, the readout port holds ``rd_valid`` low, and an
 APB access to a core register completes with ``apb_pslverr``. While
 ``apb_rst_n`` is asserted, ``apb_pready`` is low.
 
@@ -284,7 +286,9 @@ cycle, in each of these cases:
 * the writer is discarding: after any drop, and after a reset of either end,
   every word is dropped until the next ``pix_sof`` word,
 * the word arrives after the 512th word of a frame without ``pix_sof``,
-* the far end (``core_rst_n``) is in reset,
+* the far end (``core_rst_n``) is in reset, from the word on the port at
+  the third pix_clk edge after ``core_rst_n`` falls; words at the first two
+  edges may be accepted, and are lost with the frame in progress,
 * the pix domain itself (``pix_rst_n``) is in reset, for every valid word.
 
 A frame that lost a word is never completed. Its rows that were written are
@@ -544,8 +548,10 @@ counted). ``B`` is the value that the frame took at its header, and
   ``K' = K + C_0 + ... + C_7 - 8 S``, held within ``-4 S`` and ``4 S``, with
   that frame's ``S``. ``K = 0`` for the first frame after core reset, after
   a frame that was aborted and after a frame coded with rate control off.
-* Each strip's target is ``T = S - floor(K / 8)``, which lies between
-  ``S / 2`` and ``3 S / 2``.
+* Each strip's target is ``T = max(S - floor(K / 8), 0)``. It lies between
+  ``S / 2`` and ``3 S / 2`` while ``BUDGET`` is unchanged, and after a
+  decrease it can fall further, since ``K`` is held within the bound of the
+  frame that formed it.
 * The step update is ``U(q, s) = q + 1`` if ``E_s > floor(B / 32)`` and
   ``q < 7``, ``q - 1`` if ``E_s < -floor(B / 32)`` and ``q > 0``, else ``q``,
   with ``E_s = C_0 + ... + C_(s-1) - s T``.
