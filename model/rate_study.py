@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import contextlib
 import math
 import random
 import sys
@@ -53,10 +54,18 @@ def flat_noise(spread):
     return content
 
 
+# Flat with noise of +-3, and +-48 in the last eight rows, so that strip 7
+# alone runs far over its share.
+def busy_strip_7(t, generator):
+    return [[clamp_pixel(500 + generator.randint(-48, 48) if y >= 56 else 500 + generator.randint(-3, 3))
+             for _ in range(model.TILE)] for y in range(model.TILE)]
+
+
 CONTENTS = {
     "scene":     scene,
     "flat +-4":  flat_noise(4),
     "flat +-16": flat_noise(16),
+    "strip 7":   busy_strip_7,
 }
 
 
@@ -73,10 +82,61 @@ class PreviousRule(model.Slice):
         return coded
 
 
+# Two alternatives that were weighed against the rule, both with the carry
+# held within two shares: the carry added to every E_s, and the carry in the
+# next frame's first step alone.
+def every_step(q, carry, spent, strip, budget):
+    share = model.strip_share(budget)
+    excess = carry + spent - strip * share
+    margin = budget // 32
+    if excess > margin and q < model.Q_MAX:
+        return q + 1
+    if excess < -margin and q > 0:
+        return q - 1
+    return q
+
+
+def first_step_only(coded, config):
+    return every_step(coded.steps[0], coded.carry, sum(coded.code_bits[:model.STRIPS - 1]),
+                      model.STRIPS - 1, config.budget)
+
+
+def strip_without_carry(strip, steps, code_bits, carry, config):
+    if strip == 1:
+        return steps[0]
+    return every_step(steps[-1], 0, sum(code_bits[:strip - 1]), strip - 1, config.budget)
+
+
+def carry_two_shares(coded, config):
+    share = model.strip_share(config.budget)
+    error = coded.carry + sum(coded.code_bits) - model.STRIPS * share
+    return min(max(error, -2 * share), 2 * share)
+
+
+ALTERNATIVES = {
+    "every":  {"next_step": every_step, "frame_carry": carry_two_shares},
+    "first":  {"frame_step": first_step_only, "strip_step": strip_without_carry,
+               "frame_carry": carry_two_shares},
+}
+
 RULES = {
     "carry":    model.Slice,
     "previous": PreviousRule,
+    "every":    model.Slice,
+    "first":    model.Slice,
 }
+
+
+@contextlib.contextmanager
+def rule_functions(rule):
+    saved = {name: getattr(model, name) for name in ALTERNATIVES.get(rule, {})}
+    for name, function in ALTERNATIVES.get(rule, {}).items():
+        setattr(model, name, function)
+    try:
+        yield
+    finally:
+        for name, function in saved.items():
+            setattr(model, name, function)
 
 
 # -----------------------------------------------------------------------------
@@ -90,8 +150,9 @@ def run(content, rule="carry", frames=FRAMES, budget=BUDGET, qinit=QINIT, seed=S
     core = RULES[rule](config, POST)
     generator = random.Random(seed)
     coded = []
-    for event in model.port_events(frames, triggers=(frames - 1,)):
-        coded.append(core.code(event, content(event.index, generator)))
+    with rule_functions(rule):
+        for event in model.port_events(frames, triggers=(frames - 1,)):
+            coded.append(core.code(event, content(event.index, generator)))
     allocator = core.allocator
     if not allocator.frozen:
         raise RuntimeError("the ring did not freeze on the last frame")
