@@ -113,7 +113,6 @@ remove_fillers
 
 global_route -start_incremental
 
-set_max_fanout $::eco_max_fanout [current_design]
 set slew_margin [expr {$eco_pass == 1 ? $::eco_slew_margin_pct : $::eco_slew_margin_late_pct}]
 repair_design -slew_margin $slew_margin -cap_margin $::eco_cap_margin_pct
 repair_timing -setup -setup_margin 0 -repair_tns 100
@@ -212,9 +211,14 @@ set ::env(ECO_TOP_LAYER) $::max_routing_layer
 set ::env(ECO_ROUND) 1
 set ::env(ECO_ROUNDS) $::eco_held_rounds
 file delete -force $::build_dir/$eco_output.odb
-set status [catch {exec openroad -python -exit -no_init scripts/route_nets.py $::build_dir/${eco_output}_edit.def \
-  $::build_dir/${eco_output}_edit.odb $::build_dir/${eco_output}_nets.txt $::build_dir/$eco_output.odb \
-  >@ stdout 2>@ stderr} message]
+if {$::eco_held_rounds > 0} {
+  set status [catch {exec openroad -python -exit -no_init scripts/route_nets.py $::build_dir/${eco_output}_edit.def \
+    $::build_dir/${eco_output}_edit.odb $::build_dir/${eco_output}_nets.txt $::build_dir/$eco_output.odb \
+    >@ stdout 2>@ stderr} message]
+} else {
+  set status 1
+  set message "no held round is set"
+}
 if {$status == 0 && [file exists $::build_dir/$eco_output.odb]} {
   puts "ECO: the changed nets were routed with every other wire held"
   puts "FLOW: wrote $::build_dir/$eco_output.odb"

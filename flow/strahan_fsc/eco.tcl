@@ -9,12 +9,6 @@
 # left seven pins 1 ps over the slew limit after the block was routed again.
 set ::eco_slew_margin_pct 10
 set ::eco_cap_margin_pct  10
-# No net is left with more than 48 loads: the route stage's placement
-# buffers leave 124 nets above that (up to 112 loads), and on run rel14 the
-# whole-block routing took two of them, with 96 and 68 loads, over the
-# slew limit on all their loads (0.356 ns at FF at sign-off; one of them
-# had read 257 ps before that routing), which no swap can mend.
-set ::eco_max_fanout 48
 # Passes after a whole-block routing keep 20%: the resizer judges slew at
 # the slow corner, where the loads' pin capacitance is lowest, and on run
 # rel14 the nets over the limit after that routing read their worst slew at
@@ -23,11 +17,11 @@ set ::eco_slew_margin_late_pct 20
 # Hold is repaired to the sign-off aim of 10 ps, which the route stage's
 # margins are sized to leave untouched.
 set ::eco_hold_margin_ps  10.0
-# Held routing rounds (scripts/route_nets.py). In trial x5 on rel13's final
-# database, a second round that cleared the one held net at round 1's
-# marker left 32 corner-spacing and spacing markers on the changed nets,
-# so one round is taken.
-set ::eco_held_rounds 1
+# Held routing rounds (scripts/route_nets.py), 0 to route the whole block
+# at once. Every held round so far left router shorts on M2 between changed
+# and held nets (runs rel14, rel15, rel15b, n1 and rel16), and the stage
+# then routed the whole block anyway, so none is taken.
+set ::eco_held_rounds 0
 # Repairs by threshold-voltage swap, ahead of the resizer's in each pass and
 # again after the last pass, on its extraction: no pin over 310 ps of slew (3% under the specification's
 # 320 ps limit, for the difference between this extraction and sign-off's),
