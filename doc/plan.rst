@@ -575,8 +575,8 @@ no step brings within budget leaves to the frames after it.
 
 The rule was measured on the reference model at ``B`` = 10,240 and
 ``QINIT`` = 3, with 75 frames back to back and the trigger on the last one
-(run record of release 1.3, rate control). The table gives the frames held
-and the mean code bits per held frame.
+(``model/rate_study.py``, run record of the release 1.3 repairs). The table
+gives the frames held and the mean code bits per held frame.
 
 =====================================  ==============  ===================
 Content                                Frames held     Code bits per frame
@@ -584,6 +584,8 @@ Content                                Frames held     Code bits per frame
 Moving disc on a gradient, noise +-4   48 (42)         10,192 (11,676)
 Flat 500, noise +-4                    48 (43)         10,228 (11,313)
 Flat 500, noise +-16                   47 (50)         10,249 (9,617)
+Flat 500, noise +-3, rows 56 to 63     47 (37)         10,259 (13,219)
++-48
 =====================================  ==============  ===================
 
 The figures in parentheses are those of the rule of releases 1.1 and 1.2,
@@ -1087,19 +1089,19 @@ order (``flow/lib/eco.tcl``, ``flow/lib/eco_vt.tcl``,
 3. The resizer's repairs for what is left: slew and capacitance with 10%
    margin (20% in a pass after a whole-block routing, since the resizer
    judges slew at the slow corner and the loads' pins are larger at FF),
-   no net with more than 48 loads, setup to 0 and hold to +10 ps at FF.
-   The fanout bound came after run rel15, whose whole-block routing took
-   two placement-buffered nets of 68 and 96 loads over the slew limit.
-4. Routing of the nets whose cells the resizer added, resized or moved,
-   with every other wire held, in one round of 8 router iterations. The
-   result is taken when the router reports no violation on the changed
+   setup to 0 and hold to +10 ps at FF. A bound of 48 loads on every net
+   was tried on run rel16 and left out: the resizer met it with weak
+   buffers, two of them in series on the packer's critical path, and setup
+   fell from +35.2 to -79.7 ps on the stage's extraction.
+4. Routing of the whole block again from the ECO's edited database, with
+   the nets whose wiring moved counted and listed in the stage's report.
+   Routing only the changed nets with every other wire held
+   (``scripts/route_nets.py``, ``eco_held_rounds``) left router shorts on
+   M2 between changed and held nets on every database it met (runs rel14,
+   rel15, rel15b, n1 and rel16), so the stage takes no held round. Such a
+   round is taken when the router reports no violation on the changed
    nets and its check finds on them only end-of-line markers, no more than
-   the held nets carry in the same boxes: the route stage's own databases
-   carry that kind (on run t4's final database, 43 in a 60 x 60 um box),
-   and the sign-off routing check did not flag it in trial x3, while it
-   flagged each corner-spacing marker on the changed nets. Otherwise the
-   whole block is routed again from the ECO's edited database, and the
-   nets whose wiring moved are counted and listed in the stage's report.
+   the held nets carry in the same boxes.
 5. A new extraction, and on it the repairs of step 2 again, for what the
    routing changed, followed by the leakage recovery: a logic cell with
    60 ps of setup slack at SS moves one threshold voltage up (SLVT to LVT,

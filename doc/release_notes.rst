@@ -331,11 +331,11 @@ recover power and area.
   short chain step to RVT and fits the global-route estimate to
   extraction (specification, section 16.8).
 * The ECO stage repairs slew and hold first by threshold-voltage swaps on
-  the same layout, then by the resizer, whose changed nets it routes with
-  every other wire held, or routes the whole block again, listing the
-  nets that moved, where that held round is not clean; after its routing
-  it repairs slew and hold again by swaps on the new extraction
-  (specification, section 16.8).
+  the same layout, then by the resizer, and then routes the whole block
+  again, listing the nets that moved; after that routing it repairs slew
+  and hold again by swaps on the new extraction (specification, section
+  16.8). Its routing of the changed nets with every other wire held is
+  kept but not taken, since it left router shorts on every database.
 * The clock stage orders each scan chain again by the clock net and clock
   arrival of its flops, which took the scan-in hold buffers at global
   route from 1,396 to 457 on the same placement (specification, section

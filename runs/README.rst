@@ -72,6 +72,9 @@ make signoff rel14,    7_eco        +41.0       0        +7.4      0           0
 make signoff rel15,    7_eco        +37.8       0        +4.9      0           0      5,672
 3b7fd4b, fresh clone
 (release invocation)
+make signoff n1,       6_final      +94.8       0        +6.8      0           0      not
+a553450, fresh clone                                                                  recorded
+(ECO stopped)
 =====================  ===========  ==========  =======  ========  ==========  =====  ==========
 
 From the routed trials on, WNS and hold are the flow's final report
@@ -88,7 +91,7 @@ before the ECO (``6_final``), and x1's slack is the clock stage's
 placement estimate. t5a's and t5's figures are the flow's at global route
 after hold repair, rel13's the flow's final report before the ECO, and
 rel13b's, rel14's and rel15's the sign-off command's over all modes and
-corners.
+corners. n1's are the flow's final report before the ECO.
 
 Records:
 
@@ -117,6 +120,11 @@ Records:
   and rel14 beside it, their ECO and sign-off, power by group, hold
   buffers by class, the clock tree in every mode and corner, the gates'
   enable duty, and the ECO runs resumed on rel15's stages.
+* ``2026-12-27_release_1_3_repairs.rst``: the repairs of rate control, of
+  the trigger count across ``pix_rst_n`` and of the reset copies against
+  the crossings, with the model's rate study, the unit benches with
+  delayed reset paths and the mutation run, and the layout of the repaired
+  RTL (trial n1 and the release invocation rel16).
 * ``2026-12-25_release_1_1.rst``: release 1.1, the trial b3 and the clean
   run c3, skew and hold at their cause, spare cells, the worst paths of each
   mode, the DRC markers by rule, the LVS limits and the unproven compare
