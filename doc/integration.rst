@@ -12,6 +12,11 @@ with its origin at the lower left corner of its outline. It draws its supply
 from the die's power grid on M8 and M9 through the M7 straps that form its
 supply pins, and uses no metal above M7. Every coordinate in this note is
 given in the block's own frame, with the block placed in orientation N.
+The outline is that of releases 1.1 and 1.2. The layout of the repaired
+RTL of 1.3 (run rel16b) came out at 286.74 x 192.78 um, because the flow
+sizes the core from the synthesized cell area, and is not a hand-off: its
+figures are not used in this note, whose measured results are those of
+the runs that each section names.
 
 1. Views
 ========

@@ -349,21 +349,29 @@ recover power and area.
 4.2 State
 ---------
 
-Release 1.3 is not signed off. Its release invocation is run rel15:
-``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in one invocation, in a
-fresh clone of commit 3b7fd4b with an empty build folder. Every stage ran,
-and the sign-off command ended in ``SIGNOFF FAIL strahan_fsc (not signed
-off): 25 passed; failed: goals; open: electrical``. The ECO's held routing
-left four router shorts, so it routed the whole block again, and that
-routing took two nets of 68 and 96 loads over the 0.32 ns slew limit (23
-data pins at SS, 37 at FF, worst 0.3725 ns), and hold at FF (+4.86 ps)
-misses the project's goal of +8 ps. The goals for power (43.4 mW against
-55.0), the cells' part (12.7 mW against 13.2), cell area (5,671.6 um2
-against 5,750), placed cells (41,192 against 42,000), hold buffers (1,650
-against 2,000) and setup (+37.8 ps against +20) are met, and every own
-check passed, the clock tree's included. The ``--release`` run in the
-project checkout on rel15's build folder ended in ``SIGNOFF FAIL
-strahan_fsc (not signed off): 27 passed; failed: electrical, goals``, with
-the lock and the record passing. The figures are in the README and the run
-record ``runs/2026-12-26_release_1_3.rst``, and the open items in
+Release 1.3 is not signed off. Run rel15, at commit 3b7fd4b before the
+repairs of the function, ended in ``SIGNOFF FAIL strahan_fsc (not signed
+off): 25 passed; failed: goals; open: electrical``, with the goals for
+power, the cells' part, cell area, placed cells, hold buffers and setup met
+and hold at FF (+4.86 ps) short of +8 ps (run record
+``runs/2026-12-26_release_1_3.rst``).
+
+The repaired RTL was laid out from synthesis in run rel16, one ``make
+signoff THREADS=8 SIGNOFF_ARGS=--record`` in a fresh clone of commit
+747cacc with an empty build folder. Its ECO, with the fanout bound of the
+time, stopped with a crash of the timer after its routing had taken setup
+to -79.7 ps. With the bound and the held routing round removed (commit
+aea0a3a), the same command on rel16's stages redid the ECO and what
+follows it (run rel16b) and ended in ``SIGNOFF FAIL strahan_fsc (not
+signed off): 24 passed; failed: slack, goals; open: electrical``. Setup at
+SS is -126.2 ps and hold at FF -0.19 ps after the ECO's whole-block
+routing, 54 data pins at SS are over the slew limit, and the die, which
+the floorplan sizes from the cell area, grew to 286.74 x 192.78 um with
+the 1,490 cells that the repairs added, over the die-area goal. Power
+(43.5 mW), the cells' part (13.1 mW) and the hold buffers (1,724) meet
+their goals. The ``--release`` run in the project checkout on rel16b's
+build folder ended in ``SIGNOFF FAIL strahan_fsc (not signed off): 26
+passed; failed: slack, electrical, goals``, with the lock and the record
+passing. The figures are in the README and the run
+record ``runs/2026-12-27_release_1_3_repairs.rst``, and the open items in
 ``signoff/pending``.

@@ -204,3 +204,102 @@ expansion, in its second round, and make stopped. Commit aea0a3a removed
 the fanout bound and the held round, which had failed on every database,
 and the ECO and everything after it were run again on rel16's stages
 (rel16b, below).
+
+6.2 The ECO without the bound (rel16b, aea0a3a)
+------------------------------------------------
+
+rel16b is the same ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in
+rel16's clone, pulled to aea0a3a, on rel16's build folder. Make redid the
+ECO and everything after it, and no stage before:
+
+* The clock tree's leaves, the swaps for slew (the same two drivers left
+  over 310 ps) and for hold (worst 10.4 ps) as in rel16.
+* The resizer: 9 cells added, resized or moved, 17 nets changed.
+* No held round; the whole block routed again, 0 router violations, and
+  34,559 of 44,695 nets' wiring moved (``7_eco_pass1_moved_nets.txt``).
+* On the new extraction: setup -144.1 ps (2 endpoints), hold -0.2 ps, 73
+  drivers over 310 ps. The swaps moved 89 drivers down and 13 cells up,
+  leaving 57 drivers over 310 ps. The leakage recovery then took 14,544
+  cells one threshold voltage up: its floor is 32 ps or the worst slack
+  already there, whichever is lower, and the worst was -128.7 ps.
+
+The sign-off command on the ECO's database ended in ``SIGNOFF FAIL
+strahan_fsc (not signed off): 24 passed; failed: slack, goals; open:
+electrical``. The same command on the route stage's database of the same
+build (``-D stage=6_final``, from the project checkout) found timing met
+and only the slew limit open:
+
+=========================  ====================  ====================
+Figure                     6_final (no ECO)      7_eco (rel16b)
+=========================  ====================  ====================
+Setup, func SS             +35.2 ps              -126.2 ps (206
+                                                 endpoints)
+Hold, func FF              +10.6 ps              -0.19 ps (1 endpoint)
+Slew pins over, SS         22, worst 0.3603 ns   54, worst 1.101 ns
+Slack check                57 of 57 items        52 of 57 items
+Routing check              passed                passed
+Power, workload at SS      45.0 mW               43.5 mW
+Cells' part of the power   14.6 mW               13.1 mW
+=========================  ====================  ====================
+
+The route stage's database misses the goal for the cells' part of the
+power (13.2 mW), which the ECO's clock-leaf swap and leakage recovery
+meet, and has the same die, cell area and placed cells as rel16b.
+
+The worst setup path of rel16b runs from ``u_readout.pend_bank_q[1]_reg``
+through three placement buffers of 54 to 63 loads and a pair of repeaters,
+``wire9283`` and ``wire9282``, whose net the whole-block routing lengthened
+(295 ps in the second). The route stage's database needed only its 22 slew
+pins mended, and the ECO's whole-block routing, on every database it has
+met, moves far more than its repairs: an ECO that routes only its changed
+nets without shorts, or that mends the slew by resizing in place, is the
+step still missing.
+
+Every own check of ``make signoff`` passed on rel16b's ECO database: scan
+shift through 28 chains of 6,276 flops, capture, the four-state checks
+after reset, the clock tree (core_clk at SS in func 341.7 ps of insertion
+and 63.1 ps of skew, pix_clk 165.2 and 22.4 ps), the pulse gates, scan
+enable and the gates' activity (196 gates, 10 macros clocked only on
+access). 1,724 hold buffers (616 flop to macro, 347 port input, 739 flop
+to flop, 11 output, 11 other).
+
+The die grew from 285.66 x 191.70 to 286.74 x 192.78 um: the floorplan
+sizes the core from the synthesized cell area at 53% utilization, and the
+repaired RTL synthesizes to 38,244 cells against 36,754 at rel15. The
+largest part is the frame-number epoch, three bits carried through each
+lane's control pipeline; the rate controller's carry and the allocator's
+count of frames after the trigger add the rest. Cell area (5,816.3 um2)
+and placed cells (42,711) miss their goals by 1.2% and 1.7%. The scan
+chains hold 6,276 flops (6,134 at rel15), longest 233.
+
+7. Release run
+==============
+
+``signoff run signoff/strahan_fsc.toml --release -j 7`` ran in the project
+checkout, with its build folder linked to rel16b's and the record of
+rel16b committed (b79d9af). It ended in ``SIGNOFF FAIL strahan_fsc (not
+signed off): 26 passed; failed: slack, electrical, goals``. The lock and
+the record passed (22 of 22 figures within 2%). The slack and goal items
+are those of rel16b, and the electrical check, which ``make signoff``
+reported as open under the pending row, fails at a release.
+
+``make views`` on rel16b wrote and checked its 17 views (``VIEWS PASS``),
+and the comparison of the committed pin table with the layout failed (584
+lines differ), since the outline and with it the pins' coordinates grew.
+Make therefore ended in an error after the worst paths were listed
+(setup -126.2 ps at SS, hold -0.2 ps at FF, in func and capture).
+
+8. Not run or not checked
+=========================
+
+* rel16 was not one invocation to its end: its ECO stopped, and rel16b
+  redid the ECO and sign-off on its stages at a later commit, whose only
+  change to the flow was the ECO's.
+* The ECO without a fanout bound and without a held round ran only on
+  rel16b. The swap-only ECO that the route stage's database would need
+  (no resizer, no routing) was not run.
+* The frames dropped or aborted around a ``pix_rst_n`` while a trigger is
+  pending, and the strip target's floor at 0, are checked by the model
+  tests only.
+* The figures of the integration note stay those of the runs that its
+  sections name (c3 and rel15), since rel16b's outline differs.

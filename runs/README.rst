@@ -75,6 +75,14 @@ make signoff rel15,    7_eco        +37.8       0        +4.9      0           0
 make signoff n1,       6_final      +94.8       0        +6.8      0           0      not
 a553450, fresh clone                                                                  recorded
 (ECO stopped)
+make signoff rel16,    7_eco        not run     not      not run   0           0      not
+747cacc, fresh clone   (stopped)                run                                   recorded
+(ECO crashed)
+rel16 at 6_final,      6_final      +35.2       0        +10.6     0           0      not
+sign-off command                                                                      recorded
+rel16b, rel16's        7_eco        -126.2      -4,035   -0.2      0           0      5,816
+stages, ECO and
+sign-off at aea0a3a
 =====================  ===========  ==========  =======  ========  ==========  =====  ==========
 
 From the routed trials on, WNS and hold are the flow's final report
@@ -91,7 +99,8 @@ before the ECO (``6_final``), and x1's slack is the clock stage's
 placement estimate. t5a's and t5's figures are the flow's at global route
 after hold repair, rel13's the flow's final report before the ECO, and
 rel13b's, rel14's and rel15's the sign-off command's over all modes and
-corners. n1's are the flow's final report before the ECO.
+corners. n1's are the flow's final report before the ECO, and rel16's
+6_final and rel16b's the sign-off command's over all modes and corners.
 
 Records:
 
