@@ -147,7 +147,7 @@ class FrameInfo:
     trigger: bool = False
     age: int = 0
     drop: bool = False
-    epoch: int = 0
+    restart: bool = False
 
 
 def frame_header(info, lanes):
@@ -555,7 +555,6 @@ class Allocator:
         self.post_count = 0
         self.frames_after = 0
         self.last_number = 0
-        self.last_epoch = 0
         self.frozen = False
         self.appended = 0
         self.aborted = 0
@@ -572,16 +571,16 @@ class Allocator:
         self.frame_number = info.number
 
     # The trigger mark is taken with the frame's first word, where the frames
-    # after the trigger frame are also counted. A frame of a new epoch (after
-    # pix_rst_n) counts its number plus 1, since numbers restart at 0.
+    # after the trigger frame are also counted. The first frame begun after
+    # pix_rst_n carries the restart mark and counts its number plus 1, since
+    # numbers restart at 0, however many resets came since the last frame.
     def take_trigger(self, info):
-        if info.epoch != self.last_epoch:
+        if info.restart:
             step = info.number + 1
         else:
             step = info.number - self.last_number
         self.frames_after = (self.frames_after + step) & FRAME_NO_MASK
         self.last_number = info.number
-        self.last_epoch = info.epoch
         if info.trigger and not self.trigger_pending:
             self.trigger_pending = True
             self.trigger_number = (info.number - info.age) & FRAME_NO_MASK

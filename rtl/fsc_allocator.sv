@@ -57,7 +57,6 @@ module fsc_allocator
   logic [RING_ADDR_W-1:0] wr_addr_q;
   logic [RING_ADDR_W-1:0] frame_start_q;
   logic [FRAME_NO_W-1:0]  frame_no_q;
-  logic [EPOCH_W-1:0]     epoch_q;
   logic [FRAME_NO_W-1:0]  frames_after_q;
   logic                   writing_q;
   logic [SLOT_W-1:0]      head_q;
@@ -157,10 +156,10 @@ module fsc_allocator
   assign remove      = remove_hit | remove_full;
 
   // Frames after the trigger frame are summed at each frame start from the
-  // step in frame number. The first frame after a pix_rst_n counts from the
-  // reset, since its number restarts at 0.
-  assign frames_step  = (wr_info.epoch != epoch_q) ? wr_info.frame_no + FRAME_NO_W'(1)
-                                                   : wr_info.frame_no - frame_no_q;
+  // step in frame number. A frame with the restart mark counts from the
+  // pix_rst_n before it, since its number restarted at 0.
+  assign frames_step  = wr_info.restart ? wr_info.frame_no + FRAME_NO_W'(1)
+                                        : wr_info.frame_no - frame_no_q;
   assign post_reached = (frames_after_q[FRAME_NO_W-1:SLOT_W] != '0) | (frames_after_q[SLOT_W-1:0] >= post_q);
   assign freeze       = do_end & trig_now & post_reached;
 
@@ -216,12 +215,10 @@ module fsc_allocator
     if (!rst_n) begin
       frame_start_q  <= '0;
       frame_no_q     <= '0;
-      epoch_q        <= '0;
       frames_after_q <= '0;
     end else begin
       frame_start_q  <= wr_addr_q;
       frame_no_q     <= wr_info.frame_no;
-      epoch_q        <= wr_info.epoch;
       frames_after_q <= take_trigger ? FRAME_NO_W'(wr_info.trig_age) : frames_after_q + frames_step;
     end
   end

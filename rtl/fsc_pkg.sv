@@ -23,7 +23,6 @@ package fsc_pkg;
   localparam int ROW_PTR_W    = 5;
   localparam int FRAME_NO_W   = 16;
   localparam int TRIG_AGE_W   = 6;
-  localparam int EPOCH_W      = 3;
 
   // buffer 0 spare bits
   localparam int SB0_SOF      = 40;
@@ -97,7 +96,7 @@ package fsc_pkg;
   } op_t;
 
   typedef struct packed {
-    logic [EPOCH_W-1:0]    epoch;
+    logic                  restart;
     logic [FRAME_NO_W-1:0] frame_no;
     logic                  trig;
     logic [TRIG_AGE_W-1:0] trig_age;

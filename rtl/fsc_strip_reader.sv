@@ -307,20 +307,18 @@ module fsc_strip_reader
     end
   end
 
-  // Frame numbers restart at each pix_rst_n. The epoch counts those resets,
-  // so that the allocator can count frames across them.
-  logic               chan_up_q;
-  logic [EPOCH_W-1:0] epoch_q;
+  // Frame numbers restart at 0 with each pix_rst_n. The first frame begun
+  // after one or more of them carries a restart mark, so that the allocator
+  // counts it from the reset rather than from the last frame's number.
+  logic restart_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      chan_up_q <= 1'b0;
-      epoch_q   <= '0;
-    end else begin
-      chan_up_q <= chan_rst_n;
-      if (chan_up_q && !chan_rst_n) begin
-        epoch_q <= epoch_q + EPOCH_W'(1);
-      end
+      restart_q <= 1'b0;
+    end else if (!chan_rst_n) begin
+      restart_q <= 1'b1;
+    end else if (info_en) begin
+      restart_q <= 1'b0;
     end
   end
 
@@ -328,7 +326,7 @@ module fsc_strip_reader
     if (!rst_n) begin
       info_q <= '0;
     end else begin
-      info_q.epoch    <= epoch_q;
+      info_q.restart  <= restart_q;
       info_q.frame_no <= buf_rdata1[SB1_FNO_LSB +: FRAME_NO_W];
       info_q.trig     <= buf_rdata0[SB0_TRIG];
       info_q.trig_age <= buf_rdata0[SB0_AGE_LSB +: TRIG_AGE_W];

@@ -31,9 +31,8 @@ set die [$block getDieArea]
 # =============================================================================
 # Outline
 # =============================================================================
-# The starting utilization counts the cells at synthesis, the growth of the
-# scan swap and the macros, against the core. Width and height are rounded
-# to 0.54 um, which moves it by under 0.5 points, so that is the tolerance.
+# The outline is fixed. The starting utilization counts the cells at
+# synthesis, the growth of the scan swap and the macros, against the core.
 set macro_area 0.0
 foreach macro [flow_macros] {
   set master [$macro getMaster]
@@ -42,19 +41,23 @@ foreach macro [flow_macros] {
 set core_width  [flow_um [$core dx]]
 set core_height [flow_um [$core dy]]
 set core_area   [expr {$core_width * $core_height}]
+set die_width   [flow_um [$die dx]]
+set die_height  [flow_um [$die dy]]
+set die_want    [list [expr {$::core_width + 2 * $::core_margin}] [expr {$::core_height + 2 * $::core_margin}]]
+check outline [expr {abs($core_width - $::core_width) < 0.001 && abs($core_height - $::core_height) < 0.001
+                     && abs($die_width - [lindex $die_want 0]) < 0.001 && abs($die_height - [lindex $die_want 1]) < 0.001}] \
+  [format "core %.2f x %.2f, die %.2f x %.2f um" $core_width $core_height $die_width $die_height] \
+  [format "core %.2f x %.2f, die %.2f x %.2f um" $::core_width $::core_height {*}$die_want]
+
 set start_cells [[odb::dbDoubleProperty_find $block flow_start_cell_area] getValue]
 set scan_growth [[odb::dbDoubleProperty_find $block flow_scan_growth] getValue]
 set start_util  [expr {100.0 * ($start_cells + $scan_growth + $macro_area) / $core_area}]
-set target_util [expr {100.0 * $::core_utilization}]
-check start_utilization [expr {abs($start_util - $target_util) <= 0.5}] \
-  [format "%.2f %%" $start_util] [format "%.1f +- 0.5 %%" $target_util]
+set max_util    [expr {100.0 * $::core_utilization_max}]
+check start_utilization [expr {$start_util <= $max_util}] \
+  [format "%.2f %%" $start_util] [format "at most %.1f %%" $max_util]
 
 set now_util [expr {100.0 * ([flow_cell_area] + $macro_area) / $core_area}]
 puts [format "CHECK %-28s info  %-34s" utilization_now [format "%.2f %%" $now_util]]
-
-set aspect [expr {$core_width / $core_height}]
-check aspect_ratio [expr {abs($aspect - $::core_aspect) <= 0.01}] \
-  [format "%.3f (%.2f x %.2f um)" $aspect $core_width $core_height] [format "%.3f +- 0.01" $::core_aspect]
 
 # =============================================================================
 # Macro keep-outs

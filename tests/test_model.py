@@ -466,8 +466,8 @@ def test_port_marks():
 # =============================================================================
 # Allocator
 # =============================================================================
-def store(allocator, number, length, trigger=False, age=0, abort_after=None, epoch=0):
-    allocator.begin(model.FrameInfo(number, trigger, age, epoch=epoch))
+def store(allocator, number, length, trigger=False, age=0, abort_after=None, restart=False):
+    allocator.begin(model.FrameInfo(number, trigger, age, restart=restart))
     count = length if abort_after is None else abort_after
     for offset in range(count):
         allocator.write(number << 16 | offset)
@@ -561,14 +561,16 @@ def test_trigger_and_freeze():
 
 
 # Frame numbers restart at pix_rst_n, and the frames after the trigger frame
-# count on through it: frames 3 and 4, then frames 0 to 5 of the new epoch.
+# count on through it: frames 3 and 4, then frames 0 to 5 after the reset.
+# Only the first frame after the resets carries the restart mark, whatever
+# their number.
 def test_trigger_count_across_pix_reset():
     allocator = model.Allocator(post=8)
     for number in range(5):
         store(allocator, number, 5, trigger=number == 2)
     assert allocator.trigger_pending and not allocator.frozen
     for number in range(10):
-        store(allocator, number, 5, epoch=1)
+        store(allocator, number, 5, restart=number == 0)
         assert allocator.frozen == (number >= 5)
     assert [held.number for held in allocator.table] == [0, 1, 2, 3, 4, 0, 1, 2, 3, 4, 5]
 
@@ -577,7 +579,7 @@ def test_trigger_count_across_pix_reset():
     allocator = model.Allocator(post=4)
     store(allocator, 7, 5, trigger=True)
     store(allocator, 8, 5, abort_after=2)
-    store(allocator, 2, 5, epoch=1)
+    store(allocator, 2, 5, restart=True)
     assert allocator.frames_after == 4 and allocator.frozen
 
 

@@ -5,9 +5,6 @@
 # =============================================================================
 # Outline
 # =============================================================================
-# core area = (cell area at synthesis + scan swap growth + macro area) / 0.53,
-# as a 3:2 rectangle. Width and height are rounded to 0.54 um (two rows, ten
-# sites), which moves the utilization by under 0.5 points.
 set bank_cell   fakeram7_256x256
 set buffer_cell fakeregfile_128x64
 
@@ -18,11 +15,8 @@ foreach macro [flow_macros] {
 }
 set cell_area   [flow_cell_area]
 set scan_growth [scan_swap_growth]
-set core_area   [expr {($cell_area + $scan_growth + $macro_area) / $::core_utilization}]
-
-set grid        0.54
-set core_width  [expr {$grid * round(sqrt($core_area * $::core_aspect) / $grid)}]
-set core_height [expr {$grid * round($core_width / $::core_aspect / $grid)}]
+set core_width  $::core_width
+set core_height $::core_height
 
 # The margin is a multiple of both the row height and the M4 pitch, so banks
 # set on the core's south edge have their pins on M4 tracks.
@@ -47,7 +41,6 @@ puts [format "FLOORPLAN: core %.2f x %.2f um, %.1f %% utilization at the start" 
 set block [flow_block]
 odb::dbDoubleProperty_create $block flow_start_cell_area $cell_area
 odb::dbDoubleProperty_create $block flow_scan_growth $scan_growth
-odb::dbDoubleProperty_create $block flow_target_utilization $::core_utilization
 
 # =============================================================================
 # Frame banks

@@ -51,9 +51,13 @@ set ::synth_period_ps      1000
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-set ::core_utilization     0.53
-set ::core_aspect          [expr {3.0 / 2.0}]
+# The outline of releases 1.1 and 1.2, sized at RTL freeze from 53%
+# starting utilization. It stays fixed, with its pin shapes and order,
+# whatever the cell count.
+set ::core_width           281.34
+set ::core_height          187.38
 set ::core_margin          2.16
+set ::core_utilization_max 0.56
 set ::macro_halo           2.0
 set ::pin_layer_h          M4
 set ::pin_layer_v          M5

@@ -222,8 +222,8 @@ module pointer_reset_tb;
   always @(posedge core_clk_g) begin
     case (lane_ctl.op)
       OP_HDR: begin
-        outcome      = {outcome, $sformatf(" H[f%0d e%0d t%0d a%0d d%0d]", lane_ctl.info.frame_no,
-                                           lane_ctl.info.epoch, lane_ctl.info.trig,
+        outcome      = {outcome, $sformatf(" H[f%0d r%0d t%0d a%0d d%0d]", lane_ctl.info.frame_no,
+                                           lane_ctl.info.restart, lane_ctl.info.trig,
                                            lane_ctl.info.trig_age, lane_ctl.info.drop)};
         pixel_cycles = 0;
         checksum     = 0;
@@ -238,8 +238,8 @@ module pointer_reset_tb;
         last_end = pixel_cycles;
       end
       OP_ABORT: begin
-        outcome = {outcome, $sformatf(" A[f%0d e%0d t%0d a%0d d%0d]", lane_ctl.info.frame_no,
-                                      lane_ctl.info.epoch, lane_ctl.info.trig,
+        outcome = {outcome, $sformatf(" A[f%0d r%0d t%0d a%0d d%0d]", lane_ctl.info.frame_no,
+                                      lane_ctl.info.restart, lane_ctl.info.trig,
                                       lane_ctl.info.trig_age, lane_ctl.info.drop)};
         last_end = -1;
       end
@@ -419,7 +419,7 @@ module pointer_reset_tb;
     join
     idle(20);
     send_frame(1, 512, 1'b1);
-    finish_trial(core ? "H[f1 e0 t1 a0 d1]" : "H[f0 e1 t1 a0 d1]");
+    finish_trial(core ? "H[f1 r0 t1 a0 d1]" : "H[f0 r1 t1 a0 d1]");
   endtask
 
   // ===========================================================================
@@ -459,7 +459,7 @@ module pointer_reset_tb;
     pulse_reset(core, fall_ns, 1'b1);
     idle(40);
     send_frame(1, 512, 1'b1);
-    finish_trial(core ? "H[f1 e0 t1 a0 d0]" : "H[f0 e1 t1 a0 d0]");
+    finish_trial(core ? "H[f1 r0 t1 a0 d0]" : "H[f0 r1 t1 a0 d0]");
   endtask
 
   // ===========================================================================
@@ -498,7 +498,7 @@ module pointer_reset_tb;
     join
     idle(20);
     send_frame(4, 512, 1'b0);
-    finish_trial(core ? "H[f4 e0 t1 a2 d1]" : "");
+    finish_trial(core ? "H[f4 r0 t1 a2 d1]" : "");
   endtask
 
   // ===========================================================================
