@@ -153,8 +153,8 @@ running. The copies are listed below.
 Copy            Domain          Clears
 ==============  ==============  ===========================================
 pix_rst_n_core  core            strip reader pointers and synchronizer,
-                                frame in progress (aborted), and starts a
-                                new frame-number epoch (section 12.3)
+                                frame in progress (aborted), and sets the
+                                restart mark of the next frame (section 12.3)
 core_rst_n_pix  pix             row write pointer, release synchronizer,
                                 frame acceptance state (a held trigger
                                 and the frame counter are kept)
@@ -642,13 +642,15 @@ own first word sets the count to its age. At the first word of each later
 frame the count grows by the step in frame number from the previous frame
 whose first word was written, so frames that were dropped in the pix domain
 or aborted after the trigger frame count as well. Frame numbers restart at
-0 with ``pix_rst_n`` (section 4.2), and each such reset starts a new epoch in
-the strip reader, which travels with every frame begun after it. The first
-frame of a new epoch adds its number plus 1, so the frames since the reset
-count, while frames that the pix domain dropped between the last frame
-written and the reset do not. The epoch is three bits wide, so a
-multiple of eight ``pix_rst_n`` pulses with no frame written between them
-would be taken for none. When a frame is appended with a count of at least ``N``, the ring
+0 with ``pix_rst_n`` (section 4.2). The strip reader therefore sets a restart
+mark on any ``pix_rst_n`` and clears it when it takes the information of the
+next frame, which carries the mark. A frame with the mark adds its number
+plus 1, so the frames since the last reset count, while frames that the pix
+domain dropped between the last frame written and the first reset do not.
+The count is the same for one reset or any number of them. A frame whose
+first word is still in the lanes when the reset comes keeps its own mark
+and, aborted by the reset, still counts once its first word is written.
+When a frame is appended with a count of at least ``N``, the ring
 freezes. While frozen, coding continues so that the strip buffers drain, but
 words, ends and aborts are discarded and the table is unchanged.
 
@@ -706,11 +708,13 @@ the registers is that of 1.2.
 15.1 Outline
 ------------
 
-The core outline is sized from the first synthesis as (standard-cell area
+The core outline was sized from the first synthesis as (standard-cell area
 with scan flops + macro area) / 0.53, with width to height 3:2. The macro
-area is 8 x 33.25 x 84.00 + 2 x 8.36 x 33.60 = 22,906 um2. The measured cell
-area, the resulting outline and the starting utilization are recorded in
-``runs/`` with the run that produced them.
+area is 8 x 33.25 x 84.00 + 2 x 8.36 x 33.60 = 22,906 um2. Since the RTL
+freeze (section 15.6) the floorplan sets that outline, with its pin shapes
+and order, whatever the cell count, and the floorplan check fails a
+starting utilization above 56%. The measured cell area and starting
+utilization are recorded in ``runs/`` with the run that produced them.
 
 15.2 Regions
 ------------
@@ -794,8 +798,11 @@ Die             285.66 x 191.70 um     54,761 um2
 Core            281.34 x 187.38 um     52,717 um2
 ==============  =====================  ==========
 
-Any later change is made as an ECO on the frozen database, so that make
-still rebuilds it.
+A change after the freeze that touches only a few gates is made as an ECO
+on the frozen database, so that make still rebuilds it. A change of
+function that spreads through the pipelines is laid out again from
+synthesis on the same outline, pins and floorplan, as the repairs of
+release 1.3 were.
 
 15.7 Spare cells
 ----------------

@@ -2413,6 +2413,180 @@ module strahan_fsc_tb;
   endtask
 
   // ===========================================================================
+  // pix_rst_n bursts with a trigger pending
+  // ===========================================================================
+  localparam int PULSE_PERIOD  = 530;
+  localparam int PULSE_IMAGE   = 200000;
+  localparam int HEADER_FIRST  = 2;
+  localparam int HEADER_LAST   = 26;
+  localparam int HEADER_STEP   = 4;
+
+  // From reset, POST 8 and frames 0 to 4 with the trigger on frame 2. Every
+  // trial sends the same images, so that trials differ only in the burst.
+  // Frames at QINIT 4 have no fixed encoding, so only header and steps are
+  // checked, and the frames of earlier trials, which carry the same numbers
+  // and steps, are taken out of the search for held frames.
+  task automatic pulse_start(output int base);
+    for (int i = 0; i < frame_count; i++) frame_complete[i] = 1'b0;
+    reset_all();
+    program_core(0, 10240, 4, 8);
+    q_expected = 4;
+    base = frame_count;
+    for (int i = 0; i < 5; i++) begin
+      send_frame((i == 2) ? 0 : -1, 1'b0, FRAME_WORDS, PULSE_IMAGE + i);
+      pix_idle(PULSE_PERIOD - FRAME_WORDS);
+    end
+  endtask
+
+  // Every pulse is a reset of its own in both domains: low for 19 to 26 ns
+  // (minimum 16 ns), then high for 20 to 65 ns before the next.
+  task automatic pulse_burst(input int count);
+    for (int i = 0; i < count; i++) begin
+      pix_rst_n = 1'b0;
+      #(real'($urandom_range(26, 19)));
+      pix_rst_n = 1'b1;
+      if (i < count - 1) #(real'($urandom_range(65, 20)));
+    end
+  endtask
+
+  task automatic pulse_frames(input int count);
+    pix_idle(10);
+    for (int i = 0; i < count; i++) begin
+      send_frame(-1, 1'b0, FRAME_WORDS, PULSE_IMAGE + 6 + i);
+      pix_idle(PULSE_PERIOD - FRAME_WORDS);
+    end
+    pix_stop();
+  endtask
+
+  // Freeze with TRIGGER 2, then STATUS, FRAMES and the frames held: base to
+  // base + 4, then held - 5 frames from first on, numbered from 0.
+  task automatic pulse_judge(input int base, input int first, input int held, input bit aborted,
+                             input string what);
+    logic [31:0] status;
+    logic [31:0] wanted;
+    string       numbers;
+
+    expect_freeze(base + 2, -1, 3000.0, what);
+    read_status(status);
+    wanted = {17'd0, 7'(held), 2'd0, aborted, 5'd1};
+    if ((status & ~32'h2) != wanted) fail($sformatf("%s: STATUS 0x%08h, expected 0x%08h", what, status, wanted));
+    apb_check(ADDR_FRAMES, {15'd0, aborted, 16'(held)}, {what, ": FRAMES"});
+    if (frame_number[base + 4] != 4 || frame_number[first] != 0) begin
+      fail($sformatf("%s: frame numbers %0d and %0d around the burst", what, frame_number[base + 4], frame_number[first]));
+    end
+
+    readout(-1, 10000.0);
+    check_held_frames(what);
+    if (held_total != held) fail($sformatf("%s: held frames%s", what, held_list()));
+    numbers = "";
+    for (int i = 0; i < held_total; i++) begin
+      if (held_frame[i] != ((i < 5) ? base + i : first + i - 5)) fail($sformatf("%s: held frames%s", what, held_list()));
+      numbers = {numbers, $sformatf(" %0d", held_header[i][23:8])};
+    end
+    report("pix pulses", $sformatf("%s: STATUS 0x%08h, frames held%s", what, status, numbers));
+  endtask
+
+  // The reported sequence: the burst after frame 4 is coded. Frames 3 and 4
+  // count 1 and 2 and the frames after the burst 3 to 8, however many pulses.
+  task automatic pulse_after_frames(input int pulses);
+    logic [31:0] status;
+    int          base;
+    string       what;
+
+    what = $sformatf("%0d pulses after frame 4", pulses);
+    pulse_start(base);
+    pix_stop();
+    wait_frames(32'd5, 3000.0, what);
+    read_status(status);
+    if ((status & 32'h7F03) != 32'h0502) fail($sformatf("%s: STATUS 0x%08h before the burst", what, status));
+    apb_check(ADDR_TRIGGER, 32'h1_0002, {what, ": TRIGGER before the burst"});
+
+    @(negedge pix_clk);
+    #(0.3);
+    pulse_burst(pulses);
+    pulse_frames(10);
+    pulse_judge(base, base + 5, 11, 1'b0, what);
+  endtask
+
+  // Burst from delay ns after frame 5's first row is written, which cuts
+  // frame 5. Its abort is counted if its header was issued before the reset
+  // reached the strip reader. It counts as frame 3 after the trigger only if
+  // its first word was written before the abort, and the ring then freezes at
+  // the fifth frame after the burst rather than the sixth. Outcome 0: no
+  // abort, 11 held. 1: abort, 11 held. 2: abort, 10 held.
+  task automatic pulse_in_header(input int pulses, input int delay, output int outcome);
+    logic [31:0] frames;
+    int          base;
+    int          victim;
+    string       what;
+
+    what = $sformatf("%0d pulses %0d ns after frame 5's first row", pulses, delay);
+    pulse_start(base);
+    victim = frame_count;
+    fork
+      send_frame(-1, 1'b0, FRAME_WORDS, PULSE_IMAGE + 5);
+      begin
+        while (frame_sent[victim] < 8) @(posedge pix_clk);
+        @(posedge pix_clk);
+        #(delay + 0.3);
+        pix_cut = 1'b1;
+        pulse_burst(pulses);
+      end
+    join
+    pix_cut = 1'b0;
+    pulse_frames(7);
+
+    wait_status(32'h1, 32'h1, 3000.0, what);
+    apb_read(ADDR_FRAMES, frames);
+    case (frames)
+      32'h0000_000B: outcome = 0;
+      32'h0001_000B: outcome = 1;
+      32'h0001_000A: outcome = 2;
+      default: begin
+        outcome = -1;
+        fail($sformatf("%s: FRAMES 0x%08h at the freeze", what, frames));
+      end
+    endcase
+    pulse_judge(base, victim + 1, (outcome == 2) ? 10 : 11, outcome != 0, what);
+  endtask
+
+  task automatic run_reset_pulses();
+    int    counts [3] = '{9, 8, 16};
+    int    single;
+    int    outcome;
+    int    last;
+    int    seen [3];
+    string trace;
+
+    start_fixed("disturb");
+    ready_mode = READY_HIGH;
+
+    // burst between frames
+    foreach (counts[i]) pulse_after_frames(counts[i]);
+
+    // burst with frame 5's header on its way to the allocator
+    last  = 0;
+    seen  = '{0, 0, 0};
+    trace = "";
+    for (int delay = HEADER_FIRST; delay <= HEADER_LAST; delay += HEADER_STEP) begin
+      pulse_in_header(1, delay, single);
+      pulse_in_header(8, delay, outcome);
+      if (outcome != single) fail($sformatf("%0d ns: outcome %0d with 8 pulses, %0d with one", delay, outcome, single));
+      if (outcome < last) fail($sformatf("%0d ns: outcome %0d after %0d at a shorter delay", delay, outcome, last));
+      last = outcome;
+      seen[outcome]++;
+      trace = {trace, $sformatf("%0d", outcome)};
+    end
+    report("pix pulses", $sformatf("outcomes from %0d to %0d ns: %s", HEADER_FIRST, HEADER_LAST, trace));
+
+    // A sweep that never cuts a frame whose header was issued before its
+    // first word was written shows nothing, so it fails.
+    if (seen[0] == 0 || seen[1] == 0 || seen[2] == 0) begin
+      fail($sformatf("the sweep gave %0d, %0d and %0d trials of outcomes 0, 1 and 2", seen[0], seen[1], seen[2]));
+    end
+  endtask
+
+  // ===========================================================================
   // Resets at their minimum length
   // ===========================================================================
   bit traffic_on      = 1'b0;
@@ -3139,7 +3313,9 @@ module strahan_fsc_tb;
       "aborted_flag":                   watchdog_ns = 60000.0;
       "worst_codes":                    watchdog_ns = 120000.0;
       "commands":                       watchdog_ns = 180000.0;
-      "trigger_sweep", "resets_alone":  watchdog_ns = 150000.0;
+      "trigger_sweep":                  watchdog_ns = 150000.0;
+      "resets_alone":                   watchdog_ns = 650000.0;
+      "reset_pulses":                   watchdog_ns = 500000.0;
       "resets_min":                     watchdog_ns = 500000.0;
       "workload", "capacity", "min_period", "ring", "below_period": watchdog_ns = 100000.0;
       default: fail($sformatf("unknown run +test=%s", test_name));
@@ -3191,6 +3367,15 @@ module strahan_fsc_tb;
     #(0.1);
     if (test_name == "resets_alone") begin
       run_resets_alone();
+      run_reset_pulses();
+      finish_run();
+    end
+  end
+
+  initial begin : reset_pulses_run
+    #(0.1);
+    if (test_name == "reset_pulses") begin
+      run_reset_pulses();
       finish_run();
     end
   end
