@@ -38,16 +38,17 @@ foreach macro [flow_macros] {
   set master [$macro getMaster]
   set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set core_width  [flow_um [$core dx]]
-set core_height [flow_um [$core dy]]
-set core_area   [expr {$core_width * $core_height}]
-set die_width   [flow_um [$die dx]]
-set die_height  [flow_um [$die dy]]
-set die_want    [list [expr {$::core_width + 2 * $::core_margin}] [expr {$::core_height + 2 * $::core_margin}]]
-check outline [expr {abs($core_width - $::core_width) < 0.001 && abs($core_height - $::core_height) < 0.001
-                     && abs($die_width - [lindex $die_want 0]) < 0.001 && abs($die_height - [lindex $die_want 1]) < 0.001}] \
-  [format "core %.2f x %.2f, die %.2f x %.2f um" $core_width $core_height $die_width $die_height] \
-  [format "core %.2f x %.2f, die %.2f x %.2f um" $::core_width $::core_height {*}$die_want]
+set outline_core_width  [flow_um [$core dx]]
+set outline_core_height [flow_um [$core dy]]
+set core_area           [expr {$outline_core_width * $outline_core_height}]
+set outline_die_width   [flow_um [$die dx]]
+set outline_die_height  [flow_um [$die dy]]
+set die_want_width      [expr {$::core_width + 2 * $::core_margin}]
+set die_want_height     [expr {$::core_height + 2 * $::core_margin}]
+check outline [expr {abs($outline_core_width - $::core_width) < 0.001 && abs($outline_core_height - $::core_height) < 0.001
+                     && abs($outline_die_width - $die_want_width) < 0.001 && abs($outline_die_height - $die_want_height) < 0.001}] \
+  [format "core %.2f x %.2f, die %.2f x %.2f um" $outline_core_width $outline_core_height $outline_die_width $outline_die_height] \
+  [format "core %.2f x %.2f, die %.2f x %.2f um" $::core_width $::core_height $die_want_width $die_want_height]
 
 set start_cells [[odb::dbDoubleProperty_find $block flow_start_cell_area] getValue]
 set scan_growth [[odb::dbDoubleProperty_find $block flow_scan_growth] getValue]
