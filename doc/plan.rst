@@ -1100,15 +1100,16 @@ order (``flow/lib/eco.tcl``, ``flow/lib/eco_vt.tcl``,
    was tried on run rel16 and left out: the resizer met it with weak
    buffers, two of them in series on the packer's critical path, and setup
    fell from +35.2 to -79.7 ps on the stage's extraction.
-4. Routing of the whole block again from the ECO's edited database, with
-   the nets whose wiring moved counted and listed in the stage's report.
-   Routing only the changed nets with every other wire held
-   (``scripts/route_nets.py``, ``eco_held_rounds``) left router shorts on
-   M2 between changed and held nets on every database it met (runs rel14,
-   rel15, rel15b, n1 and rel16), so the stage takes no held round. Such a
-   round is taken when the router reports no violation on the changed
-   nets and its check finds on them only end-of-line markers, no more than
-   the held nets carry in the same boxes.
+4. Routing of the whole block again from the ECO's edited database, along
+   the global routes that it holds: the route stage's, and the
+   incremental ones of the changed nets. The nets whose wiring moved are
+   counted and listed in the stage's report. A new global routing of the
+   whole block, as runs rel15 to rel16b took, found other paths for
+   repeater and placement-buffered nets and took setup on rel16b from
+   +35.2 to -126.2 ps. Routing only the changed nets with every other
+   wire held left router shorts on M2 between changed and held nets on
+   every database it met (runs rel14, rel15, rel15b, n1 and rel16), and
+   that script is kept outside the build (``eco/held_routing``).
 5. A new extraction, and on it the repairs of step 2 again, for what the
    routing changed, followed by the leakage recovery: a logic cell with
    60 ps of setup slack at SS moves one threshold voltage up (SLVT to LVT,

@@ -13,8 +13,8 @@ ROUTE_INPUTS  := $(OPENROAD_INPUTS) flow/lib/route.tcl flow/$(DESIGN)/clock.tcl 
                  flow/$(DESIGN)/route.tcl
 FINISH_INPUTS := $(OPENROAD_INPUTS) flow/lib/finish.tcl
 ECO_INPUTS    := $(OPENROAD_INPUTS) flow/lib/eco.tcl flow/lib/eco_extract.tcl flow/lib/eco_vt.tcl \
-                 flow/lib/finish.tcl scripts/route_nets.py \
-                 scripts/eco_vt_recover.tcl scripts/compare_wiring.py scripts/eco_fallback_route.tcl \
+                 flow/lib/finish.tcl \
+                 scripts/eco_vt_recover.tcl scripts/compare_wiring.py scripts/eco_route_whole.tcl \
                  flow/$(DESIGN)/clock.tcl flow/$(DESIGN)/route.tcl flow/$(DESIGN)/eco.tcl
 
 $(STAMPS_DIR)/cts.md5: FORCE
@@ -40,19 +40,14 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/5_route.odb $(STAMPS_DIR)/finish.md5
 	$(call run,$(OPENROAD) flow/lib/finish.tcl,6_final)
 
 # The ECO starts from the final database and its extraction. Each pass
-# (flow/lib/eco.tcl) repairs on its input's extraction and routes what it
-# changed; a pass that had to route the whole block again may be followed
-# by another on the new wiring's extraction, up to ECO_PASSES. On run rel14
-# the first pass's whole-block routing took a 96-load net from 257 to
-# 368 ps of slew, which only a new buffer mends; but the second pass of
-# run rel15b, resumed on rel15's first, also failed its held round (six
-# shorts on M2 between new buffers' nets and held nets) and routed
-# the whole block again, so one pass stays the default. The
-# threshold-voltage repairs and the leakage recovery (flow/lib/eco_vt.tcl),
-# which change no wire, then run on the last pass's extraction. The stage
-# writes its own final views as 7_eco. ECO_START_PASS resumes the stage at
-# a later pass, on the database and extraction that the pass before it
-# left in the build folder.
+# (flow/lib/eco.tcl) repairs on its input's extraction and, where it
+# changed any net, routes the whole block again along its global routes; a
+# further pass may repair on the new wiring's extraction, up to ECO_PASSES,
+# and one is the default. The threshold-voltage repairs and the leakage
+# recovery (flow/lib/eco_vt.tcl), which change no wire, then run on the
+# last pass's extraction. The stage writes its own final views as 7_eco.
+# ECO_START_PASS resumes the stage at a later pass, on the database and
+# extraction that the pass before it left in the build folder.
 ECO_PASSES     ?= 1
 ECO_START_PASS ?= 1
 
@@ -80,7 +75,7 @@ $(BUILD_DIR)/7_eco.gds: $(BUILD_DIR)/6_final.gds $(STAMPS_DIR)/eco.md5
 	  EXTRACT_INPUT=$$input $(OPENROAD) flow/lib/eco_extract.tcl > $(LOGS_DIR)/7_eco_extract$$pass.log 2>&1 \
 	    || { tail -40 $(LOGS_DIR)/7_eco_extract$$pass.log; exit 1; }; \
 	  case $$status in \
-	    clean|held) break ;; \
+	    clean) break ;; \
 	    whole) [ $$pass -lt $(ECO_PASSES) ] || { echo "FLOW: ECO pass $$pass routed the whole block, and it is the last"; break; } ;; \
 	    *) echo "FLOW: ECO pass $$pass wrote no status"; exit 1 ;; \
 	  esac; \

@@ -1,26 +1,28 @@
 # =============================================================================
-# eco_fallback_route.tcl : the whole block routed again in the ECO
+# eco_route_whole.tcl : the whole block routed again in the ECO
 # =============================================================================
 #
-# Sourced by the ECO stage when route_nets.py leaves markers on the changed
-# nets after its held rounds. The database in the session is the edited
-# one: new and resized cells placed, fill in, the changed nets without
-# wiring and with their global routes, every other net's wiring in place.
-# Every signal net's wiring is cleared, the block is routed globally again
-# and the router routes the whole block, as the route stage does.
+# Sourced by the ECO stage when its repairs changed any net. The database in
+# the session is the edited one: new and resized cells placed, fill in, the
+# changed nets without wiring and with their incremental global routes,
+# every other net with its wiring and the route stage's global routes.
+# Every signal net's wiring is cleared and the router routes the whole
+# block along those global routes.
 #
 # The router on the edited database with the other wiring in place was
 # tried first in trial x3 and left out: it stopped at a pin with no access
 # point (DRT-1231), and once that net was cleared it set out to mend the
 # about 900 markers that its check reads among the nets that the route
 # stage routed together (1,437 and then 1,035 violations, 15 minutes an
-# iteration).
+# iteration). Routing only the changed nets with every other net held as
+# special wiring left router shorts on M2 between changed and held nets on
+# every database it met (runs rel14 to rel16).
 #
 # The nets whose wiring differs from the edited database's, other than the
 # changed ones, are listed in the file that the caller names
 # (scripts/compare_wiring.py), and their count is printed.
 
-proc eco_fallback_detailed_route {log} {
+proc eco_whole_detailed_route {log} {
   file delete -force $log
   set status [catch {
     tee -file $log [list detailed_route -output_drc $::reports_dir/eco_route_drc.rpt \
@@ -35,7 +37,7 @@ proc eco_fallback_detailed_route {log} {
   return [list $status $message $text]
 }
 
-proc eco_fallback_clear {net_names} {
+proc eco_whole_clear {net_names} {
   set cleared 0
   foreach name $net_names {
     set net [[flow_block] findNet $name]
@@ -47,8 +49,8 @@ proc eco_fallback_clear {net_names} {
   return $cleared
 }
 
-proc eco_fallback_route {nets_file moved_file} {
-  write_def $::build_dir/eco_fallback_before.def
+proc eco_whole_route {nets_file moved_file} {
+  write_def $::build_dir/eco_whole_before.def
   set routed 0
   if {!$routed} {
     puts "ECO: every signal net's wiring is cleared and the whole block is routed again"
@@ -58,9 +60,11 @@ proc eco_fallback_route {nets_file moved_file} {
         lappend names [$net getName]
       }
     }
-    puts "ECO: wiring of [eco_fallback_clear $names] nets cleared"
-    global_route -congestion_report_file $::reports_dir/eco_route_congestion.rpt -verbose
-    lassign [eco_fallback_detailed_route $::reports_dir/eco_route_whole.log] status message text
+    puts "ECO: wiring of [eco_whole_clear $names] nets cleared"
+    # A new global routing of the whole block (runs rel15 to rel16b) took
+    # other paths than the route stage's, and setup from +35.2 to -126.2 ps
+    # on rel16b, so the stored routes are kept.
+    lassign [eco_whole_detailed_route $::reports_dir/eco_route_whole.log] status message text
     if {$status != 0} {
       error "ECO: the router stopped on the whole block: $message"
     }
@@ -71,9 +75,9 @@ proc eco_fallback_route {nets_file moved_file} {
     }
   }
 
-  write_def $::build_dir/eco_fallback_after.def
-  exec python3 scripts/compare_wiring.py $::build_dir/eco_fallback_before.def \
-    $::build_dir/eco_fallback_after.def $nets_file \
+  write_def $::build_dir/eco_whole_after.def
+  exec python3 scripts/compare_wiring.py $::build_dir/eco_whole_before.def \
+    $::build_dir/eco_whole_after.def $nets_file \
     $moved_file >@ stdout 2>@ stderr
-  file delete $::build_dir/eco_fallback_before.def $::build_dir/eco_fallback_after.def
+  file delete $::build_dir/eco_whole_before.def $::build_dir/eco_whole_after.def
 }

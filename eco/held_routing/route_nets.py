@@ -2,7 +2,7 @@
 # route_nets.py : route the changed nets with every other wire held
 # =============================================================================
 #
-# openroad -python -exit scripts/route_nets.py EDIT.def EDIT.odb NETS.txt OUT.odb
+# openroad -python -exit eco/held_routing/route_nets.py EDIT.def EDIT.odb NETS.txt OUT.odb
 #
 # ECO_CELLS may name a file that lists the new and moved cells.
 #

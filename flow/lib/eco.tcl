@@ -5,14 +5,13 @@
 # The ECO stage runs this script in passes (flow/back_end.mk). A pass reads
 # a routed database and its extraction (ECO_INPUT: the final stage's for
 # the first pass, the last pass's after that), repairs slew, capacitance,
-# setup and hold on the extracted parasitics, and routes the nets that the
-# repair changed with every other wire held. Where that held routing is not
-# clean, the pass routes the whole block again, and the next pass repairs
-# what that moved on its own extraction. A pass writes 7_eco_passN.odb and,
-# in 7_eco_passN.status, one word: clean (no cell added or resized, the
-# input's wiring stands), held (only the changed nets were routed) or whole
-# (the whole block was routed again). Threshold-voltage repairs and the
-# leakage recovery run after the last pass (flow/lib/eco_vt.tcl).
+# setup and hold on the extracted parasitics, and, where the repair changed
+# any net, routes the whole block again along its global routes. The next
+# pass, if any, repairs what that moved on its own extraction. A pass
+# writes 7_eco_passN.odb and, in 7_eco_passN.status, one word: clean (no
+# cell added or resized, the input's wiring stands) or whole (the whole
+# block was routed again). Threshold-voltage repairs and the leakage
+# recovery run after the last pass (flow/lib/eco_vt.tcl).
 
 source flow/lib/common.tcl
 
@@ -100,6 +99,75 @@ set nets_before [eco_net_state $cells_before]
 # resizer's repairs, whose new and resized cells are then routed. The
 # electrical repair keeps a margin from the limits.
 source scripts/eco_vt_recover.tcl
+
+# Drivers still over the limit at the lowest threshold voltage take the
+# next larger drive of their function, one size at a time, until their net
+# is under the limit. On rel16's final database these were two placement
+# buffers whose routes the router had lengthened (346 and 335 ps at SLVT),
+# and the resizer, which judges new nets by wire load, left one of them.
+# A net that no drive mends (a 43-load net at 326 ps with BUFx24) keeps
+# its driver.
+proc eco_drive_value {drive} {
+  if {[string index $drive 0] eq "p"} {
+    return [expr {double("0.[string range $drive 1 end]")}]
+  }
+  return [expr {double($drive)}]
+}
+
+proc eco_size_up_slew {limit} {
+  set masters {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      lappend masters $master
+    }
+  }
+  set sized 0
+  set stuck {}
+  foreach item [vt_slew_over $limit] {
+    lassign $item inst slew
+    set name [[$inst getMaster] getName]
+    if {[regexp $::vt_exclude $name] || [$inst isDoNotTouch] || [dict exists [vt_clock_cells] [$inst getName]]
+        || ![regexp {^(.+)x(p?[0-9]+)(f?)_ASAP7_75t_(SL|L|R)$} $name -> base drive strong vt]} {
+      lappend stuck "[$inst getName] ($name, [format %.1f $slew] ps)"
+      continue
+    }
+    set pins [lsort [lmap mterm [[$inst getMaster] getMTerms] {$mterm getName}]]
+    set larger {}
+    foreach master $masters {
+      if {[regexp "^[string map {+ \\+} $base]x(p?\[0-9\]+)f?_ASAP7_75t_${vt}\$" [$master getName] -> other]
+          && [eco_drive_value $other] > [eco_drive_value $drive]
+          && [lsort [lmap mterm [$master getMTerms] {$mterm getName}]] eq $pins} {
+        lappend larger [list [eco_drive_value $other] $master]
+      }
+    }
+    set best [list $slew [$inst getMaster]]
+    foreach candidate [lsort -real -index 0 $larger] {
+      $inst swapMaster [lindex $candidate 1]
+      set now [vt_net_slew [vt_output_pin $inst]]
+      if {$now < [lindex $best 0]} {
+        set best [list $now [lindex $candidate 1]]
+      }
+      if {$now <= $limit} {
+        break
+      }
+    }
+    if {[lindex $best 0] <= $limit} {
+      $inst swapMaster [lindex $best 1]
+      incr sized
+      puts [format "ECO: %s sized from %s to %s, %.1f to %.1f ps" [$inst getName] $name \
+        [[lindex $best 1] getName] $slew [lindex $best 0]]
+    } else {
+      # a net that no drive mends is left to the resizer, which splits it
+      $inst swapMaster [[ord::get_db] findMaster $name]
+      lappend stuck "[$inst getName] ($name, [format %.1f [lindex $best 0]] ps at [[lindex $best 1] getName])"
+    }
+  }
+  puts "ECO: $sized drivers sized up for slew, [llength $stuck] left over [format %.0f $limit] ps"
+  if {[llength $stuck] > 0} {
+    puts "ECO: left: [join [lrange $stuck 0 9] {, }]"
+  }
+}
+
 # The first pass also moves the clock tree's leaf buffers from SLVT to LVT
 # for their power (scripts/eco_vt_recover.tcl), ahead of every repair,
 # which then sees their later clocks.
@@ -107,6 +175,7 @@ if {$eco_pass == 1 && $::eco_clock_leaves_lvt} {
   vt_clock_leaves
 }
 vt_repair_slew $::eco_vt_slew_limit_ps
+eco_size_up_slew $::eco_vt_slew_limit_ps
 vt_repair_hold $::eco_hold_margin_ps $::eco_vt_floor_ps $::eco_vt_hold_slew_ps
 
 remove_fillers
@@ -180,11 +249,8 @@ if {[llength $changed_nets] == 0} {
   exit
 }
 
-# The detailed router moves neighbouring wires and clock trunks when it
-# routes a few nets on a routed database, and clearing every wire instead
-# took an hour. So the changed nets are cleared here and routed by
-# route_nets.py in a scratch database in which every other net is special
-# wiring, and only their wiring comes back.
+# The changed nets are cleared, and the whole block is routed again along
+# the global routes in the database (scripts/eco_route_whole.tcl).
 set cleared 0
 foreach name $changed_nets {
   set net [[flow_block] findNet $name]
@@ -196,47 +262,20 @@ foreach name $changed_nets {
 puts "ECO: wires of $cleared changed nets cleared, [expr {[llength $changed_nets] - $cleared}] had none"
 
 flow_write_stage ${eco_output}_edit
-write_def $::build_dir/${eco_output}_edit.def
 set handle [open $::build_dir/${eco_output}_nets.txt w]
 puts $handle [join $changed_nets \n]
 close $handle
 set handle [open $::build_dir/${eco_output}_cells.txt w]
 puts $handle [join $changed_cells \n]
 close $handle
-
-set ::env(ECO_LEFS) [join [concat [list $::tech_lef] $::cell_lefs $::macro_lefs]]
-set ::env(ECO_CELLS) $::build_dir/${eco_output}_cells.txt
-set ::env(ECO_BOTTOM_LAYER) $::min_routing_layer
-set ::env(ECO_TOP_LAYER) $::max_routing_layer
-set ::env(ECO_ROUND) 1
-set ::env(ECO_ROUNDS) $::eco_held_rounds
 file delete -force $::build_dir/$eco_output.odb
-if {$::eco_held_rounds > 0} {
-  set status [catch {exec openroad -python -exit -no_init scripts/route_nets.py $::build_dir/${eco_output}_edit.def \
-    $::build_dir/${eco_output}_edit.odb $::build_dir/${eco_output}_nets.txt $::build_dir/$eco_output.odb \
-    >@ stdout 2>@ stderr} message]
-} else {
-  set status 1
-  set message "no held round is set"
-}
-if {$status == 0 && [file exists $::build_dir/$eco_output.odb]} {
-  puts "ECO: the changed nets were routed with every other wire held"
-  puts "FLOW: wrote $::build_dir/$eco_output.odb"
-  eco_status held
-  exit
-}
 
 # -----------------------------------------------------------------------------
-# Fallback: the whole block routed again
+# The whole block routed again
 # -----------------------------------------------------------------------------
-# Where the held routing leaves markers on the changed nets after its
-# rounds, the whole block is routed again (scripts/eco_fallback_route.tcl),
-# and the nets whose wiring moved are counted and listed. The next pass
-# repairs on the new wiring's extraction.
-file delete -force $::build_dir/$eco_output.odb
-puts "ECO: route_nets.py did not route the changed nets with every other wire held\
-  ([string range $message 0 300]); the whole block is routed again"
-source scripts/eco_fallback_route.tcl
-eco_fallback_route $::build_dir/${eco_output}_nets.txt $::reports_dir/${eco_output}_moved_nets.txt
+# The nets whose wiring moved are counted and listed. The next pass, if
+# any, repairs on the new wiring's extraction.
+source scripts/eco_route_whole.tcl
+eco_whole_route $::build_dir/${eco_output}_nets.txt $::reports_dir/${eco_output}_moved_nets.txt
 flow_write_stage $eco_output
 eco_status whole

@@ -17,11 +17,6 @@ set ::eco_slew_margin_late_pct 20
 # Hold is repaired to the sign-off aim of 10 ps, which the route stage's
 # margins are sized to leave untouched.
 set ::eco_hold_margin_ps  10.0
-# Held routing rounds (scripts/route_nets.py), 0 to route the whole block
-# at once. Every held round so far left router shorts on M2 between changed
-# and held nets (runs rel14, rel15, rel15b, n1 and rel16), and the stage
-# then routed the whole block anyway, so none is taken.
-set ::eco_held_rounds 0
 # Repairs by threshold-voltage swap, ahead of the resizer's in each pass and
 # again after the last pass, on its extraction: no pin over 310 ps of slew (3% under the specification's
 # 320 ps limit, for the difference between this extraction and sign-off's),
