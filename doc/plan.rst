@@ -1089,9 +1089,12 @@ order (``flow/lib/eco.tcl``, ``flow/lib/eco_vt.tcl``,
    swap moves no cell and no wire. A driver whose net's slew, at any
    corner, at its output or a load, is over 310 ps (3% under the 320 ps
    limit, for the difference between the flow's extraction and
-   sign-off's) moves one threshold voltage down. The cells on a path whose
+   sign-off's) moves one threshold voltage down. A driver still over at
+   SLVT takes the next larger drive of its function, one size at a time,
+   until its net is under 310 ps, and one that no drive mends is left to
+   the resizer. The cells on a path whose
    hold slack at FF is under 10 ps move one up, unless that takes a path
-   under 32 ps of setup, and then they go back. Registers, clock gates and
+   under 27 ps of setup, and then they go back. Registers, clock gates and
    the rest of the clock network keep their flavour.
 3. The resizer's repairs for what is left: slew and capacitance with 10%
    margin (20% in a pass after a whole-block routing, since the resizer
@@ -1112,8 +1115,8 @@ order (``flow/lib/eco.tcl``, ``flow/lib/eco_vt.tcl``,
    that script is kept outside the build (``eco/held_routing``).
 5. A new extraction, and on it the repairs of step 2 again, for what the
    routing changed, followed by the leakage recovery: a logic cell with
-   60 ps of setup slack at SS moves one threshold voltage up (SLVT to LVT,
-   LVT to RVT), as long as no path falls below 32 ps of setup and its slew
+   50 ps of setup slack at SS moves one threshold voltage up (SLVT to LVT,
+   LVT to RVT), as long as no path falls below 27 ps of setup and its slew
    at SS, at its output and loads, stays under 200 ps. Higher thresholds
    are slower, so hold only gains on data paths. Since nothing here moves
    a wire, the extraction stays that of the final database.

@@ -25,11 +25,13 @@ set ::eco_hold_margin_ps  10.0
 set ::eco_vt_slew_limit_ps 310.0
 set ::eco_vt_hold_slew_ps  250.0
 # Leakage recovery after the repairs (scripts/eco_vt_recover.tcl): a
-# cell is tried with 60 ps of setup slack at SS and an output slew under
-# 200 ps, and no path may fall below 32 ps, which the goal of +20 ps at
-# sign-off leaves room for on the same extraction.
-set ::eco_vt_threshold_ps 60.0
-set ::eco_vt_floor_ps     32.0
+# cell is tried with 50 ps of setup slack at SS and an output slew under
+# 200 ps, and no path may fall below 27 ps. On trial eg1 this extraction
+# and sign-off's read the same worst setup (32.5 ps at a floor of 32 ps),
+# and the cells' power came to 13.21 mW against the goal of 13.2 mW, so the
+# floor keeps 7 ps over the goal of +20 ps.
+set ::eco_vt_threshold_ps 50.0
+set ::eco_vt_floor_ps     27.0
 set ::eco_vt_slew_ps      200.0
 # Clock tree leaves from SLVT to LVT in the first pass (the cells' power
 # goal; scripts/eco_vt_recover.tcl gives the figures of trial x6)
