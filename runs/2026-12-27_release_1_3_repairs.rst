@@ -265,10 +265,14 @@ to flop, 11 output, 11 other).
 
 The die grew from 285.66 x 191.70 to 286.74 x 192.78 um: the floorplan
 sizes the core from the synthesized cell area at 53% utilization, and the
-repaired RTL synthesizes to 38,244 cells against 36,754 at rel15. The
-largest part is the frame-number epoch, three bits carried through each
-lane's control pipeline; the rate controller's carry and the allocator's
-count of frames after the trigger add the rest. Cell area (5,816.3 um2)
+repaired RTL synthesizes to 38,244 cells against 36,754 at rel15. By the
+synthesis report's count per unit, the largest part is the rate
+controller's carry (766 to 1,685 cells), then the allocator's count of
+frames after the trigger (5,228 to 5,529) and the register handshake (381
+to 455). The frame-number epoch, three bits through the control pipelines,
+is a small part: the restart mark that later replaced it took the
+flattened netlist from 38,254 to 38,238 cells (run record of release 1.3's
+outline run). Cell area (5,816.3 um2)
 and placed cells (42,711) miss their goals by 1.2% and 1.7%. The scan
 chains hold 6,276 flops (6,134 at rel15), longest 233.
 
