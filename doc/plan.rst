@@ -1099,7 +1099,8 @@ order (``flow/lib/eco.tcl``, ``flow/lib/eco_vt.tcl``,
 3. The resizer's repairs for what is left: slew and capacitance with 10%
    margin (20% in a pass after a whole-block routing, since the resizer
    judges slew at the slow corner and the loads' pins are larger at FF),
-   setup to 0 and hold to +10 ps at FF. A bound of 48 loads on every net
+   setup to +30 ps at SS and hold to +10 ps at FF, keeping +20 ps of
+   setup. A bound of 48 loads on every net
    was tried on run rel16 and left out: the resizer met it with weak
    buffers, two of them in series on the packer's critical path, and setup
    fell from +35.2 to -79.7 ps on the stage's extraction.

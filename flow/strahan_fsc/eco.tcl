@@ -17,6 +17,12 @@ set ::eco_slew_margin_late_pct 20
 # Hold is repaired to the sign-off aim of 10 ps, which the route stage's
 # margins are sized to leave untouched.
 set ::eco_hold_margin_ps  10.0
+# Setup is repaired to 30 ps and hold repair keeps 20 ps of it, the goal at
+# sign-off. This extraction read the same worst setup as sign-off's on
+# trial eg1, and rel17's route stage left +21.5 ps on the allocator's read
+# select (a 98-load buffer), too close to the goal.
+set ::eco_setup_margin_ps      30.0
+set ::eco_hold_setup_margin_ps 20.0
 # Repairs by threshold-voltage swap, ahead of the resizer's in each pass and
 # again after the last pass, on its extraction: no pin over 310 ps of slew (3% under the specification's
 # 320 ps limit, for the difference between this extraction and sign-off's),
