@@ -1122,11 +1122,10 @@ order (``flow/lib/eco.tcl``, ``flow/lib/eco_vt.tcl``,
    are slower, so hold only gains on data paths. Since nothing here moves
    a wire, the extraction stays that of the final database.
 
-The make file runs steps 2 to 4 again on the first whole-block routing's
-extraction (``ECO_PASSES``, 2), with hold repaired to +16 ps in that
-pass, since on rel17 the first routing took hold at FF from +10.4 to
-+2.8 ps on the allocator's table entries and a frame bank's address. Each
-whole-block routing takes about 45 minutes on this block.
+The make file can run steps 2 to 4 again on each whole-block routing's
+extraction (``ECO_PASSES``); a release runs them once, since each
+whole-block routing takes about 50 minutes on this block and moves timing
+by a few ps again.
 
 The clock network is found by tracing: from each clock port through every
 cell that its nets reach, clock gates by their clock pin only, up to the

@@ -42,14 +42,13 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/5_route.odb $(STAMPS_DIR)/finish.md5
 # The ECO starts from the final database and its extraction. Each pass
 # (flow/lib/eco.tcl) repairs on its input's extraction and, where it
 # changed any net, routes the whole block again along its global routes; a
-# further pass repairs on the new wiring's extraction, up to ECO_PASSES.
-# Two is the default, since on rel17 the first pass's routing took hold at
-# FF from 10.4 to 2.8 ps, which only new buffers mend. The threshold-voltage repairs and the leakage
+# further pass may repair on the new wiring's extraction, up to ECO_PASSES,
+# and one is the default. The threshold-voltage repairs and the leakage
 # recovery (flow/lib/eco_vt.tcl), which change no wire, then run on the
 # last pass's extraction. The stage writes its own final views as 7_eco.
 # ECO_START_PASS resumes the stage at a later pass, on the database and
 # extraction that the pass before it left in the build folder.
-ECO_PASSES     ?= 2
+ECO_PASSES     ?= 1
 ECO_START_PASS ?= 1
 
 $(BUILD_DIR)/7_eco.gds: $(BUILD_DIR)/6_final.gds $(STAMPS_DIR)/eco.md5

@@ -185,8 +185,7 @@ global_route -start_incremental
 set slew_margin [expr {$eco_pass == 1 ? $::eco_slew_margin_pct : $::eco_slew_margin_late_pct}]
 repair_design -slew_margin $slew_margin -cap_margin $::eco_cap_margin_pct
 repair_timing -setup -setup_margin $::eco_setup_margin_ps -repair_tns 100
-set hold_margin [expr {$eco_pass == 1 ? $::eco_hold_margin_ps : $::eco_hold_margin_late_ps}]
-repair_timing -hold -hold_margin $hold_margin -setup_margin $::eco_hold_setup_margin_ps
+repair_timing -hold -hold_margin $::eco_hold_margin_ps -setup_margin $::eco_hold_setup_margin_ps
 
 set locked {}
 foreach inst [[flow_block] getInsts] {

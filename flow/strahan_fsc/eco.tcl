@@ -17,10 +17,6 @@ set ::eco_slew_margin_late_pct 20
 # Hold is repaired to the sign-off aim of 10 ps, which the route stage's
 # margins are sized to leave untouched.
 set ::eco_hold_margin_ps  10.0
-# A pass after a whole-block routing repairs hold to 16 ps: on rel17 that
-# routing took the worst hold from 10.4 to 2.8 ps at FF (the allocator's
-# table entries behind their clock gates, and a frame bank's address).
-set ::eco_hold_margin_late_ps 16.0
 # Setup is repaired to 30 ps and hold repair keeps 20 ps of it, the goal at
 # sign-off. This extraction read the same worst setup as sign-off's on
 # trial eg1, and rel17's route stage left +21.5 ps on the allocator's read
