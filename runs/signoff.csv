@@ -4,21 +4,21 @@ strahan_fsc,bench_lanes,4
 strahan_fsc,bench_low_noise_frames_held,47
 strahan_fsc,bench_tile_cycles,1026
 strahan_fsc,bench_worst_tile_cycles,1026
-strahan_fsc,cell_area_um2,5816.25
-strahan_fsc,cell_power_mw,13.0688
-strahan_fsc,core_area_um2,53224.9
-strahan_fsc,die_area_um2,55277.7
+strahan_fsc,cell_area_um2,5814.26
+strahan_fsc,cell_power_mw,13.2147
+strahan_fsc,core_area_um2,52717.5
+strahan_fsc,die_area_um2,54761
 strahan_fsc,excepted_endpoints,568
 strahan_fsc,exceptions,29
-strahan_fsc,hold_slack_ns,-0.000187
+strahan_fsc,hold_slack_ns,0.00285
 strahan_fsc,max_delays_ns,1
 strahan_fsc,period_ns,1
-strahan_fsc,power_mw,43.5168
-strahan_fsc,setup_slack_ns,-0.126169
-strahan_fsc,synth_cells,38244
+strahan_fsc,power_mw,43.6667
+strahan_fsc,setup_slack_ns,0.030745
+strahan_fsc,synth_cells,38228
 strahan_fsc,tile_cycles_at_4_lanes,1026
-strahan_fsc,timed_endpoints,45601
-strahan_fsc,wire_length_um,556272
+strahan_fsc,timed_endpoints,45483
+strahan_fsc,wire_length_um,541107
 strahan_fsc_eco1,bench_frames_held,48
 strahan_fsc_eco1,bench_lanes,4
 strahan_fsc_eco1,bench_tile_cycles,1026
