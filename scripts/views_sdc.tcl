@@ -16,18 +16,25 @@ set written $::env(VIEWS_WRITTEN)
 # Reference pins
 # =============================================================================
 # The corner's session of the project's constraints leaves the clock
-# arrival of every register. The reference is the register whose arrival is
-# nearest the mean, with the sign-off helper's ranking and order of ties, as
-# sign-off picks it in its own session of the corner.
+# arrival of every register and the reference that the sign-off helper
+# chose in it. That choice is taken as it stands: a ranking of the
+# arrivals here picked another register on rel17 (func SS, core_clk), and
+# the written budgets of 20 readout ports then read 2.24 ps apart from the
+# project's. Without a recorded choice, the register nearest the mean is
+# taken.
 set means [dict create]
 set arrivals [dict create]
+set chosen [dict create]
 set corners 0
 foreach file $::env(VIEWS_ARRIVALS) {
   incr corners
   set handle [open $file r]
   foreach line [split [read $handle] "\n"] {
     switch -- [lindex $line 0] {
-      "" - chosen {}
+      "" {}
+      chosen {
+        dict lappend chosen [lindex $line 1] [lindex $line 2]
+      }
       mean {
         dict lappend means [lindex $line 1] [lindex $line 2]
       }
@@ -64,6 +71,18 @@ dict for {clock ranked} $ranks {
     fail "$mode: no register of $clock timed at every corner"
   }
   lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off pin
+  if {$corners == 1 && [dict exists $chosen $clock]} {
+    set pin [lindex [dict get $chosen $clock] 0]
+    set off {}
+    foreach item $ranked {
+      if {[lindex $item 1] eq $pin} {
+        set off [lindex $item 0]
+      }
+    }
+    if {$off eq ""} {
+      fail "$mode: the chosen reference $pin of $clock has no arrival"
+    }
+  }
   dict set references $clock $pin
   puts [format "VIEWS: %s %s reference %s %s, %.2f ps from the mean" $mode $corner $clock $pin [expr {$off * 1e12}]]
 }
