@@ -318,8 +318,9 @@ recover power and area.
 * The three defects of the function listed in section 2.4 are mended. Rate
   control carries each frame's error, strip 7 included, to the next
   frame's strip targets (specification, section 11.1). The frames after a
-  trigger frame are counted across ``pix_rst_n`` (specification, section
-  12.3). The register handshake moves with no reset of one domain alone,
+  trigger frame are counted across any number of ``pix_rst_n`` pulses: the
+  first frame after them carries a restart mark and counts from the reset
+  (specification, section 12.3). The register handshake moves with no reset of one domain alone,
   and the core answers a request that meets its reset with an error, so
   no outcome depends on the order in which reset copies assert
   (specification, section 3.1). The core copy of ``apb_rst_n`` is gone.
@@ -330,12 +331,16 @@ recover power and area.
   measured on release 1.3's own routes, swaps scan flops that launch a
   short chain step to RVT and fits the global-route estimate to
   extraction (specification, section 16.8).
+* The floorplan holds the outline, pin shapes and pin order of 1.2
+  whatever the cell count (specification, section 15.1).
 * The ECO stage repairs slew and hold first by threshold-voltage swaps on
-  the same layout, then by the resizer, and then routes the whole block
-  again, listing the nets that moved; after that routing it repairs slew
-  and hold again by swaps on the new extraction (specification, section
-  16.8). Its routing of the changed nets with every other wire held is
-  kept but not taken, since it left router shorts on every database.
+  the same layout, sizes up a driver that no swap mends, then runs the
+  resizer (setup to +30 ps, hold to +10 ps), and then routes the whole
+  block again along the global routes in the database, listing the nets
+  that moved; after that routing it repairs slew and hold again by swaps
+  on the new extraction (specification, section 16.8). The routing of the
+  changed nets with every other wire held, which left router shorts on
+  every database, is kept outside the build (``eco/held_routing``).
 * The clock stage orders each scan chain again by the clock net and clock
   arrival of its flops, which took the scan-in hold buffers at global
   route from 1,396 to 457 on the same placement (specification, section
@@ -351,27 +356,27 @@ recover power and area.
 
 Release 1.3 is not signed off. Run rel15, at commit 3b7fd4b before the
 repairs of the function, ended in ``SIGNOFF FAIL strahan_fsc (not signed
-off): 25 passed; failed: goals; open: electrical``, with the goals for
-power, the cells' part, cell area, placed cells, hold buffers and setup met
-and hold at FF (+4.86 ps) short of +8 ps (run record
-``runs/2026-12-26_release_1_3.rst``).
+off): 25 passed; failed: goals; open: electrical``, with hold at FF
+(+4.86 ps) short of +8 ps (run record ``runs/2026-12-26_release_1_3.rst``).
 
-The repaired RTL was laid out from synthesis in run rel16, one ``make
-signoff THREADS=8 SIGNOFF_ARGS=--record`` in a fresh clone of commit
-747cacc with an empty build folder. Its ECO, with the fanout bound of the
-time, stopped with a crash of the timer after its routing had taken setup
-to -79.7 ps. With the bound and the held routing round removed (commit
-aea0a3a), the same command on rel16's stages redid the ECO and what
-follows it (run rel16b) and ended in ``SIGNOFF FAIL strahan_fsc (not
-signed off): 24 passed; failed: slack, goals; open: electrical``. Setup at
-SS is -126.2 ps and hold at FF -0.19 ps after the ECO's whole-block
-routing, 54 data pins at SS are over the slew limit, and the die, which
-the floorplan sizes from the cell area, grew to 286.74 x 192.78 um with
-the 1,490 cells that the repairs added, over the die-area goal. Power
-(43.5 mW), the cells' part (13.1 mW) and the hold buffers (1,724) meet
-their goals. The ``--release`` run in the project checkout on rel16b's
-build folder ended in ``SIGNOFF FAIL strahan_fsc (not signed off): 26
-passed; failed: slack, electrical, goals``, with the lock and the record
-passing. The figures are in the README and the run
-record ``runs/2026-12-27_release_1_3_repairs.rst``, and the open items in
-``signoff/pending``.
+The repaired RTL, with the restart mark, was laid out from synthesis on
+the outline of 1.2 in run rel17: ``make finish THREADS=8`` in a fresh clone
+of commit f0af5cb with an empty build folder, then ``make signoff
+THREADS=8 SIGNOFF_ARGS=--record`` in the same clone pulled to commit
+db3b487, whose changes touch only the ECO, the bench, the floorplan check
+and the documents.
+It ended in ``SIGNOFF FAIL strahan_fsc (not signed off): 23 passed;
+failed: slack, clocks, goals; open: electrical``, the slack check failing
+only on a pending row that no longer applied. Setup (+30.7 ps at SS) and
+hold (+2.85 ps at FF) are met in every mode and corner, and the die, power
+and setup goals are met. The loads of one 66-load net are over the data
+slew limit (22 pins at FF, worst 0.3435 ns), 9 apb_clk pins are over the
+clock slew limit at TT (61.92 ps), and hold, the cells' part of the power
+(13.215 mW against 13.2 mW), cell area (5,814.3 um2) and placed cells
+(42,666) miss their goals. The ``--release`` run in the project checkout on
+rel17's build folder ended in ``SIGNOFF FAIL strahan_fsc (not signed off):
+26 passed; failed: clocks, electrical, goals``, with the lock and the
+record passing. The views of rel17 pass their checks and match the pin
+table of 1.2. The figures are in the README and
+the run record ``runs/2026-12-27_release_1_3_outline.rst``, and the open
+items in ``signoff/pending``.
