@@ -1106,7 +1106,9 @@ order (``flow/lib/eco.tcl``, ``flow/lib/eco_vt.tcl``,
    fell from +35.2 to -79.7 ps on the stage's extraction.
 4. Routing of the whole block again from the ECO's edited database, along
    the global routes that it holds: the route stage's, and the
-   incremental ones of the changed nets. The nets whose wiring moved are
+   incremental ones of the changed nets. The clock nets that the repairs
+   did not change keep their wiring, since routed again they moved the
+   clock arrivals and took hold at FF from +10.4 to +2.8 ps on rel17. The nets whose wiring moved are
    counted and listed in the stage's report. A new global routing of the
    whole block, as runs rel15 to rel16b took, found other paths for
    repeater and placement-buffered nets and took setup on rel16b from

@@ -83,6 +83,21 @@ sign-off command                                                                
 rel16b, rel16's        7_eco        -126.2      -4,035   -0.2      0           0      5,816
 stages, ECO and
 sign-off at aea0a3a
+trial vt1, swaps       7_eco_route  +35.2       0        +10.6     0           0      not
+only on rel16's                                                                       recorded
+6_final (aea0a3a)
+trial eg1, rel16b's    7_eco        +32.5       0        +9.2      0           0      not
+edit routed along                                                                     recorded
+stored routes
+make signoff rel17,    7_eco        +30.7       0        +2.9      0           0      5,814
+f0af5cb to 6_final,
+ECO at db3b487,
+fresh clone
+trial rel17b, second   7_eco_pass2  not run     not      not run   0           not    not
+ECO pass (ecd6651)     (stopped)                run                            run    recorded
+trial rel17c, ECO      7_eco        +28.6       0        +4.8      0           0      not
+with the clock                                                                        recorded
+wiring kept
 =====================  ===========  ==========  =======  ========  ==========  =====  ==========
 
 From the routed trials on, WNS and hold are the flow's final report
@@ -100,7 +115,9 @@ placement estimate. t5a's and t5's figures are the flow's at global route
 after hold repair, rel13's the flow's final report before the ECO, and
 rel13b's, rel14's and rel15's the sign-off command's over all modes and
 corners. n1's are the flow's final report before the ECO, and rel16's
-6_final and rel16b's the sign-off command's over all modes and corners.
+6_final and rel16b's the sign-off command's over all modes and corners,
+as are those of vt1, eg1, rel17 and rel17c (``--only`` some groups
+for the trials).
 
 Records:
 
@@ -134,6 +151,10 @@ Records:
   the crossings, with the model's rate study, the unit benches with
   delayed reset paths and the mutation run, and the layout of the repaired
   RTL (trial n1 and the release invocation rel16).
+* ``2026-12-27_release_1_3_outline.rst``: the restart mark that counts
+  frames across runs of ``pix_rst_n`` pulses, the fixed outline, the ECO
+  trials vt1, eg1 and eg2, the release invocation rel17 and the trials
+  after it.
 * ``2026-12-25_release_1_1.rst``: release 1.1, the trial b3 and the clean
   run c3, skew and hold at their cause, spare cells, the worst paths of each
   mode, the DRC markers by rule, the LVS limits and the unproven compare

@@ -6,8 +6,8 @@
 # the session is the edited one: new and resized cells placed, fill in, the
 # changed nets without wiring and with their incremental global routes,
 # every other net with its wiring and the route stage's global routes.
-# Every signal net's wiring is cleared and the router routes the whole
-# block along those global routes.
+# Every signal net's wiring but that of the unchanged clock nets is
+# cleared, and the router routes the whole block along those global routes.
 #
 # The router on the edited database with the other wiring in place was
 # tried first in trial x3 and left out: it stopped at a pin with no access
@@ -53,13 +53,25 @@ proc eco_whole_route {nets_file moved_file} {
   write_def $::build_dir/eco_whole_before.def
   set routed 0
   if {!$routed} {
-    puts "ECO: every signal net's wiring is cleared and the whole block is routed again"
+    puts "ECO: the wiring of every signal net but the unchanged clock nets is cleared and the whole block is routed again"
     set names {}
+    # Unchanged clock nets keep their wiring: routed again, they moved the
+    # clock arrivals, and on rel17 hold at FF fell from +10.4 to +2.8 ps on
+    # the allocator's table entries behind their clock gates.
+    set changed [split [string trim [read [set handle [open $nets_file r]]]] \n]
+    close $handle
+    set kept 0
     foreach net [[flow_block] getNets] {
-      if {![$net isSpecial]} {
-        lappend names [$net getName]
+      if {[$net isSpecial]} {
+        continue
       }
+      if {[$net getSigType] eq "CLOCK" && [lsearch -exact $changed [$net getName]] < 0} {
+        incr kept
+        continue
+      }
+      lappend names [$net getName]
     }
+    puts "ECO: wiring of $kept unchanged clock nets kept"
     puts "ECO: wiring of [eco_whole_clear $names] nets cleared"
     # A new global routing of the whole block (runs rel15 to rel16b) took
     # other paths than the route stage's, and setup from +35.2 to -126.2 ps
