@@ -337,7 +337,8 @@ recover power and area.
   the same layout, sizes up a driver that no swap mends, then runs the
   resizer (setup to +30 ps, hold to +10 ps), and then routes the whole
   block again along the global routes in the database, listing the nets
-  that moved; after that routing it repairs slew and hold again by swaps
+  that moved (from the commit after rel17, the unchanged clock nets keep
+  their wiring); after that routing it repairs slew and hold again by swaps
   on the new extraction (specification, section 16.8). The routing of the
   changed nets with every other wire held, which left router shorts on
   every database, is kept outside the build (``eco/held_routing``).
