@@ -644,13 +644,16 @@ whose first word was written, so frames that were dropped in the pix domain
 or aborted after the trigger frame count as well. Frame numbers restart at
 0 with ``pix_rst_n`` (section 4.2). The strip reader therefore sets a restart
 mark on any ``pix_rst_n`` and clears it when it takes the information of the
-next frame, which carries the mark. A frame with the mark adds its number
-plus 1, so the frames since the last reset count, while frames that the pix
-domain dropped between the last frame written and the first reset do not.
-The count is the same for one reset or any number of them. A frame whose
-first word is still in the lanes when the reset comes keeps its own mark
-and, aborted by the reset, still counts once its first word is written.
-When a frame is appended with a count of at least ``N``, the ring
+next frame, which carries the mark into the lanes. The packer holds the mark
+from that frame's header until a first word is written. The first frame
+whose first word is written after the reset thus carries the mark, whatever
+frames before it took the mark and were aborted or cut short before their
+first word. A frame with the mark adds its number plus 1, so the frames
+since the last reset count, while frames that the pix domain dropped
+between the last frame written and the first reset do not. The count is the
+same for one reset or any number of them. A frame whose first word is still
+in the lanes when the reset comes keeps its own mark and, aborted by the
+reset, still counts once its first word is written. When a frame is appended with a count of at least ``N``, the ring
 freezes. While frozen, coding continues so that the strip buffers drain, but
 words, ends and aborts are discarded and the table is unchanged.
 

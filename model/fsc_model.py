@@ -555,6 +555,7 @@ class Allocator:
         self.post_count = 0
         self.frames_after = 0
         self.last_number = 0
+        self.restart_pending = False
         self.frozen = False
         self.appended = 0
         self.aborted = 0
@@ -563,6 +564,7 @@ class Allocator:
 
     # frame start, carrying the trigger mark
     def begin(self, info):
+        self.restart_pending |= info.restart
         if self.frozen:
             return
         self.frame_info = info
@@ -571,14 +573,16 @@ class Allocator:
         self.frame_number = info.number
 
     # The trigger mark is taken with the frame's first word, where the frames
-    # after the trigger frame are also counted. The first frame begun after
-    # pix_rst_n carries the restart mark and counts its number plus 1, since
-    # numbers restart at 0, however many resets came since the last frame.
+    # after the trigger frame are also counted. The restart mark is held from
+    # the header of the first frame begun after pix_rst_n until a first word
+    # is written. That frame counts its number plus 1, since numbers restart
+    # at 0, however many resets came and frames were cut before a first word.
     def take_trigger(self, info):
-        if info.restart:
+        if self.restart_pending:
             step = info.number + 1
         else:
             step = info.number - self.last_number
+        self.restart_pending = False
         self.frames_after = (self.frames_after + step) & FRAME_NO_MASK
         self.last_number = info.number
         if info.trigger and not self.trigger_pending:
@@ -589,6 +593,7 @@ class Allocator:
 
     def write(self, word):
         if self.frozen:
+            self.restart_pending = False
             return
         if self.frame_length == 0:
             self.take_trigger(self.frame_info)

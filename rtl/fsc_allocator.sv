@@ -156,8 +156,9 @@ module fsc_allocator
   assign remove      = remove_hit | remove_full;
 
   // Frames after the trigger frame are summed at each frame start from the
-  // step in frame number. A frame with the restart mark counts from the
-  // pix_rst_n before it, since its number restarted at 0.
+  // step in frame number. The first frame written after pix_rst_n carries
+  // the restart mark and counts from the reset, since its number restarted
+  // at 0.
   assign frames_step  = wr_info.restart ? wr_info.frame_no + FRAME_NO_W'(1)
                                         : wr_info.frame_no - frame_no_q;
   assign post_reached = (frames_after_q[FRAME_NO_W-1:SLOT_W] != '0) | (frames_after_q[SLOT_W-1:0] >= post_q);

@@ -274,6 +274,25 @@ module fsc_packer
     end
   end
 
-  assign wr_info = info_q;
+  // Restart mark
+  // The mark is held from the header that brings it until a first word is
+  // written. A frame aborted before its first word then hands it on to the
+  // next frame, which counts from pix_rst_n in its place.
+  logic restart_pending_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restart_pending_q <= 1'b0;
+    end else if (ctl_in.op == OP_HDR && ctl_in.info.restart) begin
+      restart_pending_q <= 1'b1;
+    end else if (wr_first) begin
+      restart_pending_q <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    wr_info         = info_q;
+    wr_info.restart = restart_pending_q;
+  end
 
 endmodule

@@ -583,6 +583,28 @@ def test_trigger_count_across_pix_reset():
     assert allocator.frames_after == 4 and allocator.frozen
 
 
+# A frame with the restart mark that is cut before its first word hands the
+# mark on, so the next frame written counts from the reset.
+def test_restart_mark_after_cut_frame():
+    allocator = model.Allocator(post=8)
+    for number in range(5):
+        store(allocator, number, 5, trigger=number == 2)
+    store(allocator, 0, 5, abort_after=0, restart=True)
+    for number in range(1, 11):
+        store(allocator, number, 5)
+        assert allocator.frozen == (number >= 5)
+    assert allocator.frames_after == 8
+    assert [held.number for held in allocator.table] == [0, 1, 2, 3, 4, 1, 2, 3, 4, 5]
+
+    # the mark is used once: the frame after the one that took it steps by one
+    allocator = model.Allocator(post=8)
+    store(allocator, 0, 5, trigger=True)
+    store(allocator, 0, 5, abort_after=0, restart=True)
+    store(allocator, 1, 5)
+    store(allocator, 2, 5)
+    assert allocator.frames_after == 3 and not allocator.frozen
+
+
 def test_readout_beats():
     allocator = model.Allocator(post=0)
     assert allocator.readout() == [] and allocator.command_error
