@@ -230,8 +230,12 @@ module strahan_fsc_tb;
     return 10'(value);
   endfunction
 
+  // flat image of 512, outside the case files and the traffic images
+  localparam int FLAT_IMAGE = 300000;
+
   function automatic logic [PORT_W-1:0] port_word(input int unsigned frame, input int unsigned word);
     logic [PORT_W-1:0] data;
+    if (frame == FLAT_IMAGE) return {8{10'd512}};
     for (int i = 0; i < 8; i++) begin
       data[10 * i +: 10] = pixel(frame, word / 8, 8 * (word % 8) + i);
     end
@@ -2587,6 +2591,91 @@ module strahan_fsc_tb;
   endtask
 
   // ===========================================================================
+  // First frame after pix_rst_n cut short
+  // ===========================================================================
+  // From reset as in reset_pulses, with the first frame after the pulses sent
+  // as its first words of flat 512 and cut by frame 1. Cut at 8 words, it
+  // codes 216 bits with its headers and is aborted before its first word is
+  // written, so frame 1 must take the restart mark. Cut at 64 words, it
+  // writes two words and takes the mark itself. Frames 3 and 4 count 1 and 2
+  // after the trigger frame, and the frame with the mark adds its number plus
+  // 1, so new frame 5 brings the count to POST 8 with either length. The ring
+  // then holds old frames 0 to 4 and new frames 1 to 5, and the cut frame is
+  // counted as aborted.
+  localparam int RESTART_HELD = 10;
+
+  task automatic restart_cut_trial(input int pulses, input int cut_words);
+    logic [31:0] status;
+    logic [31:0] wanted;
+    int          base;
+    int          cut;
+    string       what;
+    string       numbers;
+
+    if (pulses == 1) what = $sformatf("1 pulse, frame 0 cut at %0d words", cut_words);
+    else             what = $sformatf("%0d pulses, frame 0 cut at %0d words", pulses, cut_words);
+    pulse_start(base);
+    pix_stop();
+    wait_frames(32'd5, 3000.0, what);
+    read_status(status);
+    if ((status & 32'h7F03) != 32'h0502) fail($sformatf("%s: STATUS 0x%08h before the reset", what, status));
+    apb_check(ADDR_TRIGGER, 32'h1_0002, {what, ": TRIGGER before the reset"});
+
+    // one pulse of 20 ns, or a burst
+    @(negedge pix_clk);
+    #(0.3);
+    if (pulses == 1) begin
+      pix_rst_n = 1'b0;
+      #(20.0);
+      pix_rst_n = 1'b1;
+    end else begin
+      pulse_burst(pulses);
+    end
+
+    // cut frame, then frames 1 to 10
+    pix_idle(50);
+    cut = frame_count;
+    send_frame(-1, 1'b0, cut_words, FLAT_IMAGE);
+    pix_idle(PULSE_PERIOD - cut_words);
+    for (int i = 0; i < 10; i++) begin
+      send_frame(-1, 1'b0, FRAME_WORDS, PULSE_IMAGE + 6 + i);
+      pix_idle(PULSE_PERIOD - FRAME_WORDS);
+    end
+    pix_stop();
+    if (!frame_accepted[cut] || frame_dropped[cut] != 0 || frame_number[cut] != 0 || frame_number[cut + 1] != 1) begin
+      fail($sformatf("%s: cut frame accepted %0d with %0d words dropped, numbers %0d and %0d after the reset",
+                     what, frame_accepted[cut], frame_dropped[cut], frame_number[cut], frame_number[cut + 1]));
+    end
+
+    // freeze at new frame 5
+    expect_freeze(base + 2, -1, 3000.0, what);
+    read_status(status);
+    wanted = {17'd0, 7'(RESTART_HELD), 2'd0, 1'b1, 5'd1};
+    if ((status & ~32'h2) != wanted) fail($sformatf("%s: STATUS 0x%08h, expected 0x%08h", what, status, wanted));
+    apb_check(ADDR_FRAMES, {16'd1, 16'(RESTART_HELD)}, {what, ": FRAMES"});
+
+    // held frames by readout, the cut frame never among them
+    readout(-1, 10000.0);
+    check_held_frames(what);
+    if (held_total != RESTART_HELD) fail($sformatf("%s: held frames%s", what, held_list()));
+    numbers = "";
+    for (int i = 0; i < held_total; i++) begin
+      if (held_frame[i] != ((i < 5) ? base + i : cut + i - 4)) fail($sformatf("%s: held frames%s", what, held_list()));
+      numbers = {numbers, $sformatf(" %0d", held_header[i][23:8])};
+    end
+    report("restart cut", $sformatf("%s: STATUS 0x%08h, frames held%s", what, status, numbers));
+  endtask
+
+  task automatic run_restart_cut();
+    int pulses [3] = '{1, 3, 8};
+
+    start_fixed("disturb");
+    ready_mode = READY_HIGH;
+    foreach (pulses[i]) restart_cut_trial(pulses[i], 8);
+    foreach (pulses[i]) restart_cut_trial(pulses[i], 64);
+  endtask
+
+  // ===========================================================================
   // Resets at their minimum length
   // ===========================================================================
   bit traffic_on      = 1'b0;
@@ -3316,6 +3405,7 @@ module strahan_fsc_tb;
       "trigger_sweep":                  watchdog_ns = 150000.0;
       "resets_alone":                   watchdog_ns = 650000.0;
       "reset_pulses":                   watchdog_ns = 500000.0;
+      "restart_cut":                    watchdog_ns = 200000.0;
       "resets_min":                     watchdog_ns = 500000.0;
       "workload", "capacity", "min_period", "ring", "below_period": watchdog_ns = 100000.0;
       default: fail($sformatf("unknown run +test=%s", test_name));
@@ -3368,6 +3458,7 @@ module strahan_fsc_tb;
     if (test_name == "resets_alone") begin
       run_resets_alone();
       run_reset_pulses();
+      run_restart_cut();
       finish_run();
     end
   end
@@ -3376,6 +3467,14 @@ module strahan_fsc_tb;
     #(0.1);
     if (test_name == "reset_pulses") begin
       run_reset_pulses();
+      finish_run();
+    end
+  end
+
+  initial begin : restart_cut_run
+    #(0.1);
+    if (test_name == "restart_cut") begin
+      run_restart_cut();
       finish_run();
     end
   end
