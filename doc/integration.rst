@@ -145,27 +145,27 @@ the block's derates are already in them.
 The block has one supply and one ground, both on for the whole of
 operation. The supply figures are listed below. The power is that of the
 sign-off workload at the slow corner on the final views of run c3 (the
-clean ``make signoff`` at commit cfd6f02, release 1.1) and of run rel17
+clean ``make signoff`` at commit cfd6f02, release 1.1) and of run rel18
 (release 1.3's release invocation, stages to the final database at commit
-f0af5cb and the ECO at db3b487, not signed off: see the README), and the
-drop limit is the specification's. The power and current rest on the SRAM
-models and are estimates (section 10).
+3c355cb and the ECO and sign-off at f23bf68, not signed off: see the
+README), and the drop limit is the specification's. The power and current
+rest on the SRAM models and are estimates (section 10).
 
 ==========  ===========  ==================  ==============  ==============  ===================
 Net         Use          Voltage at SS       Current, c3     Current,        Static drop limit
-                                                             rel17
+                                                             rel18
 ==========  ===========  ==================  ==============  ==============  ===================
-VDD         power        0.63 V              109 mA          69 mA           3% (18.9 mV)
-VSS         ground       0 V                 109 mA          69 mA           3% (18.9 mV)
+VDD         power        0.63 V              109 mA          68 mA           3% (18.9 mV)
+VSS         ground       0 V                 109 mA          68 mA           3% (18.9 mV)
 ==========  ===========  ==================  ==============  ==============  ===================
 
 The block dissipated 68.5 mW in that workload in releases 1.1 and 1.2, of
 which 53.0 mW was in the ten SRAM macros; averaged over the outline this is
-1.25 W/mm2 (1.98 uA/um2). On rel17, with the macros and 184 register
-groups behind clock gates, it dissipates 43.7 mW, 30.5 mW of it in the
-macros (22.0 mW of that the specification's fixed addition), 0.80 W/mm2
-(1.27 uA/um2), and the block's own grid drops 1.00% (6.3 mV) on VDD and
-1.05% (6.6 mV) on VSS at SS. The
+1.25 W/mm2 (1.98 uA/um2). On rel18, with the macros and 184 register
+groups behind clock gates, it dissipates 42.8 mW, 30.4 mW of it in the
+macros (22.0 mW of that the specification's fixed addition), 0.78 W/mm2
+(1.24 uA/um2), and the block's own grid drops 1.00% (6.3 mV) on VDD and
+1.06% (6.6 mV) on VSS at SS. The
 drop limit applies to the block's own grid, fed at the crossings of
 section 5. The drop in the die grid, its vias to the block and the bumps
 lies outside the block and must be budgeted by the die.
@@ -295,7 +295,7 @@ The signal pins are listed below in their order along each edge.
 The block has four clock inputs on M5 at its north edge. core_clk and
 pix_clk each pass an on-chip clock controller, and apb_clk a clock mux,
 ahead of their trees. The insertion delays below are those of the final
-views of run c3 (release 1.1, extracted, 5% OCV) and of run rel17
+views of run c3 (release 1.1, extracted, 5% OCV) and of run rel18
 (release 1.3's release invocation, not signed off). For core_clk and pix_clk
 the latest register or macro clock pin is given, from the block's
 clock-tree check, and for every clock the mean arrival at the port
@@ -304,20 +304,21 @@ for scan_clk).
 
 ==========  ======  ================  ================  ================  ================
 Port        Period  Pin (x, y) um     Latest, SS/FF     Port registers,   Port registers,
-                                      c3; rel17         SS, c3; rel17     FF, c3; rel17
+                                      c3; rel18         SS, c3; rel18     FF, c3; rel18
 ==========  ======  ================  ================  ================  ================
-core_clk    1.0 ns  141.180, 191.604  322.1 / 217.2;    282.2; 278.1 ps   191.2; 184.7 ps
-                                      347.1 / 246.2
-pix_clk     2.0 ns  142.284, 191.604  153.9 / 103.0;    135.6; 141.2 ps   89.0; 91.8 ps
-                                      160.0 / 105.8
-apb_clk     10 ns   143.388, 191.604  not measured      176.3; 195.2 ps   119.6; 127.0 ps
-scan_clk    10 ns   144.444, 191.604  not measured      262.4; 259.5 ps   178.6; 172.8 ps
+core_clk    1.0 ns  141.180, 191.604  322.1 / 217.2;    282.2; 270.0 ps   191.2; 179.9 ps
+                                      333.8 / 225.5
+pix_clk     2.0 ns  142.284, 191.604  153.9 / 103.0;    135.6; 148.7 ps   89.0; 96.5 ps
+                                      165.2 / 108.4
+apb_clk     10 ns   143.388, 191.604  not measured      176.3; 192.2 ps   119.6; 125.4 ps
+scan_clk    10 ns   144.444, 191.604  not measured      262.4; 251.9 ps   178.6; 168.4 ps
 ==========  ======  ================  ================  ================  ================
 
-On rel17 the tree's leaf buffers are LVT and the rest SLVT; core_clk's
-latest sink at SS is ``u_allocator.g_entry[31].start_q[10]_reg`` (347.1
-ps), behind its table entry's clock gate, and its skew 69.9 ps. An earlier database of 1.3 (rel13b), with every tree
-buffer in LVT, read 358.4 ps, over the budget.
+On rel18 the tree's leaf buffers are LVT and the rest SLVT; core_clk's
+latest sink at SS is ``u_packer.ring_q[320]_reg`` (333.8 ps), on a leaf
+buffer with no clock gate, and its skew 65.9 ps. An earlier database of
+1.3 (rel13b), with every tree buffer in LVT, read 358.4 ps, over the
+budget.
 
 The specification's budget for insertion delay is 350 ps and for skew 80 ps
 in every mode (section 15.3). The die's clock tree must allow for these
@@ -468,7 +469,7 @@ Chains                   Domain    Flops   Inverted   Flops in all
 =======================  ========  ======  =========  ============
 
 The longest chain sets a load at 232 shift cycles, 2.32 us at the 10 ns
-period of scan_clk. The chains are those of run rel17.
+period of scan_clk. The chains are those of run rel18.
 
 The chains are stitched by place after global placement and ordered again
 once the clock tree is built: within a chain, the flops on one clock net
@@ -592,23 +593,24 @@ Setup and hold at every macro   50 ps each                   macro Liberty
 input
 Minimum clock period            0.157 ns, slack 0.843 ns     macro Liberty, sign-off
                                 at SS, TT and FF alike       run c3
-Worst setup at TT and FF        +167.9 ps and +197.0 ps      sign-off run rel17
-Macro clock pins against the    1.4 ps ahead at SS (299.4    clock-tree check, rel17
-register mean, core_clk         against 300.8 ps)
-core_clk skew at SS             69.9 ps, between a readout   clock-tree check, rel17
-                                register and a table entry
-                                of the allocator behind its
-                                clock gate
-Macro power at SS               30.5 mW of 43.7 mW, with     sign-off run rel17
+Worst setup at TT and FF        +124.6 ps and +158.6 ps      sign-off run rel18
+Macro clock pins against the    5.6 ps behind at SS (297.6   clock-tree check, rel18
+register mean, core_clk         against 292.0 ps)
+core_clk skew at SS             65.9 ps, between the         clock-tree check, rel18
+                                allocator's count of
+                                aborted frames behind its
+                                clock gate and a ring
+                                register of the packer
+Macro power at SS               30.4 mW of 42.8 mW, with     sign-off run rel18
                                 22.0 mW of it added by
                                 the specification
-Supply current and static drop  69 mA, 1.00% VDD and         sign-off run rel17
-                                1.05% VSS
+Supply current and static drop  68 mA, 1.00% VDD and         sign-off run rel18
+                                1.06% VSS
 ==============================  ===========================  =========================
 
 The macro power is the specification's addition of 2.5 mW for each frame
-bank and 1.0 mW for each strip buffer, 22.0 mW in all, and 8.5 mW from the
-typical Liberty's internal energy and leakage on rel17, whose macros are
+bank and 1.0 mW for each strip buffer, 22.0 mW in all, and 8.4 mW from the
+typical Liberty's internal energy and leakage on rel18, whose macros are
 clocked only on their accesses (31.0 mW on c3). The supply current and the drop
 follow from that power, so they are estimates too. No arc of the block's
 own Liberty passes a macro, because every port that switches is registered
@@ -638,13 +640,13 @@ Capture insertion against func  equal at every corner: core_clk 322.1, 253.4
                                 103.0 ps at SS, TT and FF
 ==============================  ===============================================
 
-On run rel17 (release 1.3's release invocation, not signed off) the same
+On run rel18 (release 1.3's release invocation, not signed off) the same
 checks gave 96 controller captures with two functional pulses in each and
 none in shift, scan_clk stopped low through every capture and the APB
 domain's 102 registers held through all 48 captures; the pulse gates'
 setup and hold met in shift and capture at SS, TT and FF; and capture
-insertion equal to func at every corner, core_clk 347.1, 278.7 and 246.2
-ps and pix_clk 160.0, 124.4 and 105.8 ps at SS, TT and FF.
+insertion equal to func at every corner, core_clk 333.8, 260.8 and 225.5
+ps and pix_clk 165.2, 127.8 and 108.4 ps at SS, TT and FF.
 
 12. Spare cells
 ===============
@@ -682,19 +684,19 @@ port buffers and the bank channels.
 ==============  ======  ==============  ==============
 Unit            Groups  x (um)          y (um)
 ==============  ======  ==============  ==============
-u_packer        13      112 to 188      87 to 117
-u_allocator     8       42 to 243       43 to 111
-u_strip_reader  5       112 to 166      135 to 137
-g_lane[0]       3       94 to 116       113 to 137
-g_lane[1]       2       186 to 189      137 to 138
-top             2       241 to 244      13 to 63
-u_rate_ctrl     1       94 to 96        87 to 88
-u_pixel_in      1       142 to 145      162
-u_readout       1       95 to 97        57
+u_packer        11      113 to 188      86 to 113
+u_allocator     8       111 to 243      43 to 111
+g_lane[0]       5       94 to 116       113 to 138
+u_strip_reader  3       138 to 166      134 to 137
+g_lane[2]       3       184 to 188      117 to 139
+top             3       43 to 244       13 to 64
+u_rate_ctrl     1       94 to 97        87 to 88
+u_readout       1       140 to 142      12 to 13
+g_lane[3]       1       115 to 117      156
 ==============  ======  ==============  ==============
 
 The coordinates are those of the spare cells' origins in the final layout
-of run rel17. The flops lie in the even-numbered groups.
+of run rel18. The flops lie in the even-numbered groups.
 
 13. Release 1.2
 ===============

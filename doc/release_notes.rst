@@ -319,8 +319,9 @@ recover power and area.
   control carries each frame's error, strip 7 included, to the next
   frame's strip targets (specification, section 11.1). The frames after a
   trigger frame are counted across any number of ``pix_rst_n`` pulses: the
-  first frame after them carries a restart mark and counts from the reset
-  (specification, section 12.3). The register handshake moves with no reset of one domain alone,
+  first frame written after them carries a restart mark and counts from
+  the reset, and a frame that takes the mark and is cut before its first
+  word hands it on (specification, section 12.3). The register handshake moves with no reset of one domain alone,
   and the core answers a request that meets its reset with an error, so
   no outcome depends on the order in which reset copies assert
   (specification, section 3.1). The core copy of ``apb_rst_n`` is gone.
@@ -335,11 +336,11 @@ recover power and area.
   whatever the cell count (specification, section 15.1).
 * The ECO stage repairs slew and hold first by threshold-voltage swaps on
   the same layout, sizes up a driver that no swap mends, then runs the
-  resizer (setup to +30 ps, hold to +10 ps), and then routes the whole
-  block again along the global routes in the database, listing the nets
-  that moved (from the commit after rel17, the unchanged clock nets keep
-  their wiring); after that routing it repairs slew and hold again by swaps
-  on the new extraction (specification, section 16.8). The routing of the
+  resizer (setup to +30 ps, hold to +10 ps), and then routes every net
+  but the unchanged clock nets again along the global routes in the
+  database, listing the nets that moved. After that routing it repairs
+  slew and hold again by swaps on the new extraction (specification,
+  section 16.8). The routing of the
   changed nets with every other wire held, which left router shorts on
   every database, is kept outside the build (``eco/held_routing``).
 * The clock stage orders each scan chain again by the clock net and clock
@@ -360,24 +361,24 @@ repairs of the function, ended in ``SIGNOFF FAIL strahan_fsc (not signed
 off): 25 passed; failed: goals; open: electrical``, with hold at FF
 (+4.86 ps) short of +8 ps (run record ``runs/2026-12-26_release_1_3.rst``).
 
-The repaired RTL, with the restart mark, was laid out from synthesis on
-the outline of 1.2 in run rel17: ``make finish THREADS=8`` in a fresh clone
-of commit f0af5cb with an empty build folder, then ``make signoff
-THREADS=8 SIGNOFF_ARGS=--record`` in the same clone pulled to commit
-db3b487, whose changes touch only the ECO, the bench, the floorplan check
-and the documents.
-It ended in ``SIGNOFF FAIL strahan_fsc (not signed off): 23 passed;
-failed: slack, clocks, goals; open: electrical``, the slack check failing
-only on a pending row that no longer applied. Setup (+30.7 ps at SS) and
-hold (+2.85 ps at FF) are met in every mode and corner, and the die, power
-and setup goals are met. The loads of one 66-load net are over the data
-slew limit (22 pins at FF, worst 0.3435 ns), 9 apb_clk pins are over the
-clock slew limit at TT (61.92 ps), and hold, the cells' part of the power
-(13.215 mW against 13.2 mW), cell area (5,814.3 um2) and placed cells
-(42,666) miss their goals. The ``--release`` run in the project checkout on
-rel17's build folder ended in ``SIGNOFF FAIL strahan_fsc (not signed off):
-26 passed; failed: clocks, electrical, goals``, with the lock and the
-record passing. The views of rel17 pass their checks and match the pin
-table of 1.2. The figures are in the README and
-the run record ``runs/2026-12-27_release_1_3_outline.rst``, and the open
-items in ``signoff/pending``.
+The repaired RTL, with the restart mark held until a first word is
+written, was laid out from synthesis on the outline, pin shapes and pin
+order of 1.2 in run rel18: ``make finish THREADS=8`` in a fresh clone of
+commit 3c355cb with an empty build folder, then ``make signoff THREADS=8
+SIGNOFF_ARGS=--record`` in the same clone pulled to commit f23bf68, whose
+change touches only the bench. It ended in ``SIGNOFF FAIL strahan_fsc (not
+signed off): 24 passed; failed: clocks, goals; open: electrical``, the
+clocks check and two goals failing only on pending rows of the run before
+that no longer applied. Setup (+29.6 ps at SS) and hold (+8.61 ps at FF)
+are met in every mode and corner, the clock slew is within its limit, and
+the goals for die area, power, the cells' part of the power (12.39 mW),
+hold buffers, hold and setup are met. Twelve loads of frame bank 4's read
+select are over the data slew limit at FF (worst 0.3243 ns), and cell area
+(5,907.6 um2) and placed cells (42,878) miss their goals. The
+``--release`` run in the project checkout on rel18's build folder ended in
+``SIGNOFF FAIL strahan_fsc (not signed off): 27 passed; failed:
+electrical, goals``, with the lock and the record passing.
+The views of rel18 pass their checks and match the pin table of 1.2. The
+figures are in the README and the run record
+``runs/2026-12-27_restart_cut.rst``, and the open items in
+``signoff/pending``.

@@ -98,6 +98,10 @@ ECO pass (ecd6651)     (stopped)                run                            r
 trial rel17c, ECO      7_eco        +28.6       0        +4.8      0           0      not
 with the clock                                                                        recorded
 wiring kept
+make signoff rel18,    7_eco        +29.6       0        +8.6      0           0      5,908
+3c355cb to 6_final,
+ECO at f23bf68,
+fresh clone
 =====================  ===========  ==========  =======  ========  ==========  =====  ==========
 
 From the routed trials on, WNS and hold are the flow's final report
@@ -116,7 +120,7 @@ after hold repair, rel13's the flow's final report before the ECO, and
 rel13b's, rel14's and rel15's the sign-off command's over all modes and
 corners. n1's are the flow's final report before the ECO, and rel16's
 6_final and rel16b's the sign-off command's over all modes and corners,
-as are those of vt1, eg1, rel17 and rel17c (``--only`` some groups
+as are those of vt1, eg1, rel17, rel17c and rel18 (``--only`` some groups
 for the trials).
 
 Records:
@@ -155,6 +159,9 @@ Records:
   frames across runs of ``pix_rst_n`` pulses, the fixed outline, the ECO
   trials vt1, eg1 and eg2, the release invocation rel17 and the trials
   after it.
+* ``2026-12-27_restart_cut.rst``: the restart mark held until a first word
+  is written, so that a first frame cut after ``pix_rst_n`` hands it on,
+  its test, and the release invocation rel18.
 * ``2026-12-25_release_1_1.rst``: release 1.1, the trial b3 and the clean
   run c3, skew and hold at their cause, spare cells, the worst paths of each
   mode, the DRC markers by rule, the LVS limits and the unproven compare
