@@ -190,4 +190,12 @@ checkout at cdaa0cc, which holds rel18's record and pending rows, with
 * The bench ran with seed 1 only. The pulse lengths of the 3- and 8-pulse
   bursts of ``restart_cut`` are drawn at random, so other seeds place them
   differently.
-* No mutant of the packer's held mark was drawn or run.
+* The sign-off mutation run drew no mutant of the packer's held mark. One
+  was made by hand in a scratch copy of the RTL, with the mark never
+  cleared once set, and the bench caught it in both runs that reach it::
+
+     BENCH FAIL 1 pulse, frame 0 cut at 8 words: STATUS 0x00000501 before the reset (restart_cut, 7451.4 ns)
+     BENCH FAIL after pix reset: 5 frames held, expected 6 (resets_alone, 21671.4 ns)
+
+  A mutant that never sets the mark was not run. It would step the first
+  frame after any reset from the last number written before it.
